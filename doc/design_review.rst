@@ -1,0 +1,191 @@
+==============================
+luangwa-fde Design Review
+==============================
+
+1 Review of the plan
+====================
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it. They worked concrete cases through it and
+recomputed its budgets, and they reported only faults that they could show
+with a failing case. The plan was then corrected. A second review of the
+plan found five more failing cases (S1 to S5), which this design
+fixes. The table gives every finding with its severity, its fix or the
+reason for none, and the test or run that covers it. Names such as
+``workload`` are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - In single-carrier mode each partition takes a load instead of samples
+       in one refill slot of five. At 1,024 points about 820 samples of its
+       antenna arrive in that slot with nowhere to go, and the backlog is
+       cleared only four slots later. The antennas are accepted up to a block
+       apart, and no macro is left for a buffer.
+     - High
+     - Accepted as the behavior of the interface. Each antenna's
+       ``smp_ready`` is low for one slot in five, at its own slot, and the
+       source holds up to one block per antenna (Interface Specification,
+       section 9).
+     - ``sc_sources``: a queue per antenna at the single-carrier rate, each at
+       most one block, the antennas accepted apart, every block compared bit
+       for bit with the model.
+   * - R2
+     - Outputs leave in slots 0, 1, 2 and 4 of a round. Measured from the
+       first to the last of 4 blocks the period reads 1,780 cycles, and over
+       8 blocks 1,716, both above the limit of 1,670 on a correct design. One
+       extra turnaround cycle per slot gives exactly 1,670, and two fail.
+     - Medium
+     - The block period is measured over whole rounds, from block k to
+       block k + 4m over 4m blocks with m at least 2, after the first full
+       round that follows a mode change. The slot turnaround adds no cycle.
+     - ``workload``: ``FIGURE symbol_cycles`` in steady state and ``FIGURE
+       sc_block_cycles`` over two or more whole rounds.
+   * - R3
+     - With a fixed slot of T(N), a change from 1,024 to 64 points ends the
+       slot after 81 cycles with 943 bins of the previous block unread. A low
+       ``eq_ready`` or a gap in ``smp_valid`` likewise leaves a half unread or
+       half filled when the next transform starts.
+     - High
+     - A slot starts only when every job of the previous slot is done in all
+       four partitions and the staging buffer. A low ``eq_ready`` stalls all
+       readouts together.
+     - ``ofdm_stress`` and ``sc_stress``: size changes, ``eq_ready`` low for
+       more than a slot and gaps in ``smp_valid``, compared bit for bit with
+       the model.
+   * - R4
+     - A register behind a closed clock gate never receives its synchronous
+       reset. After a reset, stale valid bits in the readout pipeline push up
+       to ten random bins onto ``eq_``, and a four-state simulation shows X
+       behind the gate indefinitely.
+     - High
+     - Every clock-gate wrapper opens its gate while its domain is in reset,
+       and the minimum reset length covers the gate's latch.
+     - ``idle_reset`` (reset with every gate closed, no ``eq_valid`` after
+       it), the four-state reset simulation (Icarus) on both netlists, and
+       the testbench on the netlists from random start states.
+   * - R5
+     - The locked port budgets cover only the interfaces in mode ``func``. The
+       driver and load checks find no entry for the clocks, the resets and
+       the scan ports, so every top-level sign-off run fails.
+     - Medium
+     - The locked limits end with a catch-all entry that gives every port its
+       driver and load. The scan ports in ``func`` get the project's own
+       budget, and the resets are bounded by ``set_max_delay`` in both modes.
+     - ``signoff run --early`` on each level in CI, and the constraint checks
+       of the full run.
+   * - R6
+     - With a plain synchronous reset, ``smp_ready``, ``est_ready`` and
+       ``eq_valid`` stay active for up to five cycles after ``rst_core_n``
+       falls. A register write arriving then is acknowledged and lost, or
+       performed twice, depending on the phase of ``clk_cfg``.
+     - Medium
+     - Reset synchronizers assert asynchronously and stay out of the scan
+       chains. Every handshake output is forced inactive by its domain's
+       synchronizer output. The core reset is synchronized into ``clk_cfg``
+       as a status flag, and an access meeting a reset has one stated
+       outcome (Interface Specification, section 7.2).
+     - ``core_reset``, ``cfg_reset`` and ``both_reset`` in mid-traffic, and
+       ``core_reset_sweep`` and ``cfg_reset_sweep`` in each cycle of a
+       register transfer, all at the minimum lengths and with an access in
+       the first cycle after each reset.
+   * - R7
+     - With S = 130 um, partition 2 faces the notch across a strip of about
+       4 um, while at least 215 of its signals must run south through it.
+       That needs over 84% of every vertical track for 65 um.
+     - High
+     - A 12 um routing channel runs between partition 2 and the notch's inner
+       vertical edge, and the width of the outline is derived from it
+       (Specification, section 8.2).
+     - Floorplan check script in CI (channel widths, pin sides, notch
+       keep-out) and a top-level global route without overflow.
+   * - R8
+     - The cell limits of 56,000 and 32,000 let synthesis reach 84,000 and
+       48,000 cells under the size check's factor of 1.5, which would not
+       fit the outlines fixed at RTL freeze.
+     - Medium
+     - None. Each planned size is twice its estimate, because synthesis
+       settings alone move the count by about half. The outlines are held by
+       the 54% utilization target, which the project's script checks, and by
+       the die-area goal added at RTL freeze.
+     - Utilization and floorplan check script, failing above the target, and
+       the cell count of the first synthesis.
+   * - R9
+     - Registering the raw partial products of the three twiddle multipliers
+       in cycles 5 to 7 costs about 3,000 flops (1,100 um², a quarter of the
+       partition's cell area), and cycle 6 then holds eight carry-save levels,
+       which miss the 1.141 ns available at SS on RVT.
+     - Medium
+     - Radix-4 Booth partial products are reduced to about six rows in
+       cycle 5, to carry-save form in cycle 6, and added in cycle 7.
+     - Placed timing of the partition at SS within 5% of the period, and the
+       cell count of the first synthesis.
+   * - S1
+     - Every slot waits for a new fill, so at the end of a burst the last
+       blocks, one in the engine and one awaiting readout, never leave.
+     - High
+     - A drain, started by CTRL.FLUSH and before every mode change, starts
+       no new block, cancels every fill that has taken no sample, and runs
+       slots until every accepted block has left (Specification,
+       section 5.5).
+     - ``flush`` (a burst cut short, then a flush), ``sc_stress`` (size change
+       in single carrier) and ``workload`` (mode change), every accepted
+       block compared with the model.
+   * - S2
+     - The first block after power-up or after a size increase is read out
+       before its weights exist, with random weights or weights computed for
+       fewer bins.
+     - High
+     - The first readout waits until one whole weight refresh at the new size
+       has completed (STATUS.WEIGHTS_VALID).
+     - Every run from power-up, and ``ofdm_stress`` (size increase after a
+       flush), compared bit for bit with the model.
+   * - S3
+     - The equalized output has no block exponent and no fixed scale, so its
+       meaning changes with the size and from block to block.
+     - Medium
+     - The output is Q2.13 fixed point at every size and in both modes. The
+       final block exponent is applied with rounding and saturation
+       (Specification, section 4.4).
+     - ``binary_point``, and every scenario at every size and in both modes,
+       saturating deep fades included, compared bit for bit with the model.
+   * - S4
+     - The IR-drop analysis of the top has no current for the four
+       partitions.
+     - Medium
+     - Each ``fde_antenna``'s measured total power is drawn at its supply pins
+       in the top's IR analysis. Open until the partition's power has been
+       measured.
+     - Static IR drop of the top in the full sign-off run.
+   * - S5
+     - A core reset of minimum length can fall between two ``clk_cfg`` edges
+       and go unseen by the register side.
+     - Medium
+     - The minimum length of ``rst_core_n`` is 4 ``clk_cfg`` periods, and the
+       core side ignores a request until it has seen it low (Specification,
+       section 7.4).
+     - ``core_reset_sweep``: a core reset of minimum length in each cycle of a
+       register transfer, and starting anywhere between two ``clk_cfg``
+       edges without an access.
+
+2 Cases that held
+=================
+
+The reviewers also worked the following cases through and found them
+holding:
+
+* the single-carrier round slot by slot, with every transform, readout, load
+  and staging access in order
+* a conflict-free bank map for every size from 64 to 1,024 points
+* the transform cycle counts
+* the SRAM read cycle and the bank crossbar at 1.176 ns
+* the port budgets against the wire lengths of the L
+* the top-logic square with five macros
+* the split of the IR-drop budget

@@ -1,0 +1,532 @@
+====================================
+luangwa-fde Interface Specification
+====================================
+
+1 Overview
+==========
+
+``fde_top`` has two clocks, two resets, three valid/ready streams on
+``clk_core`` (samples in, estimates in, equalized values out), a four-phase
+register port on ``clk_cfg`` and eight scan chains. The arithmetic and the
+schedule behind the ports are given in the luangwa-fde Specification.
+
+2 Ports
+=======
+
+The table lists every port of ``fde_top``. Bit 0 of every vector is its least
+significant bit, and every signed field is two's complement.
+
+===============  ===  =====  ==========  ==============================================
+Port             Dir  Width  Clock       Function
+===============  ===  =====  ==========  ==============================================
+``clk_core``     in   1                  Core clock, 1.176 ns
+``clk_cfg``      in   1                  Register port clock, 10 ns, asynchronous
+                                         to ``clk_core``
+``rst_core_n``   in   1      async       Core reset, active low
+``rst_cfg_n``    in   1      async       Register port reset, active low
+``smp_valid``    in   4      clk_core    Sample valid, bit a for antenna a
+``smp_ready``    out  4      clk_core    Sample ready, bit a for antenna a
+``smp_data``     in   96     clk_core    Samples, antenna a at bits 24a + 23 to 24a
+``est_valid``    in   1      clk_core    Estimate word valid
+``est_ready``    out  1      clk_core    Estimate word ready
+``est_antenna``  in   2      clk_core    Antenna of the estimate word
+``est_addr``     in   8      clk_core    Word address of the estimate word
+``est_data``     in   128    clk_core    Four estimates
+``eq_valid``     out  1      clk_core    Output valid
+``eq_ready``     in   1      clk_core    Output ready
+``eq_data``      out  32     clk_core    Equalized value, {Q, I} in Q2.13
+``eq_first``     out  1      clk_core    First value of a block (address 0)
+``eq_last``      out  1      clk_core    Last value of a block (address N-1)
+``cfg_req``      in   1      clk_cfg     Register request
+``cfg_we``       in   1      clk_cfg     1 for a write, 0 for a read
+``cfg_addr``     in   6      clk_cfg     Register word address
+``cfg_wdata``    in   32     clk_cfg     Write data
+``cfg_rdata``    out  32     clk_cfg     Read data, valid while ``cfg_ack`` is high
+``cfg_ack``      out  1      clk_cfg     Register acknowledge
+``scan_en``      in   1                  Scan enable, 1 while shifting
+``scan_in``      in   8                  Scan chain inputs
+``scan_out``     out  8                  Scan chain outputs
+===============  ===  =====  ==========  ==============================================
+
+Chain c runs from ``scan_in[c]`` through chain c of every partition in turn
+and the top's own chain c to ``scan_out[c]``. The chains are stitched after
+placement, so ``scan_out`` is tied low in the RTL.
+
+3 Port timing
+=============
+
+Every port is timed to its own clock at the top's boundary. The table gives
+the external delay assumed on each group in mode ``func``. In mode ``shift``
+every port has 4.0 ns each way. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output drives 4.0 fF.
+
+==========================================  ========  ======  ===========================
+Ports                                       Clock     Delay   Edge
+==========================================  ========  ======  ===========================
+``smp_valid``, ``smp_data``, ``smp_ready``  clk_core  530 ps  West
+``est_*``, ``est_ready``                    clk_core  590 ps  South
+``eq_ready``, ``eq_valid``, ``eq_data``,    clk_core  470 ps  Notch, inner vertical edge
+``eq_first``, ``eq_last``
+``cfg_*``                                   clk_cfg   4.0 ns  South
+``scan_en``, ``scan_in``, ``scan_out``      clk_core  588 ps  South
+==========================================  ========  ======  ===========================
+
+The reset pins reach only their reset synchronizers and are bounded to one
+core period. No hold check applies to them.
+
+4 Stream protocol
+=================
+
+``smp_``, ``est_`` and ``eq_`` are valid/ready streams on ``clk_core``. A word
+is transferred at a rising edge at which both valid and ready are high. The
+rules below hold for both sides. The design meets them on ``eq_``, and the
+source must meet them on ``smp_`` and ``est_``.
+
+* Valid never waits for ready.
+* Once valid is high, it stays high and the data stays unchanged until the
+  word is transferred. A core reset is the one exception, at which
+  ``eq_valid`` falls and the sources may withdraw their words.
+* Ready can rise and fall in any cycle, independent of valid.
+
+Every ready and ``eq_valid`` is low from the cycle in which ``rst_core_n``
+asserts until the core has left reset, so no transfer happens in that time.
+
+``est_ready`` is low in every cycle in which the channel-inverse unit reads
+the estimate buffers. While it sweeps, it reads in 2 x LANES of every 8
+cycles, so ``est_ready`` is high in at least 4 of 8 cycles with two lanes.
+``eq_valid``, ``eq_data``, ``eq_first`` and ``eq_last`` leave from registers,
+and ``eq_ready`` drives only the load of the output register.
+
+5 Formats
+=========
+
+5.1 Samples
+-----------
+
+Each antenna has its own lane of ``smp_data``, its own ``smp_valid`` bit and
+its own ``smp_ready`` bit. A lane holds one complex sample as
+{Q[11:0], I[11:0]}, 12-bit signed, I in the lower half. A block is the next N
+samples of one antenna, where N = 2^LOG2N is the size in force when the block
+is started (section 6.2).
+
+5.2 Estimates
+-------------
+
+An estimate word holds four complex estimates, for four consecutive physical
+addresses 4 ``est_addr`` + b, b = 0 to 3. Estimate b lies at bits 32b + 31 to
+32b as {hq[15:0], hi[15:0]}, 16-bit signed. ``est_antenna`` selects the
+antenna's buffer, so 4 x 256 words fill all four buffers.
+
+Physical address a carries bin drF(a) of the current size (section 5.4), so
+the host writes the estimate of bin drF(4 ``est_addr`` + b) in position b.
+At sizes below 1,024 only words 0 to N/4 - 1 are read. The weight of address
+a is computed from the estimates at address a alone, whatever the size, but
+drF and the bins themselves change with N, so the estimates must be
+rewritten for a new size unless they are equal over the bins. One estimate
+LSB equals 2^EST_SHIFT FFT-output units, in which the FFT output is the
+unnormalized DFT of the 12-bit samples. NOISE_VAR is in squared estimate
+LSBs. In OFDM mode ``eq_`` then carries the sum over the antennas a of
+X_a conj(H_a), divided by the sum of \|H_a\|^2 plus sigma^2, in Q2.13. X_a is
+the DFT of antenna a's samples, H_a its estimate times 2^EST_SHIFT, and
+sigma^2 = NOISE_VAR x 2^(2 EST_SHIFT).
+
+5.3 Equalized output
+--------------------
+
+``eq_data`` holds one equalized value as {Q[15:0], I[15:0]}, each a 16-bit
+signed Q2.13 value, at every size and in both modes. A block is N transfers in
+sequence, which can be spread over time by ``eq_ready``. ``eq_first`` is high
+with the first (address 0) and ``eq_last`` with the last (address N-1), and
+both are low otherwise. The values are those of the Specification, sections
+4.4 and 4.5. In single-carrier mode each block is combined in two groups whose
+split follows the block index counted from the start of the mode
+(Specification, section 5.3), and the output depends on that split through the
+rounding of the staged partial sum.
+
+5.4 Output order
+----------------
+
+Values leave in physical address order, address 0 to N-1, in both modes. In
+OFDM mode this is digit-reversed bin order, and ``eq_`` transfer a of a
+block carries bin drF(a). In single-carrier mode it is natural time order,
+and transfer a carries time sample a.
+
+drF is the mixed-radix digit reversal of the FFT with radices 4, ..., 4, 2.
+For N = 4^k, write a with the base-4 digits d(k-1) ... d1 d0, so that a is
+the sum of d(i) x 4^i. Then drF reverses the digits:
+
+    drF(a) = sum over i = 0 to k-1 of d(i) x 4^(k-1-i)
+
+For N = 2 x 4^k, with rev4 the k-digit reversal above applied to a >> 1:
+
+    drF(a) = rev4(a >> 1) + (N/2) x (a & 1)
+
+The table gives the first eight values at the two smallest sizes.
+
+=====  ===============================
+N      drF(0) to drF(7)
+=====  ===============================
+64     0, 16, 32, 48, 4, 20, 36, 52
+128    0, 64, 16, 80, 32, 96, 48, 112
+=====  ===============================
+
+6 Registers
+===========
+
+6.1 Register map
+----------------
+
+``cfg_addr`` is a word address, and every register is 32 bits wide. Reads of
+unmapped addresses return 0, and writes to them are ignored. The table gives
+the map.
+
+=======  ==============  ======  =============================================
+Address  Name            Access  Function
+=======  ==============  ======  =============================================
+0x00     ID              RO      Reads 0x46444531
+0x01     CTRL            RW      Run, mode, size and flush
+0x02     STATUS          RO/W1C  Reset flag and state
+0x03     NOISE_VAR       RW      Noise variance of the channel inverse
+0x04     EST_SHIFT       RW      Exponent of the estimates
+0x05     TWD_ADDR        RW      Next twiddle entry
+0x06     TWD_DATA        WO      Twiddle entry data, reads 0
+0x07     BLOCKS_IN       RO      Blocks accepted
+0x08     BLOCKS_OUT      RO      Blocks delivered on ``eq_``
+=======  ==============  ======  =============================================
+
+6.2 Fields
+----------
+
+The table gives the fields of every register with their reset values. Bits
+not listed read as 0 and are ignored when written. Every field except
+STATUS.CORE_RESET returns to its reset value at a core reset and keeps its
+value at a register-port reset.
+
+==========  =====  ==============  =====  ==============================================
+Register    Bits   Name            Reset  Function
+==========  =====  ==============  =====  ==============================================
+CTRL        0      RUN             0      1 runs the schedule. Clearing it drains.
+CTRL        1      MODE            0      0 OFDM, 1 single carrier. A change drains.
+CTRL        7:4    LOG2N           10     Size n, N = 2^n. A write is stored clamped
+                                          to 6 to 10 and reads back clamped.
+CTRL        8      FLUSH           0      Writing 1 starts a drain. Reads 0.
+STATUS      0      CORE_RESET      1      Set while the register side sees the core
+                                          in reset, and by a register-port reset.
+                                          Writing 1 clears it unless a core reset is
+                                          seen at the same time.
+STATUS      1      IDLE            1      No accepted sample is inside, the output
+                                          FIFO included.
+STATUS      2      WEIGHTS_VALID   0      A whole weight sweep at the current size
+                                          has completed.
+STATUS      3      FLUSHING        0      A drain is running.
+NOISE_VAR   31:0   NOISE_VAR       0      Unsigned, in squared estimate LSBs
+EST_SHIFT   3:0    EST_SHIFT       0      One estimate LSB is 2^EST_SHIFT FFT-output
+                                          units.
+TWD_ADDR    7:0    TWD_ADDR        0      Entry written by the next TWD_DATA write.
+                                          It wraps from 255 to 0.
+TWD_DATA    31:0   {S, C}          none   S[15:0] at 31:16, C[15:0] at 15:0. Writes
+                                          entry TWD_ADDR in all three banks of every
+                                          partition, then TWD_ADDR increments.
+BLOCKS_IN   31:0   BLOCKS_IN       0      Blocks whose four antenna fills have
+                                          completed. A cancelled block is not
+                                          counted.
+BLOCKS_OUT  31:0   BLOCKS_OUT      0      Transfers on ``eq_`` with ``eq_last`` high
+==========  =====  ==============  =====  ==============================================
+
+The twiddle entries are C[m] = round(16384 cos(2 pi m / 1024)) and
+S[m] = round(16384 sin(2 pi m / 1024)) for m = 0 to 255 (Specification,
+section 3.4). After power-up the host writes all 256 entries and every
+estimate word before it sets RUN. The table and the estimates survive a core
+reset.
+
+6.3 Twiddle writes
+------------------
+
+A TWD_DATA write is acknowledged when the entry enters a buffer of one entry
+in the core. The buffer offers the entry to every partition until each has
+taken it, and a partition takes it only while its engine is idle. A further
+TWD_DATA write waits, without acknowledge, until the buffer is empty. The
+table is therefore written with RUN clear and STATUS.IDLE set. While
+transforms run back to back, a second TWD_DATA write holds the register port.
+
+7 Register port
+===============
+
+7.1 Handshake
+-------------
+
+The port is a four-phase request and acknowledge on ``clk_cfg``. Every input
+is sampled and every output changes at a rising edge of ``clk_cfg``. One
+access runs as follows.
+
+1. With ``cfg_ack`` low, the host sets ``cfg_we``, ``cfg_addr`` and, for a
+   write, ``cfg_wdata``, and raises ``cfg_req``. It holds all four steady
+   until it has seen ``cfg_ack`` high.
+2. The register side takes the request when it is idle, the core's
+   acknowledge is low and it sees the core out of reset. It holds the
+   address and data, and the request crosses into ``clk_core`` through a
+   two-stage synchronizer. The core performs the access in one cycle and
+   returns its acknowledge, which crosses back through a two-stage
+   synchronizer. The register side then raises ``cfg_ack``. For a read,
+   ``cfg_rdata`` is valid from the edge at which ``cfg_ack`` rises until
+   ``cfg_ack`` falls.
+3. The host drops ``cfg_req`` after it has seen ``cfg_ack`` high.
+4. The block drops ``cfg_ack`` after it has seen ``cfg_req`` low. The host
+   starts the next access only after it has seen ``cfg_ack`` low.
+
+The host must not assume a fixed number of cycles in step 2, because the
+crossing depends on the phase of the two clocks and a twiddle write can be
+held (section 6.3).
+
+7.2 Access meeting a reset
+--------------------------
+
+A register access can meet a reset of either domain in any cycle of the
+handshake. The outcome is the following.
+
+``rst_core_n`` asserted, the register side out of reset:
+  The register side sees the synchronized core reset and sets
+  STATUS.CORE_RESET. An access in flight is completed at once with
+  ``cfg_ack``, and a read returns 0. A write has no lasting effect, because
+  the core registers return to their reset values, and a write of 1 to
+  STATUS.CORE_RESET leaves the flag set. A new access made while the register
+  side still sees the core in reset is not acknowledged until the core has
+  left reset, and it is then performed normally. After its own reset the core
+  side ignores a request until it has seen it low, so a request left high
+  across a core reset is never performed.
+
+``rst_cfg_n`` asserted, the core out of reset:
+  ``cfg_ack`` is forced low at once, the register side's request is cleared
+  and STATUS.CORE_RESET is set. A write whose request the core had already
+  sampled is still performed with the held data, so a write in flight takes
+  effect or not depending on the phase, and the host must repeat it after the
+  reset. The next access waits until the core's acknowledge is low.
+
+Both asserted:
+  Every core register returns to its reset value and STATUS.CORE_RESET is
+  set. No access is acknowledged until both resets have been released and
+  the register side sees the core out of reset.
+
+The minimum lengths are 4 ``clk_cfg`` periods (40 ns) for ``rst_core_n`` and
+3 ``clk_cfg`` periods (30 ns) for ``rst_cfg_n``. The Specification,
+section 7.4, derives them.
+
+8 Requests that meet
+====================
+
+Wherever two requests can meet on one address or resource, the outcome is
+fixed, or the order is free and either result is correct. The table gives
+every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Requests
+     - Outcome
+   * - Weight refresh against a readout of the same weight word
+     - A weight word of four bins is written whole, and a weight write waits
+       for a cycle in which the readout does not read the weight macro. The
+       readout therefore uses the old or the new word, never a mix within a
+       word, and which one is free. A sweep at 1,024 points with two lanes
+       lasts longer than three symbols, so one block can use weights of two
+       sweeps.
+   * - ``est_`` write against a channel-inverse read
+     - A read has priority, and ``est_ready`` is low in every cycle in which
+       the unit reads. A bin whose estimate word is written between its two
+       reads can combine old and new estimates, as it can across antennas.
+       Every sweep that starts after the last accepted ``est_`` word gives
+       exactly the weights of the new estimates.
+   * - NOISE_VAR or EST_SHIFT write during a sweep
+     - A bin uses the value in force when its sum (NOISE_VAR) or its exponent
+       (EST_SHIFT) is formed. Every sweep that starts after the write uses
+       the new value throughout.
+   * - TWD_DATA write during a transform
+     - The entry waits in the port's buffer until every engine is idle
+       (section 6.3). The transform in progress uses the old entry.
+   * - Register access against a reset of either domain
+     - Section 7.2.
+   * - CTRL write while blocks are inside
+     - A new LOG2N applies to the next block filled in OFDM mode and drains
+       first in single-carrier mode. A new MODE, a cleared RUN and FLUSH
+       drain first (Specification, section 5.5).
+   * - Staging buffer read and write of one word
+     - The read comes first and returns the word before the slot's write.
+       This is internal and is seen at ``eq_`` only through the block split
+       of the Specification, section 5.3.
+   * - Load into a partition against its own readout
+     - The load writes each address only after the readout has read it.
+   * - Fill against the readout of the same half
+     - The fill writes each address only after the readout has read it. A
+       sample offered ahead of the readout waits with ``smp_ready`` low.
+   * - Samples of the four antennas
+     - Each antenna is accepted on its own ``smp_ready``. The source must not
+       assume that the four antennas are accepted together (section 9).
+   * - ``eq_ready`` low
+     - All readouts of a slot that sends to ``eq_`` stall together. No value
+       is lost or repeated, and the slot ends later.
+   * - First readout against the weights
+     - After a core reset, a rising RUN or a size change, the first weighted
+       readout waits until one whole sweep at its size has completed
+       (STATUS.WEIGHTS_VALID).
+
+9 Sample acceptance
+===================
+
+9.1 Fill
+--------
+
+A partition accepts samples only while its refill in the current slot is a
+fill, fewer than N samples of the block have been accepted, and the fill
+address is behind the readout address. Its ``smp_ready`` is low otherwise,
+and also while a drain has cancelled its fill.
+
+In OFDM mode the four partitions fill in the same slots. Each antenna's
+``smp_ready`` falls when its N samples are in, and the next slot starts only
+when all four are in.
+
+9.2 Single carrier
+------------------
+
+In single-carrier mode each partition takes a load instead of samples in one
+slot of five, at a slot of its own, and its ``smp_ready`` is low for that
+whole slot. The table gives the refused slot of each antenna within the
+round of the Specification, section 5.3.
+
+=======  =============
+Antenna  Refused slot
+=======  =============
+0        4
+1        0
+2        2
+3        3
+=======  =============
+
+At 1,024 points the single-carrier rate is one block per 1,668.75 cycles,
+or 0.614 samples per cycle, so about 820 samples per antenna arrive during a
+refused slot. The source must hold up to one block per antenna, and the four
+antennas are accepted up to a block apart.
+
+9.3 Drain
+---------
+
+A drain (Specification, section 5.5) starts no new block. A block that has
+taken a sample on any antenna is still completed from the source, so the
+source must deliver the rest of every started block on all four antennas. A
+fill whose block has taken no sample is cancelled, and its antenna's
+``smp_ready`` stays low until the drain has ended. STATUS.FLUSHING is clear
+when no job is left. The last values can still wait in the output FIFO, and
+STATUS.IDLE is set once they have left.
+
+10 Partition interface
+======================
+
+10.1 Ports
+----------
+
+Each ``fde_antenna`` connects only to the top, on ``clk_core``. Every input is
+registered once on the partition side and every output comes from a flop.
+The table lists its ports.
+
+=================  ===  =====  ====================================================
+Port               Dir  Width  Function
+=================  ===  =====  ====================================================
+``clk_core``       in   1      Core clock
+``rst_core_n``     in   1      Synchronized core reset, active low, registered at
+                               the boundary
+``scan_en``        in   1      Scan enable
+``scan_in``        in   8      Scan chain inputs
+``scan_out``       out  8      Scan chain outputs, tied low in the RTL
+``smp_valid``      in   1      Sample valid
+``smp_ready``      out  1      Sample ready
+``smp_data``       in   24     Sample {Q[11:0], I[11:0]}
+``wgt_valid``      in   1      One weight word, at most one every 4 cycles
+``wgt_addr``       in   8      Weight word address
+``wgt_data``       in   128    Four weights
+``twd_valid``      in   1      One twiddle entry for all three banks
+``twd_addr``       in   8      Twiddle entry m
+``twd_data``       in   32     {S[15:0], C[15:0]}
+``twd_ready``      out  1      High while the entry can be taken
+``seq_start``      in   1      One-cycle pulse that begins a slot
+``seq_transform``  in   1      The engine has a job in this slot
+``seq_inverse``    in   1      The engine job is an IFFT
+``seq_readout``    in   2      0 none, 1 weighted (FFT result), 2 unweighted
+                               (IFFT result)
+``seq_refill``     in   2      0 none, 1 fill from ``smp_``, 2 load from ``ld_``
+``seq_log2n``      in   4      Size of the block that the refill writes
+``seq_stall``      in   1      Readout issue hold, in the same cycle in every
+                               partition
+``seq_done``       out  1      Every job of the current slot has finished
+``bin_valid``      out  1      Readout term valid
+``bin_data``       out  48     {term_im[23:0], term_re[23:0]}, Q5.19
+``bin_first``      out  1      Term of address 0
+``bin_last``       out  1      Term of address N-1
+``ld_valid``       in   1      Load value valid
+``ld_data``        in   32     Load value {Q[15:0], I[15:0]}, Q2.13
+=================  ===  =====  ====================================================
+
+10.2 Weight and twiddle words
+-----------------------------
+
+A weight word holds four consecutive physical addresses. Weight b (address
+4 ``wgt_addr`` + b) lies at bits 32b + 31 to 32b as {f[5:0], mu_q[12:0],
+mu_i[12:0]}, with f unsigned in bits 31 to 26 and mu_q and mu_i signed. A
+word offered in cycle w is written at the end of cycle w+1, or of w+2 if a
+readout read of the weight macro takes w+1, and words must be at least 4
+cycles apart. The readout reads each weight word once, with the bin at
+address 4q, so a write to word q changes the bins of q only if it is written
+before that read.
+
+A twiddle entry is transferred in a cycle with ``twd_valid`` and
+``twd_ready`` high. It waits in a buffer of one entry in the partition until
+the engine is idle, and ``twd_ready`` stays low until then. With the engine
+idle the partition takes one entry every 3 cycles, because the engine writes
+each entry by read-modify-write. Entry m is stored in word m >> 1 of each of
+the three banks, at lane m & 1.
+
+10.3 Slot protocol
+------------------
+
+The halves swap at every slot. The engine transforms the half that was
+refilled in the previous slot. The readout reads the half that the engine
+transformed in the previous slot, and the refill writes that same half
+behind the readout, writing address a only after address a has been read.
+The size travels with the half from its refill, and the readout takes the
+``shifts`` of the previous slot's transform. A job requested on a half that
+was not refilled or transformed in the previous slot works on stale data.
+``ld_`` values arrive in address order, each after the partition's own
+readout has read that address. The table gives the timing at the
+partition's ports, where cycle t is the period in which a signal is high.
+
+==========================================  ==============================================
+Event                                       Timing
+==========================================  ==============================================
+``seq_start`` in cycle t                    Taken with the other ``seq_`` fields of cycle
+                                            t. The jobs start in t+2, or in the first
+                                            cycle after the engine's previous transform.
+``seq_done`` after ``seq_start`` in t       Stale in t+1, low from t+2 until every job of
+                                            the slot has finished. High with no job.
+Engine part of ``seq_done``                 Rises 6 cycles before the engine can take the
+                                            next start. A ``seq_start`` 1 to 4 cycles
+                                            after ``seq_done`` rises gives back-to-back
+                                            transforms, T(N) from start to start.
+Readout part of ``seq_done``                Can rise in the cycle after ``bin_last``
+Fill or load part of ``seq_done``           Can rise 3 cycles after the last transfer
+First bin after ``seq_start`` in t          Cycle t+8, with the engine free and no stall
+``seq_stall`` high in cycle s               Issue held from s+1. Up to 5 more bins in
+                                            s+1 to s+5, none from s+6.
+``seq_stall`` low again in cycle u          Next bin in cycle u+6
+``rst_core_n`` low in cycle t               Internal reset from t+1. ``smp_ready``,
+                                            ``twd_ready``, ``seq_done`` and
+                                            ``bin_valid`` low from t+2.
+``rst_core_n`` high again, first cycle r    A ``seq_start`` in r is lost and one from r+1
+                                            is taken. ``seq_done`` and ``twd_ready`` high
+                                            from r+2.
+==========================================  ==============================================
+
+Every partition given the same ``seq_start`` and ``seq_stall`` produces its
+bins in the same cycles. ``rst_core_n`` must be low for at least 2 cycles at
+the partition's port. The partition's own ``smp_ready`` can still be high in
+the first cycle after the port goes low, which the top's forcing covers only
+while its synchronizer output is low. The clock gates are open while the
+partition's reset is high.

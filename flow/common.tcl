@@ -1,0 +1,130 @@
+# ==============================================================================
+#  common.tcl : libraries, corners and databases of every stage
+# ==============================================================================
+
+set level    $::env(LEVEL)
+set project  $::env(PROJECT_DIR)
+set platform $::env(PLATFORM_DIR)
+set build    $::env(STAGE_DIR)
+set sdc_file $project/constraints/$level.sdc
+
+set macro_masters [dict get {
+  fde_antenna {fakeregfile_128x64 fakeram7_128x64 fakeram_256x128}
+  fde_top     {fakeram_256x128}
+} $level]
+set partition_master fde_antenna
+
+set top_layer [dict get {fde_antenna M6 fde_top M7} $level]
+
+set site         asap7sc7p5t
+set tap_master   TAPCELL_ASAP7_75t_R
+set row_height   0.270
+set site_width   0.054
+
+# ------------------------------------------------------------------------------
+#  Libraries
+# ------------------------------------------------------------------------------
+
+# Standard cells of one corner, RVT and LVT only (the platform copy has no SLVT).
+proc cell_libraries {code} {
+  global platform
+  set files {}
+  foreach vt {RVT LVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_${date}.lib.gz
+    }
+    lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+  }
+  return $files
+}
+
+# The SRAM macros have a typical view only, which serves every corner (and is
+# read once per corner, STA-1140). The top
+# reads each partition view written for its own corner. The kit's newer FF
+# views of the SIMPLE cells name their timing groups unlike the SS views, which
+# STA reports for every such arc (STA-1111).
+proc read_libraries {{corners {slow fast}}} {
+  global platform macro_masters level build project partition_master
+  suppress_message STA 1212
+  suppress_message STA 1111
+  suppress_message STA 1140
+  define_corners {*}$corners
+  foreach corner $corners {
+    set code [dict get {slow SS fast FF typical TT} $corner]
+    foreach file [cell_libraries $code] {
+      read_liberty -corner $corner $file
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+    }
+    if {$level eq "fde_top"} {
+      read_liberty -corner $corner $::env(PARTITION_DIR)/${partition_master}_$corner.lib
+    }
+  }
+}
+
+proc read_lefs {} {
+  global platform macro_masters level project partition_master
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+  }
+  if {$level eq "fde_top"} {
+    read_lef $::env(PARTITION_DIR)/$partition_master.lef
+  }
+}
+
+# ------------------------------------------------------------------------------
+#  Parasitics
+# ------------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the power grid
+# analysis, so they take the extraction rules' values.
+proc set_parasitics {} {
+  global platform top_layer
+  source $platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
+}
+
+# ------------------------------------------------------------------------------
+#  Stages
+# ------------------------------------------------------------------------------
+
+# A stage starts from the database of the one before, with both corners and
+# the level's own constraints.
+proc load_stage {name {corners {slow fast}}} {
+  global build sdc_file
+  read_libraries $corners
+  read_db $build/$name.odb
+  read_sdc $sdc_file
+  set_parasitics
+  set_dont_use [get_lib_cells $::env(DONT_USE)]
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+}
+
+# Fails the stage on a finding, with the report named.
+proc require {condition message} {
+  if {!$condition} {
+    puts "ERROR: $message"
+    exit 1
+  }
+}
+
+proc masters_named {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}

@@ -1,0 +1,34 @@
+// ============================================================================
+// fakeram_256x128.v
+// Behavioral model of the 256x128 single-port SRAM
+// ============================================================================
+
+module fakeram_256x128 (
+    input  wire         clk,
+    input  wire         ce_in,
+    input  wire         we_in,
+    input  wire [7:0]   addr_in,
+    input  wire [127:0] wd_in,
+    output reg  [127:0] rd_out
+);
+
+    reg [127:0] mem [0:255];
+
+    integer row;
+
+    // An unknown control or address corrupts the read data or the whole
+    // array, so that a control fault cannot pass unseen.
+    always @(posedge clk) begin
+        if (ce_in === 1'b1 && we_in === 1'b0 && ^addr_in !== 1'bx) begin
+            rd_out <= mem[addr_in];
+        end else if (ce_in === 1'b1 && we_in === 1'b1 && ^addr_in !== 1'bx) begin
+            mem[addr_in] <= wd_in;
+        end else if (ce_in !== 1'b0) begin
+            rd_out <= {128{1'bx}};
+            for (row = 0; row < 256; row = row + 1) begin
+                mem[row] <= {128{1'bx}};
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,393 @@
+# ==============================================================================
+#  check_floorplan.tcl : placed design against floorplan and scan targets
+# ==============================================================================
+#
+#  openroad -exit -no_init scripts/check_floorplan.tcl
+#    CHECK_LEVEL  fde_antenna or fde_top
+#    CHECK_DB     placed database
+#    CHECK_FLOW   flow settings file holding the level's top routing layer
+#    CHECK_CHAINS 1 once the chains are stitched
+
+set level    $::env(CHECK_LEVEL)
+set database $::env(CHECK_DB)
+set settings $::env(CHECK_FLOW)
+set stitched [expr {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)}]
+
+read_db $database
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set failures 0
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+proc verdict {item ok detail} {
+  global failures
+  if {$ok} {
+    puts [format "PASS  %-22s %s" $item $detail]
+  } else {
+    puts [format "FAIL  %-22s %s" $item $detail]
+    incr failures
+  }
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc box_of {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# ------------------------------------------------------------------------------
+#  Targets
+# ------------------------------------------------------------------------------
+
+set targets [dict get {
+  fde_antenna {utilization 54.0 channel 12.0 halo 2.0 top_layer M6 chains 8}
+  fde_top     {utilization 54.0 channel 12.0 halo 2.0 top_layer M7 chains 8}
+} $level]
+dict with targets {}
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set die_w [um [$die dx]]
+set die_h [um [$die dy]]
+
+set macros {}
+set cells  {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {![$master isFiller]} {
+    lappend cells $inst
+  }
+}
+
+# ------------------------------------------------------------------------------
+#  Utilization
+# ------------------------------------------------------------------------------
+
+# Standard cells with taps, plus macros, over the core area.
+set used 0.0
+foreach inst [concat $macros $cells] {
+  set master [$inst getMaster]
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+if {$level eq "fde_top"} {
+  set notch_area [expr {$die_w / 3.0 * $die_h / 2.0}]
+  set core_area [expr {$core_area - $notch_area}]
+}
+set percent [expr {100.0 * $used / $core_area}]
+verdict utilization [expr {$percent <= $utilization}] \
+  [format "%.1f%% of %.0f um2 (target at most %.1f%%)" $percent $core_area $utilization]
+
+# ------------------------------------------------------------------------------
+#  Keep-outs
+# ------------------------------------------------------------------------------
+
+# No standard cell inside a macro's halo.
+set halo_dbu [expr {round($halo * $dbu)}]
+set intruders 0
+foreach macro $macros {
+  lassign [box_of $macro] x0 y0 x1 y1
+  set keepout [list [expr {$x0 - $halo_dbu + 1}] [expr {$y0 - $halo_dbu + 1}] \
+                    [expr {$x1 + $halo_dbu - 1}] [expr {$y1 + $halo_dbu - 1}]]
+  foreach cell $cells {
+    if {[$cell getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    if {[overlap $keepout [box_of $cell]]} {
+      incr intruders
+    }
+  }
+}
+verdict keepout_halo [expr {$intruders == 0}] "$intruders cells within ${halo} um of a macro"
+
+if {$level eq "fde_top"} {
+  # The demapper's corner is blocked for placement and for every routing layer.
+  set notch [list [expr {round(2.0 * $die_w / 3.0 * $dbu)}] [expr {round($die_h / 2.0 * $dbu)}] \
+                  [$die xMax] [$die yMax]]
+  set placement_blocked 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] <= [lindex $notch 0] && [$box yMin] <= [lindex $notch 1]
+        && [$box xMax] >= [lindex $notch 2] && [$box yMax] >= [lindex $notch 3]} {
+      set placement_blocked 1
+    }
+  }
+  verdict notch_placement $placement_blocked "hard placement blockage over the notch"
+
+  set layers_blocked {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= [lindex $notch 0] && [$box yMin] <= [lindex $notch 1]
+        && [$box xMax] >= [lindex $notch 2] && [$box yMax] >= [lindex $notch 3]} {
+      lappend layers_blocked [[$box getTechLayer] getName]
+    }
+  }
+  set missing {}
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [lsearch $layers_blocked [$layer getName]] < 0} {
+      lappend missing [$layer getName]
+    }
+  }
+  verdict notch_layers [expr {[llength $missing] == 0}] "routing layers not blocked: [join $missing]"
+
+  set rows_inside 0
+  foreach row [$block getRows] {
+    if {[overlap $notch [list {*}[[$row getBBox] ll] {*}[[$row getBBox] ur]]]} {
+      incr rows_inside
+    }
+  }
+  verdict notch_rows [expr {$rows_inside == 0}] "$rows_inside rows reach into the notch"
+}
+
+# ------------------------------------------------------------------------------
+#  Pin sides
+# ------------------------------------------------------------------------------
+
+proc pin_box {bterm} {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
+    }
+  }
+  return [lindex $boxes 0]
+}
+
+proc layer_number {name} {
+  return [string range $name 1 end]
+}
+
+set wrong_side {}
+set unplaced {}
+set high_layer {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set box [pin_box $bterm]
+  if {$box eq ""} {
+    lappend unplaced $name
+    continue
+  }
+  lassign $box x0 y0 x1 y1 layer
+  if {[layer_number $layer] > [layer_number $top_layer]} {
+    lappend high_layer $name
+  }
+  set x [um [expr {($x0 + $x1) / 2}]]
+  set y [um [expr {($y0 + $y1) / 2}]]
+  if {$level eq "fde_antenna"} {
+    set ok [expr {abs($x - $die_w) < 0.5 && $y <= $die_h / 2.0}]
+  } else {
+    set notch_x [expr {2.0 * $die_w / 3.0}]
+    switch -glob $name {
+      smp_*   { set ok [expr {$x < 0.5}] }
+      eq_*    { set ok [expr {abs($x - $notch_x) < 0.5 && $y >= $die_h / 2.0}] }
+      default { set ok [expr {$y < 0.5}] }
+    }
+  }
+  if {!$ok} {
+    lappend wrong_side $name
+  }
+}
+verdict pins_placed [expr {[llength $unplaced] == 0}] "[llength $unplaced] unplaced: [lrange $unplaced 0 4]"
+if {$level eq "fde_antenna"} {
+  set rule "east edge, lower half"
+} else {
+  set rule "smp_ west, eq_ on the notch's inner edge, the rest south"
+}
+verdict pin_sides [expr {[llength $wrong_side] == 0}] \
+  "[llength $wrong_side] off their side ($rule): [lrange $wrong_side 0 4]"
+verdict pin_layers [expr {[llength $high_layer] == 0}] \
+  "[llength $high_layer] above $top_layer: [lrange $high_layer 0 4]"
+
+# ------------------------------------------------------------------------------
+#  Macro orientation and channels
+# ------------------------------------------------------------------------------
+
+# Every macro of either level has its pins on its west edge in R0, so R0 and
+# MY are the only orientations that keep the pins on a vertical edge.
+set bad_orient {}
+foreach macro $macros {
+  set master [[$macro getMaster] getName]
+  set orient [$macro getOrient]
+  if {$level eq "fde_top" && $master eq "fde_antenna"} {
+    continue
+  }
+  if {$orient ni {R0 MY}} {
+    lappend bad_orient "[$macro getName]:$orient"
+  }
+}
+verdict macro_orient [expr {[llength $bad_orient] == 0}] "[llength $bad_orient] not R0 or MY: [lrange $bad_orient 0 3]"
+
+if {$level eq "fde_antenna"} {
+  # Banks stand in back-to-back pairs: an R0 bank abutted on its east side by
+  # an MY bank, so that both pin edges face outward.
+  set pairs 0
+  set banks {}
+  foreach macro $macros {
+    if {[[$macro getMaster] getName] eq "fakeregfile_128x64"} {
+      lappend banks $macro
+    }
+  }
+  foreach west $banks {
+    foreach east $banks {
+      if {[$west getOrient] eq "R0" && [$east getOrient] eq "MY"
+          && [[$west getBBox] xMax] == [[$east getBBox] xMin]
+          && [[$west getBBox] yMin] == [[$east getBBox] yMin]} {
+        incr pairs
+      }
+    }
+  }
+  verdict bank_pairs [expr {$pairs == 4}] "$pairs of 4 back-to-back bank pairs"
+
+  # The strip of one channel width in front of each pin edge holds no macro
+  # and stays inside the core, so the pins face logic.
+  set channel_dbu [expr {round($channel * $dbu)}]
+  set blocked {}
+  foreach macro $macros {
+    lassign [box_of $macro] x0 y0 x1 y1
+    if {[$macro getOrient] eq "MY"} {
+      set front [list $x1 $y0 [expr {$x1 + $channel_dbu}] $y1]
+    } else {
+      set front [list [expr {$x0 - $channel_dbu}] $y0 $x0 $y1]
+    }
+    # place_macro snaps to the macro's pin grid, which may take up to 0.3 um.
+    set snap [expr {round(0.3 * $dbu)}]
+    set ok [expr {[lindex $front 0] >= [$core xMin] - $snap && [lindex $front 2] <= [$core xMax] + $snap}]
+    foreach other $macros {
+      if {$other ne $macro && [overlap $front [box_of $other]]} {
+        set ok 0
+      }
+    }
+    if {!$ok} {
+      lappend blocked [$macro getName]
+    }
+  }
+  verdict pin_channels [expr {[llength $blocked] == 0}] \
+    "[llength $blocked] macros without ${channel} um in front of their pins: [lrange $blocked 0 2]"
+} else {
+  # Partition orientations of the plan, by square.
+  set expected {0 R0 1 MY 2 R0 3 R0}
+  set wrong {}
+  set boxes {}
+  foreach macro $macros {
+    if {[[$macro getMaster] getName] ne "fde_antenna"} {
+      continue
+    }
+    if {[regexp {u_antenna([0-3])} [$macro getName] -> index]} {
+      dict set boxes $index [box_of $macro]
+      if {[$macro getOrient] ne [dict get $expected $index]} {
+        lappend wrong "u_antenna$index:[$macro getOrient]"
+      }
+    }
+  }
+  verdict partitions [expr {[dict size $boxes] == 4 && [llength $wrong] == 0}] \
+    "[dict size $boxes] of 4 placed, wrong orientation: $wrong"
+
+  # Plain channels between neighbouring partitions are at most one channel
+  # wide, and partition 2 keeps exactly one channel to the notch.
+  if {[dict size $boxes] == 4} {
+    set gaps {}
+    foreach {a b axis} {0 3 y 0 1 x 3 2 x} {
+      lassign [dict get $boxes $a] ax0 ay0 ax1 ay1
+      lassign [dict get $boxes $b] bx0 by0 bx1 by1
+      if {$axis eq "y"} {
+        lappend gaps [um [expr {$by0 - $ay1}]]
+      } else {
+        lappend gaps [um [expr {$bx0 - $ax1}]]
+      }
+    }
+    set widest [tcl::mathfunc::max {*}$gaps]
+    verdict channels [expr {$widest <= $channel + 0.01}] \
+      "partition gaps [join [lmap g $gaps {format %.2f $g}] {, }] um (at most $channel)"
+    lassign [dict get $boxes 2] x0 y0 x1 y1
+    set notch_gap [expr {2.0 * $die_w / 3.0 - [um $x1]}]
+    verdict notch_channel [expr {abs($notch_gap - $channel) < 0.6}] \
+      [format "partition 2 to the notch %.2f um (target %.1f)" $notch_gap $channel]
+  }
+}
+
+# ------------------------------------------------------------------------------
+#  Routing layers
+# ------------------------------------------------------------------------------
+
+set text [read [open $settings]]
+set found [regexp "$level (M\[0-9\])" $text -> flow_layer]
+verdict flow_top_layer [expr {$found && $flow_layer eq $top_layer}] \
+  "flow setting [expr {$found ? $flow_layer : {missing}}] (target $top_layer)"
+
+# ------------------------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------------------------
+
+# Every flip-flop but the reset synchronizers' is a scan flop, and once the
+# chains are stitched each scan_in[c] reaches scan_out[c].
+set plain {}
+set scan_flops {}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    lappend scan_flops $inst
+  } elseif {[string match DFF* $master] && ![string match *u_reset_* [$inst getName]]} {
+    lappend plain [$inst getName]
+  }
+}
+verdict scan_swap [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
+  "[llength $scan_flops] scan flops, [llength $plain] plain: [lrange $plain 0 2]"
+
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[[0-9]+\]$} [$bterm getName]]} {
+    incr ports
+  }
+}
+verdict scan_ports [expr {$ports == 2 * $chains}] "$ports scan_in/scan_out bits (target [expr {2 * $chains}])"
+
+if {$stitched} {
+  set complete 0
+  for {set c 0} {$c < $chains} {incr c} {
+    set net [[$block findBTerm "scan_in\[$c\]"] getNet]
+    set length 0
+    while {$net ne "NULL"} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+          set flop [$iterm getInst]
+          set next [[$flop findITerm QN] getNet]
+          incr length
+          break
+        }
+      }
+      if {$next eq "NULL"} {
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getName] eq "scan_out\[$c\]"} {
+            incr complete
+          }
+        }
+        break
+      }
+      set net $next
+      if {$length > [llength $scan_flops]} {
+        break
+      }
+    }
+  }
+  verdict chains [expr {$complete == $chains}] "$complete of $chains chains run from scan_in to scan_out"
+} else {
+  puts "SKIP  chains                 not stitched at this stage"
+}
+
+puts "floorplan check: $failures failed"
+exit [expr {$failures ? 1 : 0}]

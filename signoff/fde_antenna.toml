@@ -1,0 +1,46 @@
+# ==============================================================================
+# fde_antenna.toml: sign-off configuration of the antenna partition
+# ==============================================================================
+include  = "signoff/fde_antenna.limits.toml"
+design   = "designs/fde_antenna.json"
+patience = 4
+
+[files]
+synth = "build/fde_antenna/1_synth.v"
+odb   = "build/fde_antenna/6_final.odb"
+gds   = "build/fde_antenna/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/fde_antenna.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fde_antenna.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched by location after placement"

@@ -1,0 +1,52 @@
+# ==============================================================================
+# fde_top.toml: sign-off configuration of the top level
+# ==============================================================================
+include  = "signoff/fde_top.limits.toml"
+design   = "design.json"
+patience = 6
+
+[files]
+synth = "build/fde_top/1_synth.v"
+odb   = "build/fde_top/6_final.odb"
+gds   = "build/fde_top/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fde_antenna"
+lef   = "build/fde_antenna/fde_antenna.lef"
+gds   = "build/fde_antenna/6_final.gds"
+lib   = { slow = "build/fde_antenna/fde_antenna_slow.lib", typical = "build/fde_antenna/fde_antenna_typical.lib", fast = "build/fde_antenna/fde_antenna_fast.lib" }
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/fde_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fde_top.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched by location after placement"

@@ -1,0 +1,1774 @@
+// ============================================================================
+// fde_top_tb.sv
+// Self-checking top-level testbench of fde_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module fde_top_tb;
+
+    // ========================================================================
+    // Register map
+    // ========================================================================
+
+    localparam logic [5:0]  REG_ID         = 6'h00;
+    localparam logic [5:0]  REG_CTRL       = 6'h01;
+    localparam logic [5:0]  REG_STATUS     = 6'h02;
+    localparam logic [5:0]  REG_NOISE_VAR  = 6'h03;
+    localparam logic [5:0]  REG_EST_SHIFT  = 6'h04;
+    localparam logic [5:0]  REG_TWD_ADDR   = 6'h05;
+    localparam logic [5:0]  REG_TWD_DATA   = 6'h06;
+    localparam logic [5:0]  REG_BLOCKS_IN  = 6'h07;
+    localparam logic [5:0]  REG_BLOCKS_OUT = 6'h08;
+    localparam logic [5:0]  REG_UNMAPPED   = 6'h2a;
+
+    localparam logic [31:0] ID_VALUE       = 32'h4644_4531;
+
+    localparam int          STATUS_CORE_RESET    = 0;
+    localparam int          STATUS_IDLE          = 1;
+    localparam int          STATUS_WEIGHTS_VALID = 2;
+    localparam int          STATUS_FLUSHING      = 3;
+
+    localparam real         CFG_PERIOD_NS        = 10.0;
+    localparam real         CORE_RESET_MIN_NS    = 4.0 * CFG_PERIOD_NS;
+    localparam real         CFG_RESET_MIN_NS     = 3.0 * CFG_PERIOD_NS;
+
+    localparam int          MAX_LINES            = 32768;
+    localparam int          MAX_BLOCKS           = 64;
+    localparam int          HOST_TIMEOUT         = 4000;
+
+    // ========================================================================
+    // Run options
+    // ========================================================================
+
+    string       test_name      = "";
+    int unsigned seed           = 1;
+    real         core_period_ns = 1.176;
+    real         cfg_phase_ns   = 3.3;
+    real         watchdog_us    = 400.0;
+    int          max_failures   = 4;
+    int          failures       = 0;
+    bit          trace_cfg      = 1'b0;
+    bit          keep_going     = 1'b0;
+    bit          trace_queues   = 1'b0;
+
+    // ========================================================================
+    // Clocks
+    // ========================================================================
+
+    logic clk_core = 1'b0;
+    logic clk_cfg  = 1'b0;
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("period_ns=%f", core_period_ns));
+        void'($value$plusargs("watchdog_us=%f", watchdog_us));
+        void'($value$plusargs("max_failures=%d", max_failures));
+        trace_cfg  = $test$plusargs("trace_cfg");
+        keep_going   = $test$plusargs("keep_going");
+        trace_queues = $test$plusargs("trace_queues");
+        void'($urandom(seed));
+        cfg_phase_ns = 0.5 + ($urandom_range(900) / 100.0);
+        fork
+            forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+            begin
+                #(cfg_phase_ns);
+                forever #(CFG_PERIOD_NS / 2.0) clk_cfg = ~clk_cfg;
+            end
+        join_none
+    end
+
+    longint unsigned core_cycle = 0;
+
+    always @(posedge clk_core) core_cycle <= core_cycle + 1;
+
+    // ========================================================================
+    // Design under test
+    // ========================================================================
+
+    logic          rst_core_n  = 1'b1;
+    logic          rst_cfg_n   = 1'b1;
+
+    logic [3:0]    smp_valid   = '0;
+    wire  [3:0]    smp_ready;
+    logic [95:0]   smp_data    = '0;
+
+    logic          est_valid   = 1'b0;
+    wire           est_ready;
+    logic [1:0]    est_antenna = '0;
+    logic [7:0]    est_addr    = '0;
+    logic [127:0]  est_data    = '0;
+
+    wire           eq_valid;
+    logic          eq_ready    = 1'b0;
+    wire  [31:0]   eq_data;
+    wire           eq_first;
+    wire           eq_last;
+
+    logic          cfg_req     = 1'b0;
+    logic          cfg_we      = 1'b0;
+    logic [5:0]    cfg_addr    = '0;
+    logic [31:0]   cfg_wdata   = '0;
+    wire  [31:0]   cfg_rdata;
+    wire           cfg_ack;
+
+    logic          scan_en     = 1'b0;
+    logic [7:0]    scan_in     = '0;
+    wire  [7:0]    scan_out;
+
+    fde_top dut (
+        .clk_core    (clk_core),
+        .clk_cfg     (clk_cfg),
+        .rst_core_n  (rst_core_n),
+        .rst_cfg_n   (rst_cfg_n),
+        .smp_valid   (smp_valid),
+        .smp_ready   (smp_ready),
+        .smp_data    (smp_data),
+        .est_valid   (est_valid),
+        .est_ready   (est_ready),
+        .est_antenna (est_antenna),
+        .est_addr    (est_addr),
+        .est_data    (est_data),
+        .eq_valid    (eq_valid),
+        .eq_ready    (eq_ready),
+        .eq_data     (eq_data),
+        .eq_first    (eq_first),
+        .eq_last     (eq_last),
+        .cfg_req     (cfg_req),
+        .cfg_we      (cfg_we),
+        .cfg_addr    (cfg_addr),
+        .cfg_wdata   (cfg_wdata),
+        .cfg_rdata   (cfg_rdata),
+        .cfg_ack     (cfg_ack),
+        .scan_en     (scan_en),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    // ========================================================================
+    // Verdict
+    // ========================================================================
+
+    function automatic string now_text();
+        return $sformatf("%0.3f ns (core cycle %0d)", $realtime, core_cycle);
+    endfunction
+
+    task automatic finish_run();
+        if (failures == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL test=%s: %0d failure(s), first one above", test_name, failures);
+        $finish;
+    endtask
+
+    // With +keep_going the run carries on after max_failures, printing no
+    // more of them, so that a figure can still be read while debugging.
+    task automatic fail(input string reason);
+        failures++;
+        if (failures <= max_failures)
+            $display("BENCH FAIL test=%s at %s: %s", test_name, now_text(), reason);
+        if (failures >= max_failures && !keep_going)
+            finish_run();
+    endtask
+
+    function automatic void note(input string text);
+        $display("[%0.3f ns] %s", $realtime, text);
+    endfunction
+
+    initial begin : watchdog
+        #1;
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: test did not finish within %0.1f us", watchdog_us));
+        finish_run();
+    end
+
+    // ========================================================================
+    // Reset monitors
+    // ========================================================================
+
+    // Checks are armed by the first reset that the bench drives, so that
+    // nothing is judged before a reset has acted.
+    bit         checks_armed      = 1'b0;
+    int         core_reset_count  = 0;
+    int         cfg_reset_count   = 0;
+    realtime    core_reset_fall   = 0;
+    realtime    core_reset_rise   = 0;
+    realtime    cfg_reset_rise    = 0;
+
+    always @(negedge rst_core_n) begin
+        core_reset_count++;
+        core_reset_fall = $realtime;
+    end
+
+    always @(posedge rst_core_n) core_reset_rise = $realtime;
+
+    always @(negedge rst_cfg_n) cfg_reset_count++;
+
+    always @(posedge rst_cfg_n) cfg_reset_rise = $realtime;
+
+    always @(posedge clk_core) begin
+        if (checks_armed && !rst_core_n) begin
+            if (smp_ready !== 4'b0000)
+                fail($sformatf("smp_ready = %b while rst_core_n is low", smp_ready));
+            if (est_ready !== 1'b0)
+                fail("est_ready high while rst_core_n is low");
+            if (eq_valid !== 1'b0)
+                fail("eq_valid high while rst_core_n is low");
+        end
+    end
+
+    always @(posedge clk_cfg) begin
+        if (checks_armed && !rst_cfg_n && cfg_ack !== 1'b0)
+            fail("cfg_ack high while rst_cfg_n is low");
+    end
+
+    task automatic pulse_core_reset(input real length_ns);
+        checks_armed = 1'b1;
+        rst_core_n = 1'b0;
+        #(length_ns);
+        rst_core_n = 1'b1;
+    endtask
+
+    task automatic pulse_cfg_reset(input real length_ns);
+        checks_armed = 1'b1;
+        rst_cfg_n = 1'b0;
+        #(length_ns);
+        rst_cfg_n = 1'b1;
+    endtask
+
+    task automatic pulse_both_resets(input real core_ns, input real cfg_ns);
+        checks_armed = 1'b1;
+        rst_core_n = 1'b0;
+        rst_cfg_n  = 1'b0;
+        fork
+            begin #(core_ns); rst_core_n = 1'b1; end
+            begin #(cfg_ns);  rst_cfg_n  = 1'b1; end
+        join
+    endtask
+
+    // ========================================================================
+    // Register port host
+    // ========================================================================
+
+    typedef enum logic [1:0] {HOST_IDLE, HOST_REQUEST, HOST_RELEASE} host_state_t;
+
+    host_state_t host_state      = HOST_IDLE;
+    bit          host_pending    = 1'b0;
+    bit          host_op_we      = 1'b0;
+    logic [5:0]  host_op_addr    = '0;
+    logic [31:0] host_op_wdata   = '0;
+    logic [31:0] host_op_rdata   = '0;
+    bit          host_op_aborted = 1'b0;
+    int unsigned host_issued     = 0;
+    int unsigned host_done       = 0;
+    int          host_wait       = 0;
+    realtime     host_req_time   = 0;
+    realtime     host_ack_time   = 0;
+    int unsigned host_req_count  = 0;
+
+    // The host is an agent of the clk_cfg domain: its reset drops the request
+    // and abandons the access, which the bench then reports as aborted.
+    always @(posedge clk_cfg) begin
+        if (!rst_cfg_n) begin
+            cfg_req <= 1'b0;
+            if (host_state != HOST_IDLE) begin
+                host_op_aborted = 1'b1;
+                host_state      = HOST_IDLE;
+                host_done++;
+            end
+        end else begin
+            case (host_state)
+                HOST_IDLE: begin
+                    if (host_pending) begin
+                        if (cfg_ack)
+                            host_wait++;
+                        else begin
+                            host_pending  = 1'b0;
+                            cfg_req      <= 1'b1;
+                            cfg_we       <= host_op_we;
+                            cfg_addr     <= host_op_addr;
+                            cfg_wdata    <= host_op_we ? host_op_wdata : $urandom;
+                            host_req_time = $realtime;
+                            host_req_count++;
+                            host_wait     = 0;
+                            host_state    = HOST_REQUEST;
+                        end
+                        if (host_wait > HOST_TIMEOUT)
+                            fail("register port: cfg_ack never fell before a new access");
+                    end
+                end
+                HOST_REQUEST: begin
+                    if (cfg_ack) begin
+                        host_op_rdata = cfg_rdata;
+                        host_ack_time = $realtime;
+                        cfg_req      <= 1'b0;
+                        host_wait     = 0;
+                        host_state    = HOST_RELEASE;
+                    end else if (++host_wait > HOST_TIMEOUT) begin
+                        fail($sformatf("register port: no cfg_ack for %s of address 0x%02h within %0d clk_cfg cycles",
+                                       host_op_we ? "write" : "read", host_op_addr, HOST_TIMEOUT));
+                        host_wait = 0;
+                    end
+                end
+                HOST_RELEASE: begin
+                    if (!cfg_ack) begin
+                        if (trace_cfg)
+                            note($sformatf("cfg %s 0x%02h data 0x%08h, request at %0.3f ns, acknowledge at %0.3f ns",
+                                           host_op_we ? "write" : "read ", host_op_addr,
+                                           host_op_we ? host_op_wdata : host_op_rdata, host_req_time, host_ack_time));
+                        host_state = HOST_IDLE;
+                        host_done++;
+                    end else if (++host_wait > HOST_TIMEOUT) begin
+                        fail("register port: cfg_ack stays high after cfg_req fell");
+                        host_wait = 0;
+                    end
+                end
+                default: host_state = HOST_IDLE;
+            endcase
+        end
+    end
+
+    task automatic cfg_start(input bit we, input logic [5:0] addr, input logic [31:0] data);
+        wait (host_state == HOST_IDLE && !host_pending && host_done == host_issued);
+        host_op_we      = we;
+        host_op_addr    = addr;
+        host_op_wdata   = data;
+        host_op_aborted = 1'b0;
+        host_issued++;
+        host_pending    = 1'b1;
+    endtask
+
+    task automatic cfg_finish(output logic [31:0] rdata, output bit aborted);
+        wait (host_done == host_issued);
+        rdata   = host_op_rdata;
+        aborted = host_op_aborted;
+    endtask
+
+    task automatic cfg_write(input logic [5:0] addr, input logic [31:0] data);
+        logic [31:0] unused;
+        bit          aborted;
+        cfg_start(1'b1, addr, data);
+        cfg_finish(unused, aborted);
+        if (aborted)
+            fail($sformatf("register write of 0x%02h aborted", addr));
+    endtask
+
+    task automatic cfg_read(input logic [5:0] addr, output logic [31:0] data);
+        bit aborted;
+        cfg_start(1'b0, addr, '0);
+        cfg_finish(data, aborted);
+        if (aborted)
+            fail($sformatf("register read of 0x%02h aborted", addr));
+    endtask
+
+    task automatic expect_register(input logic [5:0] addr, input logic [31:0] value, input string what);
+        logic [31:0] data;
+        cfg_read(addr, data);
+        if (data !== value)
+            fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, addr, data, value));
+    endtask
+
+    task automatic read_status(output logic [31:0] status);
+        cfg_read(REG_STATUS, status);
+    endtask
+
+    task automatic report_status(input string what);
+        logic [31:0] status;
+        logic [31:0] blocks_in_count;
+        logic [31:0] blocks_out_count;
+        read_status(status);
+        cfg_read(REG_BLOCKS_IN, blocks_in_count);
+        cfg_read(REG_BLOCKS_OUT, blocks_out_count);
+        note($sformatf("%s: STATUS 0x%08h, BLOCKS_IN %0d, BLOCKS_OUT %0d", what, status,
+                       blocks_in_count, blocks_out_count));
+    endtask
+
+    task automatic wait_status(input int bit_index, input bit value, input int timeout_us, input string what);
+        logic [31:0] status;
+        realtime     limit;
+        limit = $realtime + timeout_us * 1000.0;
+        forever begin
+            read_status(status);
+            if (status[bit_index] == value)
+                break;
+            if ($realtime > limit) begin
+                fail($sformatf("%s: STATUS[%0d] not %0d after %0d us (STATUS 0x%08h)",
+                               what, bit_index, value, timeout_us, status));
+                break;
+            end
+        end
+    endtask
+
+    function automatic logic [31:0] ctrl_value(input bit run, input bit mode, input int log2n, input bit flush);
+        return {23'd0, flush, log2n[3:0], 2'b00, mode, run};
+    endfunction
+
+    // ========================================================================
+    // Estimate source
+    // ========================================================================
+
+    logic [127:0] est_words [0:1023];
+    int           est_count = 0;
+    int           est_next  = 0;
+    bit           est_restart = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (est_valid && est_ready)
+            est_next++;
+        if (est_restart) begin
+            est_restart = 1'b0;
+            est_next    = 0;
+        end
+        if (est_next < est_count) begin
+            est_valid   <= 1'b1;
+            est_antenna <= est_next[9:8];
+            est_addr    <= est_next[7:0];
+            est_data    <= est_words[est_next];
+        end else begin
+            est_valid   <= 1'b0;
+        end
+    end
+
+    // Starts a load of all 4 x 256 words. The valid is raised at the next
+    // edge whether or not the core is in reset.
+    task automatic est_start();
+        est_count   = 1024;
+        est_restart = 1'b1;
+        @(posedge clk_core);
+    endtask
+
+    task automatic est_wait(input int timeout_us);
+        realtime limit;
+        limit = $realtime + timeout_us * 1000.0;
+        while (est_next < est_count) begin
+            @(posedge clk_core);
+            if ($realtime > limit) begin
+                fail($sformatf("estimate load stalled at word %0d of %0d", est_next, est_count));
+                break;
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // Sample sources
+    // ========================================================================
+
+    // Each antenna keeps its own queue: samples from smp_accepted[a] up to
+    // smp_arrived[a] have arrived and wait for smp_ready[a]. Arrivals come
+    // all at once (rate 0) or at a fixed rate shared by the four antennas,
+    // as from one front end.
+    logic [95:0]  smp_lines [0:MAX_LINES-1];
+    int           smp_accepted   [4] = '{0, 0, 0, 0};
+    int           smp_arrived    [4] = '{0, 0, 0, 0};
+    int           smp_gap_left   [4] = '{0, 0, 0, 0};
+    int           smp_backlog_max[4] = '{0, 0, 0, 0};
+    longint       smp_backlog_at [4] = '{0, 0, 0, 0};
+    int           smp_end        = 0;
+    int           smp_limit      = 0;
+    int           smp_rate_q16   = 0;
+    int           smp_rate_acc   = 0;
+    int           smp_gap_permille = 0;
+    int           smp_gap_max    = 0;
+    int           smp_skew_max   = 0;
+    bit           smp_restart    = 1'b0;
+    bit           smp_track_backlog = 1'b0;
+
+    always @(posedge clk_core) begin
+        int lowest;
+        int highest;
+
+        for (int a = 0; a < 4; a++)
+            if (smp_valid[a] && smp_ready[a])
+                smp_accepted[a]++;
+
+        if (smp_restart) begin
+            smp_restart = 1'b0;
+            for (int a = 0; a < 4; a++) begin
+                smp_accepted[a]    = 0;
+                smp_arrived[a]     = 0;
+                smp_gap_left[a]    = 0;
+                smp_backlog_max[a] = 0;
+            end
+            smp_rate_acc = 0;
+            smp_skew_max = 0;
+            smp_valid   <= 4'b0000;
+        end else begin
+            // arrivals
+            if (smp_rate_q16 == 0) begin
+                for (int a = 0; a < 4; a++)
+                    smp_arrived[a] = smp_end;
+            end else begin
+                smp_rate_acc += smp_rate_q16;
+                while (smp_rate_acc >= 65536) begin
+                    smp_rate_acc -= 65536;
+                    for (int a = 0; a < 4; a++)
+                        if (smp_arrived[a] < smp_end)
+                            smp_arrived[a]++;
+                end
+            end
+
+            // offer
+            for (int a = 0; a < 4; a++) begin
+                if (smp_valid[a] && !smp_ready[a]) begin
+                    // hold until transferred
+                end else if (smp_gap_left[a] > 0) begin
+                    smp_gap_left[a]--;
+                    smp_valid[a] <= 1'b0;
+                end else if (smp_gap_permille > 0 && $urandom_range(999) < smp_gap_permille) begin
+                    smp_gap_left[a] = $urandom_range(smp_gap_max, 1) - 1;
+                    smp_valid[a] <= 1'b0;
+                end else if (smp_accepted[a] < smp_arrived[a] && smp_accepted[a] < smp_limit) begin
+                    smp_valid[a]           <= 1'b1;
+                    smp_data[24*a +: 24]   <= smp_lines[smp_accepted[a]][24*a +: 24];
+                end else begin
+                    smp_valid[a] <= 1'b0;
+                end
+            end
+
+            // queue statistics
+            lowest  = smp_accepted[0];
+            highest = smp_accepted[0];
+            for (int a = 0; a < 4; a++) begin
+                if (smp_track_backlog && smp_arrived[a] - smp_accepted[a] > smp_backlog_max[a]) begin
+                    smp_backlog_max[a] = smp_arrived[a] - smp_accepted[a];
+                    smp_backlog_at[a]  = longint'(core_cycle);
+                end
+                if (smp_accepted[a] < lowest)
+                    lowest = smp_accepted[a];
+                if (smp_accepted[a] > highest)
+                    highest = smp_accepted[a];
+            end
+            if (highest - lowest > smp_skew_max)
+                smp_skew_max = highest - lowest;
+        end
+    end
+
+    task automatic sources_restart();
+        smp_end      = 0;
+        smp_limit    = 0;
+        smp_restart  = 1'b1;
+        @(posedge clk_core);
+        @(posedge clk_core);
+    endtask
+
+    function automatic bit all_accepted(input int count);
+        for (int a = 0; a < 4; a++)
+            if (smp_accepted[a] < count)
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    task automatic wait_accepted(input int count, input int timeout_us, input string what);
+        realtime limit;
+        limit = $realtime + timeout_us * 1000.0;
+        while (!all_accepted(count)) begin
+            @(posedge clk_core);
+            if ($realtime > limit) begin
+                fail($sformatf("%s: samples accepted %0d %0d %0d %0d, waiting for %0d; %0d blocks out, smp_ready %b",
+                               what, smp_accepted[0], smp_accepted[1], smp_accepted[2],
+                               smp_accepted[3], count, blocks_out, smp_ready));
+                report_status(what);
+                break;
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // Output sink and checker
+    // ========================================================================
+
+    typedef struct packed {
+        logic [31:0] data;
+        logic        first;
+        logic        last;
+        logic [15:0] block;
+        logic [15:0] index;
+    } expect_t;
+
+    expect_t      expected [$];
+    string        expected_scenario = "";
+    longint       first_cycle [$];
+    int           blocks_out         = 0;
+    int           eq_stall_left      = 0;
+    int           eq_low_permille    = 0;
+    int           eq_low_max         = 0;
+    int           eq_low_left        = 0;
+    bit           eq_hold            = 1'b0;
+    logic [33:0]  eq_held            = '0;
+    int           eq_hold_resets     = 0;
+    bit           eq_valid_forbidden = 1'b0;
+    int           eq_blocked         = 0;
+    bit           eq_stall_armed     = 1'b0;
+    int           eq_stall_block     = 0;
+    int           eq_stall_length    = 0;
+    int           eq_blocked_max     = 0;
+
+    always @(posedge clk_core) begin
+        expect_t item;
+
+        // stream rule: valid holds with unchanged data until transferred
+        if (checks_armed && eq_hold && rst_core_n && core_reset_count == eq_hold_resets) begin
+            if (!eq_valid)
+                fail("eq_valid fell before the value was transferred");
+            else if ({eq_data, eq_first, eq_last} !== eq_held)
+                fail($sformatf("eq_ value changed while eq_ready was low: %h first %b last %b became %h first %b last %b",
+                               eq_held[33:2], eq_held[1], eq_held[0], eq_data, eq_first, eq_last));
+        end
+
+        if (checks_armed && eq_valid_forbidden && eq_valid)
+            fail($sformatf("spurious eq_valid with no block in the design: eq_data %h first %b last %b",
+                           eq_data, eq_first, eq_last));
+
+        if (checks_armed && eq_valid && eq_ready) begin
+            if (expected.size() == 0) begin
+                fail($sformatf("spurious eq_ output %h first %b last %b with no value expected",
+                               eq_data, eq_first, eq_last));
+            end else begin
+                item = expected.pop_front();
+                if (eq_data !== item.data || eq_first !== item.first || eq_last !== item.last)
+                    fail($sformatf("%s block %0d address %0d: expected %h first %b last %b, got %h first %b last %b",
+                                   expected_scenario, item.block, item.index, item.data, item.first, item.last,
+                                   eq_data, eq_first, eq_last));
+                if (item.first) begin
+                    first_cycle.push_back(longint'(core_cycle));
+                    if (trace_queues)
+                        note($sformatf("block %0d out, queues %0d %0d %0d %0d", item.block,
+                                       smp_arrived[0] - smp_accepted[0], smp_arrived[1] - smp_accepted[1],
+                                       smp_arrived[2] - smp_accepted[2], smp_arrived[3] - smp_accepted[3]));
+                end
+                if (item.last)
+                    blocks_out++;
+            end
+        end
+
+        // longest wait of a valid output on eq_ready
+        if (eq_valid && !eq_ready && rst_core_n)
+            eq_blocked++;
+        else
+            eq_blocked = 0;
+        if (eq_blocked > eq_blocked_max)
+            eq_blocked_max = eq_blocked;
+
+        eq_hold        = eq_valid && !eq_ready && rst_core_n;
+        eq_held        = {eq_data, eq_first, eq_last};
+        eq_hold_resets = core_reset_count;
+
+        // next eq_ready
+        if (eq_stall_armed && first_cycle.size() > eq_stall_block) begin
+            eq_stall_armed = 1'b0;
+            eq_stall_left  = eq_stall_length;
+        end
+        if (eq_stall_left > 0) begin
+            eq_stall_left--;
+            eq_ready <= 1'b0;
+        end else if (eq_low_left > 0) begin
+            eq_low_left--;
+            eq_ready <= 1'b0;
+        end else if (eq_low_permille > 0 && $urandom_range(999) < eq_low_permille) begin
+            eq_low_left = $urandom_range(eq_low_max, 1) - 1;
+            eq_ready <= 1'b0;
+        end else begin
+            eq_ready <= 1'b1;
+        end
+    end
+
+    task automatic outputs_discard();
+        expected.delete();
+        first_cycle.delete();
+    endtask
+
+    task automatic wait_outputs(input int timeout_us, input string what);
+        realtime limit;
+        limit = $realtime + timeout_us * 1000.0;
+        while (expected.size() > 0) begin
+            @(posedge clk_core);
+            if ($realtime > limit) begin
+                fail($sformatf("%s: %0d values still missing, next is %s block %0d address %0d",
+                               what, expected.size(), expected_scenario, expected[0].block, expected[0].index));
+                report_status(what);
+                break;
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // Scenario vectors
+    // ========================================================================
+
+    logic [31:0]  twiddle_words [0:255];
+    logic [31:0]  scenario_cfg  [0:MAX_BLOCKS+4];
+    logic [31:0]  eq_lines      [0:MAX_LINES-1];
+
+    string        scenario_name     = "";
+    bit           scenario_mode     = 1'b0;
+    logic [31:0]  scenario_noise    = '0;
+    logic [31:0]  scenario_shift    = '0;
+    int           scenario_blocks   = 0;
+    int           scenario_total    = 0;
+    int           scenario_log2n  [MAX_BLOCKS];
+    int           scenario_offset [MAX_BLOCKS];
+    bit           twiddles_loaded   = 1'b0;
+
+    function automatic bit file_exists(input string path);
+        int fd;
+        fd = $fopen(path, "r");
+        if (fd == 0)
+            return 1'b0;
+        $fclose(fd);
+        return 1'b1;
+    endfunction
+
+    task automatic read_vectors(input string path, output bit ok);
+        ok = file_exists(path);
+        if (!ok)
+            fail($sformatf("vector file %s is missing, so this check cannot run", path));
+    endtask
+
+    task automatic load_twiddles_file();
+        bit ok;
+        read_vectors("tests/cases/twiddle.hex", ok);
+        if (ok)
+            $readmemh("tests/cases/twiddle.hex", twiddle_words);
+        else
+            finish_run();
+    endtask
+
+    task automatic load_scenario(input string name);
+        string base;
+        bit    ok;
+        bit    all_ok;
+        base   = {"tests/cases/sys_", name};
+        all_ok = 1'b1;
+        read_vectors({base, ".cfg.hex"}, ok); all_ok &= ok;
+        read_vectors({base, ".smp.hex"}, ok); all_ok &= ok;
+        read_vectors({base, ".est.hex"}, ok); all_ok &= ok;
+        read_vectors({base, ".eq.hex"},  ok); all_ok &= ok;
+        if (!all_ok)
+            finish_run();
+
+        for (int i = 0; i <= MAX_BLOCKS + 4; i++)
+            scenario_cfg[i] = '0;
+        $readmemh({base, ".cfg.hex"}, scenario_cfg);
+        $readmemh({base, ".smp.hex"}, smp_lines);
+        $readmemh({base, ".est.hex"}, est_words);
+        $readmemh({base, ".eq.hex"},  eq_lines);
+
+        scenario_name   = name;
+        scenario_mode   = scenario_cfg[0][0];
+        scenario_noise  = scenario_cfg[1];
+        scenario_shift  = scenario_cfg[2];
+        scenario_blocks = int'(scenario_cfg[3]);
+        scenario_total  = int'(scenario_cfg[4]);
+        if (scenario_blocks < 1 || scenario_blocks > MAX_BLOCKS || scenario_total > MAX_LINES) begin
+            fail($sformatf("scenario %s: %0d blocks, %0d samples do not fit the bench",
+                           name, scenario_blocks, scenario_total));
+            finish_run();
+        end
+        for (int b = 0; b < scenario_blocks; b++) begin
+            scenario_log2n[b]  = int'(scenario_cfg[5 + b]);
+            scenario_offset[b] = (b == 0) ? 0 : scenario_offset[b-1] + (1 << scenario_log2n[b-1]);
+        end
+        if (scenario_offset[scenario_blocks-1] + (1 << scenario_log2n[scenario_blocks-1]) != scenario_total) begin
+            fail($sformatf("scenario %s: block sizes do not add up to %0d samples", name, scenario_total));
+            finish_run();
+        end
+        note($sformatf("scenario %s: mode %0d, %0d blocks, %0d samples per antenna",
+                       name, scenario_mode, scenario_blocks, scenario_total));
+    endtask
+
+    // Queues the expected output of blocks first .. first + count - 1.
+    task automatic expect_blocks(input int first, input int count);
+        expect_t item;
+        expected_scenario = scenario_name;
+        for (int b = first; b < first + count; b++) begin
+            for (int i = 0; i < (1 << scenario_log2n[b]); i++) begin
+                item.data  = eq_lines[scenario_offset[b] + i];
+                item.first = (i == 0);
+                item.last  = (i == (1 << scenario_log2n[b]) - 1);
+                item.block = b[15:0];
+                item.index = i[15:0];
+                expected.push_back(item);
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // Test steps
+    // ========================================================================
+
+    logic [31:0]  reset_value [0:8];
+    int           blocks_since_reset = 0;
+
+    // Reads every register after the first reset. Their values are the
+    // reset values against which later core resets are judged.
+    task automatic record_reset_values();
+        for (int r = 0; r <= 8; r++)
+            if (r != REG_TWD_DATA)
+                cfg_read(r[5:0], reset_value[r]);
+        if (reset_value[REG_ID] !== ID_VALUE)
+            fail($sformatf("ID reads 0x%08h, expected 0x%08h", reset_value[REG_ID], ID_VALUE));
+        if (reset_value[REG_CTRL][0] !== 1'b0)
+            fail("CTRL.RUN is set after reset");
+        if (reset_value[REG_STATUS][STATUS_CORE_RESET] !== 1'b1)
+            fail("STATUS.CORE_RESET is clear after the power-up core reset");
+        if (reset_value[REG_BLOCKS_IN] !== 0 || reset_value[REG_BLOCKS_OUT] !== 0)
+            fail("block counters are not 0 after reset");
+        expect_register(REG_UNMAPPED, 32'h0, "unmapped address");
+
+        // read-only and unmapped addresses ignore writes
+        cfg_write(REG_ID, 32'h0);
+        cfg_write(REG_BLOCKS_OUT, 32'h5a5a_5a5a);
+        cfg_write(REG_UNMAPPED, 32'hffff_ffff);
+        expect_register(REG_ID,         ID_VALUE, "ID after a write");
+        expect_register(REG_BLOCKS_OUT, 32'h0,    "BLOCKS_OUT after a write");
+        expect_register(REG_UNMAPPED,   32'h0,    "unmapped address after a write");
+    endtask
+
+    task automatic expect_reset_values(input string what);
+        expect_register(REG_CTRL,       reset_value[REG_CTRL],       what);
+        expect_register(REG_NOISE_VAR,  reset_value[REG_NOISE_VAR],  what);
+        expect_register(REG_EST_SHIFT,  reset_value[REG_EST_SHIFT],  what);
+        expect_register(REG_TWD_ADDR,   reset_value[REG_TWD_ADDR],   what);
+        expect_register(REG_BLOCKS_IN,  32'h0,                       what);
+        expect_register(REG_BLOCKS_OUT, 32'h0,                       what);
+    endtask
+
+    task automatic clear_core_reset_flag();
+        logic [31:0] status;
+        cfg_write(REG_STATUS, 32'h1);
+        read_status(status);
+        if (status[STATUS_CORE_RESET] !== 1'b0)
+            fail("STATUS.CORE_RESET does not clear on a write of 1");
+    endtask
+
+    task automatic power_up();
+        #(2.0);
+        pulse_both_resets(3.0 * CORE_RESET_MIN_NS, 3.0 * CFG_RESET_MIN_NS);
+        repeat (2) @(posedge clk_cfg);
+        record_reset_values();
+        clear_core_reset_flag();
+        counts_restart();
+    endtask
+
+    task automatic write_twiddles();
+        cfg_write(REG_TWD_ADDR, 32'h0);
+        for (int m = 0; m < 256; m++)
+            cfg_write(REG_TWD_DATA, twiddle_words[m]);
+        expect_register(REG_TWD_ADDR, 32'h0, "TWD_ADDR after 256 entries");
+        twiddles_loaded = 1'b1;
+    endtask
+
+    // Writes the table (after power-up only), the estimates and the
+    // channel-inverse registers of the loaded scenario, with RUN clear.
+    task automatic configure(input bit with_estimates);
+        if (with_estimates)
+            est_start();
+        if (!twiddles_loaded) begin
+            load_twiddles_file();
+            write_twiddles();
+        end
+        cfg_write(REG_NOISE_VAR, scenario_noise);
+        cfg_write(REG_EST_SHIFT, scenario_shift);
+        if (with_estimates)
+            est_wait(200);
+        expect_register(REG_NOISE_VAR, scenario_noise, "NOISE_VAR readback");
+        expect_register(REG_EST_SHIFT, scenario_shift & 32'hf, "EST_SHIFT readback");
+    endtask
+
+    task automatic start_run();
+        cfg_write(REG_CTRL, ctrl_value(1'b1, scenario_mode, scenario_log2n[0], 1'b0));
+        expect_register(REG_CTRL, ctrl_value(1'b1, scenario_mode, scenario_log2n[0], 1'b0), "CTRL readback");
+    endtask
+
+    task automatic stop_run();
+        cfg_write(REG_CTRL, ctrl_value(1'b0, scenario_mode, scenario_log2n[scenario_blocks-1], 1'b0));
+    endtask
+
+    // Feeds every block of the loaded scenario. Where the size changes, the
+    // last sample of the block before is held until the new LOG2N has been
+    // written, and the write is made only once that block has started, so
+    // the new size applies exactly to the next block.
+    task automatic feed_scenario(input int timeout_us);
+        int change;
+        smp_end   = scenario_total;
+        smp_limit = 0;
+        change    = 1;
+        while (1) begin
+            while (change < scenario_blocks && scenario_log2n[change] == scenario_log2n[change-1])
+                change++;
+            if (change >= scenario_blocks) begin
+                smp_limit = scenario_total;
+                break;
+            end
+            smp_limit = scenario_offset[change] - 1;
+            wait_accepted(scenario_offset[change-1] + 1, timeout_us, "first sample before a size change");
+            cfg_write(REG_CTRL, ctrl_value(1'b1, scenario_mode, scenario_log2n[change], 1'b0));
+            change++;
+        end
+        wait_accepted(scenario_total, timeout_us, "all samples of the scenario");
+    endtask
+
+    task automatic flush(input int timeout_us, input string what);
+        cfg_write(REG_CTRL, ctrl_value(1'b1, scenario_mode, scenario_log2n[scenario_blocks-1], 1'b1));
+        wait_outputs(timeout_us, what);
+        wait_status(STATUS_FLUSHING, 1'b0, timeout_us, what);
+    endtask
+
+    task automatic check_block_counts(input string what);
+        expect_register(REG_BLOCKS_IN,  blocks_since_reset, {what, ", BLOCKS_IN"});
+        expect_register(REG_BLOCKS_OUT, blocks_since_reset, {what, ", BLOCKS_OUT"});
+        if (blocks_out != blocks_since_reset)
+            fail($sformatf("%s: %0d blocks left on eq_, %0d expected", what, blocks_out, blocks_since_reset));
+    endtask
+
+    // One whole scenario from an empty engine: expected output queued, all
+    // samples fed, flush, every block compared.
+    task automatic play_scenario(input int timeout_us);
+        expect_blocks(0, scenario_blocks);
+        blocks_since_reset += scenario_blocks;
+        feed_scenario(timeout_us);
+        flush(timeout_us, {"scenario ", scenario_name});
+        check_block_counts({"scenario ", scenario_name});
+    endtask
+
+    task automatic restart_traffic();
+        sources_restart();
+        outputs_discard();
+    endtask
+
+    task automatic counts_restart();
+        blocks_since_reset = 0;
+        blocks_out         = 0;
+    endtask
+
+    // ========================================================================
+    // Workload: OFDM and single-carrier throughput
+    // ========================================================================
+
+    function automatic string block_spacing();
+        string text;
+        text = "";
+        for (int b = 1; b < first_cycle.size(); b++)
+            text = {text, $sformatf(" %0d", first_cycle[b] - first_cycle[b-1])};
+        return text;
+    endfunction
+
+    function automatic string cycles_text(input longint span, input int blocks);
+        if (span % blocks == 0)
+            return $sformatf("%0d", span / blocks);
+        return $sformatf("%0.2f", real'(span) / real'(blocks));
+    endfunction
+
+    task automatic test_workload();
+        longint span;
+        int     k;
+        int     m;
+
+        power_up();
+
+        // OFDM at 1,024 points, source never empty
+        load_scenario("ofdm1024");
+        restart_traffic();
+        configure(1'b1);
+        start_run();
+        play_scenario(200);
+        if (first_cycle.size() < 7)
+            fail("workload: too few OFDM blocks for a steady-state figure");
+        else begin
+            // Block 0 follows the weight sweep and block B-1 the end of the
+            // source, so the figure spans slots in which every job is present.
+            k    = 2;
+            m    = scenario_blocks - 4;
+            span = first_cycle[k + m] - first_cycle[k];
+            $display("FIGURE symbol_cycles %s", cycles_text(span, m));
+            note($sformatf("OFDM symbol period over blocks %0d to %0d, cycles between first outputs:%s",
+                           k, k + m, block_spacing()));
+        end
+
+        // mode change to single carrier, new estimates
+        stop_run();
+        load_scenario("sc1024");
+        restart_traffic();
+        configure(1'b1);
+        start_run();
+        play_scenario(300);
+        m = (scenario_blocks - 2) / 4;
+        k = 1;
+        if (m < 2 || first_cycle.size() < k + 4 * m + 1)
+            fail("workload: too few single-carrier blocks for two whole rounds");
+        else begin
+            span = first_cycle[k + 4 * m] - first_cycle[k];
+            $display("FIGURE sc_block_cycles %s", cycles_text(span, 4 * m));
+            note($sformatf("single-carrier block period over blocks %0d to %0d, cycles between first outputs:%s",
+                           k, k + 4 * m, block_spacing()));
+        end
+        stop_run();
+    endtask
+
+    // ========================================================================
+    // Per-antenna sources at the single-carrier rate
+    // ========================================================================
+
+    task automatic test_sc_sources();
+        power_up();
+        load_scenario("sc1024");
+        restart_traffic();
+        configure(1'b1);
+        start_run();
+
+        // Arrivals start once the first sweep is done, so that the backlog
+        // reflects the steady schedule and not the wait for weights.
+        wait_status(STATUS_WEIGHTS_VALID, 1'b1, 50, "first weight sweep");
+        smp_rate_q16      = 39322;
+        smp_track_backlog = 1'b1;
+        play_scenario(300);
+        smp_track_backlog = 1'b0;
+        smp_rate_q16      = 0;
+
+        note($sformatf("largest queue per antenna %0d %0d %0d %0d, largest skew between antennas %0d",
+                       smp_backlog_max[0], smp_backlog_max[1], smp_backlog_max[2], smp_backlog_max[3],
+                       smp_skew_max));
+        for (int a = 0; a < 4; a++)
+            if (smp_backlog_max[a] > 1024)
+                fail($sformatf("antenna %0d queue reached %0d samples at core cycle %0d, more than one block (first output at cycle %0d)",
+                               a, smp_backlog_max[a], smp_backlog_at[a], first_cycle.size() > 0 ? first_cycle[0] : -1));
+        if (smp_skew_max == 0)
+            fail("the four antennas were always accepted together in single-carrier mode");
+        stop_run();
+    endtask
+
+    // ========================================================================
+    // Stalls, gaps and size changes
+    // ========================================================================
+
+    // Holds eq_ready low once the first value of a block has left, so the
+    // stall always meets a running readout.
+    task automatic long_stall_at_block(input int block, input int stall_cycles);
+        eq_stall_block  = block;
+        eq_stall_length = stall_cycles;
+        eq_stall_armed  = 1'b1;
+    endtask
+
+    // The stall must have met a waiting output for longer than one slot,
+    // else the case was not exercised.
+    task automatic check_stall_exercised(input int slot_cycles, input string what);
+        note($sformatf("%s: longest wait of eq_valid on eq_ready %0d cycles", what, eq_blocked_max));
+        if (eq_blocked_max <= slot_cycles)
+            fail($sformatf("%s: eq_ready was never low for more than a slot (%0d cycles) with an output waiting",
+                           what, slot_cycles));
+        eq_blocked_max = 0;
+    endtask
+
+    task automatic test_ofdm_stress();
+        power_up();
+        load_scenario("ofdm_sizes");
+        restart_traffic();
+        configure(1'b1);
+        start_run();
+        smp_gap_permille = 8;
+        smp_gap_max      = 40;
+        eq_low_permille  = 6;
+        eq_low_max       = 30;
+        long_stall_at_block(1, 1500);
+        play_scenario(300);
+        check_stall_exercised(1335, "OFDM size changes");
+
+        // size decrease then increase at once after a flush
+        load_scenario("ofdm64");
+        restart_traffic();
+        cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 6, 1'b0));
+        configure(1'b1);
+        start_run();
+        long_stall_at_block(1, 200);
+        play_scenario(100);
+        check_stall_exercised(81, "OFDM at 64 points");
+        load_scenario("ofdm256");
+        restart_traffic();
+        cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 8, 1'b0));
+        configure(1'b1);
+        start_run();
+        long_stall_at_block(1, 400);
+        play_scenario(100);
+        check_stall_exercised(300, "OFDM at 256 points");
+        stop_run();
+    endtask
+
+    task automatic test_sc_stress();
+        power_up();
+        load_scenario("sc64");
+        restart_traffic();
+        configure(1'b1);
+        start_run();
+        smp_gap_permille = 10;
+        smp_gap_max      = 30;
+        eq_low_permille  = 8;
+        eq_low_max       = 20;
+        long_stall_at_block(2, 250);
+        play_scenario(100);
+        check_stall_exercised(81, "single carrier at 64 points");
+
+        // size change in single carrier: flush, then the new size
+        load_scenario("sc1024");
+        restart_traffic();
+        cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, 10, 1'b0));
+        configure(1'b1);
+        start_run();
+        long_stall_at_block(5, 1800);
+        play_scenario(400);
+        check_stall_exercised(1335, "single carrier at 1,024 points");
+        stop_run();
+    endtask
+
+    // ========================================================================
+    // Reset while the clock gates are closed
+    // ========================================================================
+
+    task automatic test_idle_reset();
+        logic [31:0] status;
+
+        power_up();
+        load_scenario("ofdm64");
+        restart_traffic();
+        configure(1'b1);
+        start_run();
+        play_scenario(100);
+        stop_run();
+        wait_status(STATUS_IDLE, 1'b1, 20, "idle before the reset");
+        repeat (200) @(posedge clk_core);
+
+        // reset with every gate closed, then watch eq_ with eq_ready high
+        eq_valid_forbidden = 1'b1;
+        #($urandom_range(1000) / 1000.0 * core_period_ns);
+        pulse_core_reset(CORE_RESET_MIN_NS);
+        repeat (3000) @(posedge clk_core);
+        read_status(status);
+        if (status[STATUS_CORE_RESET] !== 1'b1)
+            fail("STATUS.CORE_RESET not set by a core reset while idle");
+        if (status[STATUS_IDLE] !== 1'b1)
+            fail("STATUS.IDLE clear after a core reset while idle");
+        expect_reset_values("after a reset while idle");
+        eq_valid_forbidden = 1'b0;
+        clear_core_reset_flag();
+
+        // Table and estimates survive the reset, so only the registers are
+        // written again.
+        counts_restart();
+        restart_traffic();
+        configure(1'b0);
+        start_run();
+        play_scenario(100);
+        stop_run();
+    endtask
+
+    // ========================================================================
+    // Resets in mid-traffic
+    // ========================================================================
+
+    bit background_active  = 1'b0;
+    bit background_running = 1'b0;
+
+    // Register reads in a loop while traffic runs, so that a reset can meet
+    // an access in flight.
+    task automatic background_reads();
+        logic [31:0] data;
+        bit          aborted;
+        logic [5:0]  addr;
+        background_running = 1'b1;
+        while (background_active) begin
+            case ($urandom_range(2))
+                0:       addr = REG_STATUS;
+                1:       addr = REG_BLOCKS_OUT;
+                default: addr = REG_ID;
+            endcase
+            cfg_start(1'b0, addr, '0);
+            cfg_finish(data, aborted);
+            if (!aborted && addr == REG_ID && data !== ID_VALUE && data !== 32'h0)
+                fail($sformatf("ID read in mid-traffic returns 0x%08h", data));
+            repeat ($urandom_range(6)) begin
+                if (!background_active)
+                    break;
+                @(posedge clk_cfg);
+            end
+        end
+        background_running = 1'b0;
+    endtask
+
+    task automatic stop_background();
+        background_active = 1'b0;
+        wait (!background_running);
+    endtask
+
+    // Starts the loaded scenario in the background and returns at a random
+    // cycle of its traffic, at a random phase of clk_core.
+    task automatic traffic_until_random_point(input int span_cycles);
+        int delay_cycles;
+        expect_blocks(0, scenario_blocks);
+        smp_end   = scenario_total;
+        smp_limit = scenario_total;
+        background_active = 1'b1;
+        fork
+            background_reads();
+        join_none
+        delay_cycles = 50 + $urandom_range(span_cycles);
+        note($sformatf("reset after %0d cycles of traffic", delay_cycles));
+        repeat (delay_cycles) @(posedge clk_core);
+        #($urandom_range(999) / 1000.0 * core_period_ns);
+    endtask
+
+    // Traffic restarted at once: estimates and samples are offered from the
+    // first cycle after the reset ends, and a register write is issued in
+    // the first clk_cfg cycle after it.
+    task automatic after_core_reset(input string what, input string next_scenario);
+        logic [31:0] data;
+        logic [31:0] status;
+        bit          aborted;
+
+        load_scenario(next_scenario);
+        restart_traffic();
+        smp_end   = scenario_total;
+        smp_limit = scenario_total;
+        est_start();
+        counts_restart();
+
+        wait (rst_core_n === 1'b1 && rst_cfg_n === 1'b1);
+        cfg_start(1'b1, REG_NOISE_VAR, scenario_noise);
+        cfg_finish(data, aborted);
+        if (aborted)
+            fail({what, ": write in the first cycle after the reset was aborted"});
+        if (host_req_time - (core_reset_rise > cfg_reset_rise ? core_reset_rise : cfg_reset_rise) > CFG_PERIOD_NS)
+            fail({what, ": bench did not issue the access in the first cycle after the reset"});
+        expect_register(REG_NOISE_VAR, scenario_noise, {what, ", write in the first cycle after the reset"});
+
+        read_status(status);
+        if (status[STATUS_CORE_RESET] !== 1'b1)
+            fail({what, ": STATUS.CORE_RESET not set"});
+        expect_register(REG_CTRL,       reset_value[REG_CTRL],      {what, ", CTRL back to its reset value"});
+        expect_register(REG_EST_SHIFT,  reset_value[REG_EST_SHIFT], {what, ", EST_SHIFT back to its reset value"});
+        expect_register(REG_BLOCKS_IN,  32'h0,                      {what, ", BLOCKS_IN"});
+        expect_register(REG_BLOCKS_OUT, 32'h0,                      {what, ", BLOCKS_OUT"});
+        clear_core_reset_flag();
+
+        est_wait(100);
+        configure(1'b0);
+        start_run();
+        expect_blocks(0, scenario_blocks);
+        blocks_since_reset = scenario_blocks;
+        wait_accepted(scenario_total, 200, {what, ", samples after the reset"});
+        flush(200, {what, ", traffic after the reset"});
+        check_block_counts({what, ", traffic after the reset"});
+        stop_run();
+    endtask
+
+    // The register host is drained before a core reset, so that the access
+    // in the first cycle after it is not delayed; accesses in flight at a
+    // core reset are covered by the sweep.
+    task automatic core_reset_in_traffic(input bit both, input real cfg_ns);
+        stop_background();
+        #($urandom_range(999) / 1000.0 * core_period_ns);
+        fork
+            if (both)
+                pulse_both_resets(CORE_RESET_MIN_NS, cfg_ns);
+            else
+                pulse_core_reset(CORE_RESET_MIN_NS);
+        join_none
+        #0.001;
+        outputs_discard();
+    endtask
+
+    task automatic test_core_reset();
+        power_up();
+        load_scenario("ofdm256");
+        restart_traffic();
+        configure(1'b1);
+        start_run();
+        traffic_until_random_point(4000);
+        core_reset_in_traffic(1'b0, 0.0);
+        after_core_reset("core reset in mid-traffic", "ofdm64");
+
+        // second reset, in single carrier
+        load_scenario("sc64");
+        restart_traffic();
+        configure(1'b1);
+        start_run();
+        traffic_until_random_point(2500);
+        core_reset_in_traffic(1'b0, 0.0);
+        after_core_reset("core reset in single carrier", "sc64");
+    endtask
+
+    task automatic test_cfg_reset();
+        logic [31:0] data;
+        bit          aborted;
+
+        power_up();
+        load_scenario("ofdm256");
+        restart_traffic();
+        configure(1'b1);
+        start_run();
+        blocks_since_reset = scenario_blocks;
+        traffic_until_random_point(4000);
+        fork
+            pulse_cfg_reset(CFG_RESET_MIN_NS);
+        join_none
+
+        // The read is issued in the first clk_cfg cycle after the reset.
+        #0.001;
+        stop_background();
+        wait (rst_cfg_n === 1'b1);
+        cfg_start(1'b0, REG_CTRL, '0);
+        cfg_finish(data, aborted);
+        if (aborted)
+            fail("read in the first cycle after a register-port reset was aborted");
+        if (data !== ctrl_value(1'b1, scenario_mode, scenario_log2n[0], 1'b0))
+            fail($sformatf("CTRL reads 0x%08h after a register-port reset, core registers must keep their values", data));
+        if (host_req_time - cfg_reset_rise > CFG_PERIOD_NS)
+            fail("bench did not issue the access in the first cycle after the register-port reset");
+        expect_register(REG_NOISE_VAR, scenario_noise, "NOISE_VAR after a register-port reset");
+        expect_register(REG_EST_SHIFT, scenario_shift & 32'hf, "EST_SHIFT after a register-port reset");
+        read_status(data);
+        if (data[STATUS_CORE_RESET] !== 1'b0)
+            fail("STATUS.CORE_RESET set by a register-port reset alone");
+
+        // traffic continues undisturbed
+        wait_accepted(scenario_total, 200, "samples across a register-port reset");
+        flush(200, "traffic across a register-port reset");
+        check_block_counts("traffic across a register-port reset");
+        stop_run();
+    endtask
+
+    task automatic test_both_reset();
+        power_up();
+        load_scenario("sc64");
+        restart_traffic();
+        configure(1'b1);
+        start_run();
+        traffic_until_random_point(3000);
+        core_reset_in_traffic(1'b1, CFG_RESET_MIN_NS);
+        after_core_reset("both resets in mid-traffic", "ofdm64");
+
+        // both at the core reset's length, OFDM to single carrier
+        load_scenario("ofdm256");
+        restart_traffic();
+        configure(1'b1);
+        start_run();
+        traffic_until_random_point(3000);
+        core_reset_in_traffic(1'b1, CORE_RESET_MIN_NS);
+        after_core_reset("both resets in OFDM", "sc64");
+    endtask
+
+    // ========================================================================
+    // Resets swept over the cycles of a register transfer
+    // ========================================================================
+
+    // Length of one unperturbed access in clk_cfg cycles, from the edge that
+    // raises cfg_req to the edge that sees cfg_ack low again.
+    task automatic transfer_cycles(output int cycles);
+        logic [31:0] data;
+        bit          aborted;
+        realtime     start;
+        cfg_start(1'b1, REG_NOISE_VAR, 32'h1234_5678);
+        wait (host_req_count > 0 && host_state != HOST_IDLE);
+        start = host_req_time;
+        cfg_finish(data, aborted);
+        cycles = int'(($realtime - start) / CFG_PERIOD_NS + 0.5) + 1;
+    endtask
+
+    // Kinds of access under the reset: 0 write of NOISE_VAR, 1 write of
+    // TWD_DATA, 2 read of ID.
+    task automatic sweep_core_reset(input int kind, input int offset, input real phase_ns);
+        logic [31:0] data;
+        logic [31:0] status;
+        bit          aborted;
+        string       what;
+
+        what = $sformatf("core reset %0.1f ns into clk_cfg cycle %0d of a %s", phase_ns, offset,
+                         kind == 0 ? "NOISE_VAR write" : kind == 1 ? "TWD_DATA write" : "ID read");
+        case (kind)
+            0:       cfg_write(REG_NOISE_VAR, 32'h0bad_0001 + offset);
+            1:       cfg_write(REG_TWD_ADDR, 32'd17 + offset);
+            default: cfg_write(REG_NOISE_VAR, 32'h0bad_0002 + offset);
+        endcase
+        clear_core_reset_flag();
+
+        case (kind)
+            0:       cfg_start(1'b1, REG_NOISE_VAR, 32'h600d_0000 + offset);
+            1:       cfg_start(1'b1, REG_TWD_DATA, twiddle_words[17 + offset]);
+            default: cfg_start(1'b0, REG_ID, '0);
+        endcase
+        wait (host_pending == 1'b0);
+        #(offset * CFG_PERIOD_NS + phase_ns);
+        fork
+            pulse_core_reset(CORE_RESET_MIN_NS);
+        join_none
+        #0.001;
+        cfg_finish(data, aborted);
+        if (aborted)
+            fail({what, ": access aborted"});
+        if (kind == 2 && data !== ID_VALUE && data !== 32'h0)
+            fail($sformatf("%s: read returns 0x%08h, expected the ID or 0", what, data));
+
+        // next access, issued in the first cycle after the reset if the
+        // access under test is already complete
+        wait (rst_core_n === 1'b1);
+        read_status(status);
+        if (status[STATUS_CORE_RESET] !== 1'b1)
+            fail($sformatf("%s: STATUS reads 0x%08h, CORE_RESET not set (reset %0.3f to %0.3f ns, STATUS read requested at %0.3f ns)",
+                           what, status, core_reset_fall, core_reset_rise, host_req_time));
+        expect_register(REG_NOISE_VAR, reset_value[REG_NOISE_VAR], {what, ", write must have no lasting effect"});
+        expect_register(REG_TWD_ADDR,  reset_value[REG_TWD_ADDR],  {what, ", TWD_ADDR back to its reset value"});
+        expect_register(REG_CTRL,      reset_value[REG_CTRL],      {what, ", CTRL back to its reset value"});
+        cfg_write(REG_EST_SHIFT, 32'h5);
+        expect_register(REG_EST_SHIFT, 32'h5, {what, ", access after the reset"});
+    endtask
+
+    task automatic test_core_reset_sweep();
+        int  length;
+        real phase;
+
+        power_up();
+        load_twiddles_file();
+        transfer_cycles(length);
+        note($sformatf("an unperturbed access takes %0d clk_cfg cycles", length));
+        for (int kind = 0; kind < 3; kind++)
+            for (int offset = 0; offset <= length; offset++)
+                for (int p = 0; p < 3; p++) begin
+                    // just after an edge, mid-cycle and just before the next edge
+                    phase = (p == 0) ? 0.2 : (p == 1) ? 1.0 + $urandom_range(800) / 100.0 : 9.8;
+                    sweep_core_reset(kind, offset, phase);
+                end
+
+        // A core reset of minimum length, starting anywhere between two
+        // clk_cfg edges and with no access, must still reach STATUS.
+        for (int p = 0; p < 6; p++) begin
+            logic [31:0] status;
+            clear_core_reset_flag();
+            @(posedge clk_cfg);
+            #(0.05 + p * 1.98);
+            pulse_core_reset(CORE_RESET_MIN_NS);
+            read_status(status);
+            if (status[STATUS_CORE_RESET] !== 1'b1)
+                fail($sformatf("core reset of minimum length %0.2f ns after a clk_cfg edge not seen by STATUS", 0.05 + p * 1.98));
+        end
+    endtask
+
+    task automatic sweep_cfg_reset(input int kind, input int offset, input real phase_ns);
+        logic [31:0] data;
+        logic [31:0] status;
+        bit          aborted;
+        string       what;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+
+        what = $sformatf("register-port reset %0.1f ns into clk_cfg cycle %0d of a %s", phase_ns, offset,
+                         kind == 0 ? "NOISE_VAR write" : kind == 1 ? "TWD_DATA write" : "ID read");
+        old_value = 32'h0bad_0000 + offset;
+        new_value = 32'h600d_0000 + offset;
+        case (kind)
+            0:       cfg_write(REG_NOISE_VAR, old_value);
+            1:       cfg_write(REG_TWD_ADDR, 32'd40 + offset);
+            default: ;
+        endcase
+
+        case (kind)
+            0:       cfg_start(1'b1, REG_NOISE_VAR, new_value);
+            1:       cfg_start(1'b1, REG_TWD_DATA, twiddle_words[40 + offset]);
+            default: cfg_start(1'b0, REG_ID, '0);
+        endcase
+        wait (host_pending == 1'b0);
+        #(offset * CFG_PERIOD_NS + phase_ns);
+        fork
+            pulse_cfg_reset(CFG_RESET_MIN_NS);
+        join_none
+        #0.001;
+        cfg_finish(data, aborted);
+        if (!aborted && kind == 2 && data !== ID_VALUE)
+            fail($sformatf("%s: completed read returns 0x%08h", what, data));
+
+        // the access is repeated in the first cycle after the reset
+        wait (rst_cfg_n === 1'b1);
+        case (kind)
+            0: begin
+                cfg_read(REG_NOISE_VAR, data);
+                if (data !== old_value && data !== new_value)
+                    fail($sformatf("%s: NOISE_VAR reads 0x%08h, neither 0x%08h nor 0x%08h", what, data, old_value, new_value));
+            end
+            1: begin
+                cfg_read(REG_TWD_ADDR, data);
+                if (data !== 32'd40 + offset && data !== 32'd41 + offset)
+                    fail($sformatf("%s: TWD_ADDR reads %0d, the write must take effect at most once (%0d or %0d)",
+                                   what, data, 40 + offset, 41 + offset));
+            end
+            default: expect_register(REG_ID, ID_VALUE, {what, ", read after the reset"});
+        endcase
+        read_status(status);
+        if (status[STATUS_CORE_RESET] !== 1'b0)
+            fail({what, ": STATUS.CORE_RESET set without a core reset"});
+        cfg_write(REG_NOISE_VAR, 32'h0000_0100 + offset);
+        expect_register(REG_NOISE_VAR, 32'h0000_0100 + offset, {what, ", repeated write"});
+    endtask
+
+    task automatic test_cfg_reset_sweep();
+        int  length;
+        real phase;
+
+        power_up();
+        load_twiddles_file();
+        transfer_cycles(length);
+        note($sformatf("an unperturbed access takes %0d clk_cfg cycles", length));
+        for (int kind = 0; kind < 3; kind++)
+            for (int offset = 0; offset <= length; offset++)
+                for (int p = 0; p < 3; p++) begin
+                    phase = (p == 0) ? 0.2 : (p == 1) ? 1.0 + $urandom_range(800) / 100.0 : 9.8;
+                    sweep_cfg_reset(kind, offset, phase);
+                end
+    endtask
+
+    // ========================================================================
+    // End of a burst, size increase, output scale
+    // ========================================================================
+
+    task automatic test_flush();
+        int part;
+
+        power_up();
+
+        // a burst cut short: only the first blocks are sent, then a flush
+        load_scenario("ofdm256");
+        restart_traffic();
+        configure(1'b1);
+        start_run();
+        part = 3;
+        expect_blocks(0, part);
+        blocks_since_reset += part;
+        smp_end   = scenario_offset[part];
+        smp_limit = scenario_offset[part];
+        wait_accepted(scenario_offset[part], 100, "short burst");
+        repeat (3000) @(posedge clk_core);
+        note($sformatf("%0d of %0d blocks left before the flush", blocks_out, part));
+        flush(100, "flush after a short burst");
+        check_block_counts("flush after a short burst");
+        wait_status(STATUS_IDLE, 1'b1, 20, "idle after the flush");
+
+        // the same size again after the flush, then a smaller one
+        restart_traffic();
+        play_scenario(100);
+        stop_run();
+        // LOG2N below 6 acts as 6
+        load_scenario("ofdm64");
+        restart_traffic();
+        configure(1'b1);
+        cfg_write(REG_CTRL, ctrl_value(1'b1, 1'b0, 3, 1'b0));
+        play_scenario(100);
+        stop_run();
+        wait_status(STATUS_IDLE, 1'b1, 20, "idle at the end");
+    endtask
+
+    // ========================================================================
+    // Output binary point
+    // ========================================================================
+
+    // Blocks 0 and 1 of the scenario carry the same equalized symbols at two
+    // different block exponents, so their expected values are equal and the
+    // design must give the same word at each address.
+    task automatic test_binary_point();
+        int size;
+
+        power_up();
+        load_scenario("bpoint");
+        size = 1 << scenario_log2n[0];
+        if (scenario_blocks < 2 || scenario_log2n[1] != scenario_log2n[0]) begin
+            fail("scenario bpoint must start with two blocks of one size");
+            finish_run();
+        end
+        for (int i = 0; i < size; i++)
+            if (eq_lines[i] !== eq_lines[size + i]) begin
+                fail($sformatf("scenario bpoint: expected blocks 0 and 1 differ at address %0d", i));
+                break;
+            end
+        restart_traffic();
+        configure(1'b1);
+        start_run();
+        play_scenario(200);
+        stop_run();
+    endtask
+
+    // ========================================================================
+    // Scenarios in a given order
+    // ========================================================================
+
+    // +scenarios=ofdm64,sc64 plays each scenario from an empty engine, with
+    // RUN cleared and the estimates rewritten in between. +wait_weights
+    // holds the samples until the first weight sweep is done.
+    task automatic test_sequence();
+        string list;
+        string name;
+        list = "";
+        void'($value$plusargs("scenarios=%s", list));
+        power_up();
+        name = "";
+        for (int i = 0; i <= list.len(); i++) begin
+            if (i == list.len() || list[i] == ",") begin
+                if (name.len() > 0) begin
+                    load_scenario(name);
+                    restart_traffic();
+                    configure(1'b1);
+                    start_run();
+                    if ($test$plusargs("wait_weights"))
+                        wait_status(STATUS_WEIGHTS_VALID, 1'b1, 50, "weights before the first sample");
+                    play_scenario(400);
+                    stop_run();
+                end
+                name = "";
+            end else begin
+                name = {name, string'(list[i])};
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // Test selection
+    // ========================================================================
+
+    task automatic end_of_test();
+        repeat (20) @(posedge clk_core);
+        if (expected.size() != 0)
+            fail($sformatf("%0d expected values never left", expected.size()));
+        finish_run();
+    endtask
+
+    function automatic bit known_test(input string name);
+        case (name)
+            "workload":          return 1'b1;
+            "sc_sources":        return 1'b1;
+            "ofdm_stress":       return 1'b1;
+            "sc_stress":         return 1'b1;
+            "idle_reset":        return 1'b1;
+            "core_reset":        return 1'b1;
+            "cfg_reset":         return 1'b1;
+            "both_reset":        return 1'b1;
+            "core_reset_sweep":  return 1'b1;
+            "cfg_reset_sweep":   return 1'b1;
+            "flush":             return 1'b1;
+            "binary_point":      return 1'b1;
+            "sequence":          return 1'b1;
+            default:            return 1'b0;
+        endcase
+    endfunction
+
+    initial begin
+        #0.1;
+        note($sformatf("test %s, seed %0d, clk_core %0.3f ns, clk_cfg phase %0.2f ns",
+                       test_name, seed, core_period_ns, cfg_phase_ns));
+        if (!known_test(test_name)) begin
+            fail($sformatf("unknown test '%s'", test_name));
+            finish_run();
+        end
+    end
+
+    // One process per test keeps each generated coroutine small enough to
+    // compile in reasonable time.
+    initial begin
+        #0.2;
+        if (test_name == "workload") begin
+            test_workload();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        #0.2;
+        if (test_name == "sc_sources") begin
+            test_sc_sources();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        #0.2;
+        if (test_name == "ofdm_stress") begin
+            test_ofdm_stress();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        #0.2;
+        if (test_name == "sc_stress") begin
+            test_sc_stress();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        #0.2;
+        if (test_name == "idle_reset") begin
+            test_idle_reset();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        #0.2;
+        if (test_name == "core_reset") begin
+            test_core_reset();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        #0.2;
+        if (test_name == "cfg_reset") begin
+            test_cfg_reset();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        #0.2;
+        if (test_name == "both_reset") begin
+            test_both_reset();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        #0.2;
+        if (test_name == "core_reset_sweep") begin
+            test_core_reset_sweep();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        #0.2;
+        if (test_name == "cfg_reset_sweep") begin
+            test_cfg_reset_sweep();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        #0.2;
+        if (test_name == "flush") begin
+            test_flush();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        #0.2;
+        if (test_name == "binary_point") begin
+            test_binary_point();
+            end_of_test();
+        end
+    end
+
+    initial begin
+        #0.2;
+        if (test_name == "sequence") begin
+            test_sequence();
+            end_of_test();
+        end
+    end
+
+endmodule
