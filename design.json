@@ -73,17 +73,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=sc_sources +seed=11",
-      "+test=ofdm_stress +seed=12",
-      "+test=sc_stress +seed=13",
-      "+test=idle_reset +seed=14",
-      "+test=core_reset +seed=15",
-      "+test=cfg_reset +seed=16",
-      "+test=both_reset +seed=17",
-      "+test=core_reset_sweep +seed=18",
-      "+test=cfg_reset_sweep +seed=19",
-      "+test=flush +seed=20",
-      "+test=binary_point +seed=21"
+      "+test=sc_sources",
+      "+test=ofdm_stress +seed=2",
+      "+test=sc_stress +seed=3",
+      "+test=idle_reset +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=cfg_reset +seed=6",
+      "+test=both_reset +seed=7",
+      "+test=core_reset_sweep +seed=8",
+      "+test=cfg_reset_sweep +seed=9",
+      "+test=flush +seed=10",
+      "+test=binary_point"
     ]
   },
   "spec": "doc/specification.rst",

@@ -354,12 +354,11 @@ them.
 
 A low ``eq_ready`` stalls the readouts of all four partitions together, in
 slots that send something to ``eq_`` only. The output FIFO has 13 entries
-and raises the stall while it holds 2 or more.
-Its credit of 11 bins covers the bins still in flight when the stall rises:
-the partition's stall input register (1), the readout from issue to
-``bin_valid`` (5), the channel register (1), the combiner (2), the stall
-register (1) and one spare. The other two entries keep ``eq_`` at one bin per
-cycle.
+and keeps 11 of them free for the bins that can still arrive after it raises
+the stall: the partition's stall input register (1), the readout from issue
+to ``bin_valid`` (5), the channel register (1), the combiner (2), the stall
+register (1) and one spare. The two further entries let ``eq_`` pass one bin
+per cycle with ``eq_ready`` high and no stall.
 
 5.2 OFDM
 --------

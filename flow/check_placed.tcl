@@ -35,9 +35,9 @@ set_parasitics
 # check_setup lists each kind of problem under a header line. Scan inputs that
 # no net reaches yet belong to chains stitched later and are counted apart, as
 # sign-off's early run does; every other entry is a finding.
-utl::teeStringBegin
+utl::redirectStringBegin
 check_setup -verbose
-set log [utl::teeStringEnd]
+set log [utl::redirectStringEnd]
 set open_scan 0
 set header ""
 foreach line [split $log "\n"] {

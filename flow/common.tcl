@@ -38,13 +38,12 @@ proc cell_libraries {code} {
   return $files
 }
 
-# The SRAM macros have a typical view only, which serves every corner (and is
-# read once per corner, STA-1140). The top
-# reads each partition view written for its own corner. The kit's newer FF
-# views of the SIMPLE cells name their timing groups unlike the SS views, which
-# STA reports for every such arc (STA-1111).
+# The SRAM macros have a typical view only, which serves every corner and is
+# read once per corner (STA-1140). The top reads the partition view written for
+# each corner. The kit's newer FF views of the SIMPLE cells name their timing
+# groups unlike the SS views, which STA reports for every such arc (STA-1111).
 proc read_libraries {{corners {slow fast}}} {
-  global platform macro_masters level build project partition_master
+  global platform macro_masters level partition_master
   suppress_message STA 1212
   suppress_message STA 1111
   suppress_message STA 1140
@@ -64,7 +63,7 @@ proc read_libraries {{corners {slow fast}}} {
 }
 
 proc read_lefs {} {
-  global platform macro_masters level project partition_master
+  global platform macro_masters level partition_master
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
   read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -111,7 +110,7 @@ proc save_stage {name} {
   write_db $build/$name.odb
 }
 
-# Fails the stage on a finding, with the report named.
+# Stops the stage with a message when a floorplan or netlist assumption fails.
 proc require {condition message} {
   if {!$condition} {
     puts "ERROR: $message"

@@ -10,6 +10,12 @@ read_verilog $build/1_synth.v
 link_design $level
 read_sdc $sdc_file
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc area_of {master} {
+  global dbu
+  return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
 
 # ------------------------------------------------------------------------------
 #  Outline
@@ -26,7 +32,7 @@ set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  set area [area_of $master]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[string match DFFHQNx* [$master getName]]} {
@@ -40,7 +46,8 @@ if {[info exists ::env(ANTENNA_SIDE)]} {
   set side $::env(ANTENNA_SIDE)
 } else {
   set core_side [expr {sqrt(($cell_area + $macro_area) / $target_utilization)}]
-  set tap_area [expr {($core_side / $row_height) * ($core_side / $tap_distance + 2) * 0.108 * $row_height}]
+  set tap_width [expr {[[[ord::get_db] findMaster $tap_master] getWidth] / double($dbu)}]
+  set tap_area [expr {($core_side / $row_height) * ($core_side / $tap_distance + 2) * $tap_width * $row_height}]
   set core_side [expr {sqrt(($cell_area + $tap_area + $macro_area) / $target_utilization)}]
   set side [expr {$core_side + 2 * $core_margin}]
 }
@@ -88,7 +95,7 @@ proc snap {value step} {
   return [format %.3f [expr {floor($value / $step + 1e-6) * $step}]]
 }
 
-proc place {inst x y orientation} {
+proc place_sram {inst x y orientation} {
   global site_width row_height
   place_macro -macro_name [$inst getName] \
     -location [list [snap $x $site_width] [snap $y $row_height]] \
@@ -97,8 +104,8 @@ proc place {inst x y orientation} {
 
 # The mirrored bank abuts its partner exactly, on the partner's own pin grid.
 proc place_behind {inst partner} {
+  global dbu
   set box [$partner getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   place_macro -macro_name [$inst getName] \
     -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
     -orientation MY -exact
@@ -119,19 +126,19 @@ for {set k 0} {$k < 4} {incr k} {
   lassign [lindex $sites $k] column row
   set x [lindex $column_x $column]
   set y [lindex $row_y $row]
-  place [lindex $banks $k] $x $y R0
+  place_sram [lindex $banks $k] $x $y R0
   place_behind [lindex $banks [expr {$k + 4}]] [lindex $banks $k]
 }
 
 set twd_x [expr {[lindex $column_x 1] + $pair_width + $multiplier}]
 set twd_gap [expr {($core_side - 3 * $twd_height) / 4}]
 for {set k 0} {$k < 3} {incr k} {
-  place [lindex $twiddles $k] $twd_x [expr {$y0 + $twd_gap + $k * ($twd_height + $twd_gap)}] R0
+  place_sram [lindex $twiddles $k] $twd_x [expr {$y0 + $twd_gap + $k * ($twd_height + $twd_gap)}] R0
 }
 
 set wgt_x [expr {$x0 + $core_side - $wgt_width - 0.5}]
 set wgt_y [expr {$y0 + $core_side - $wgt_height - 0.5}]
-place [lindex $weights 0] $wgt_x $wgt_y R0
+place_sram [lindex $weights 0] $wgt_x $wgt_y R0
 
 foreach inst [concat $banks $twiddles $weights] {
   $inst setPlacementStatus FIRM
@@ -151,11 +158,11 @@ foreach inst [concat $banks $twiddles $weights] {
   set ylo [$box yMin]
   set yhi [$box yMax]
   if {[$inst getOrient] eq "MY"} {
-    set xlo [expr {[$box xMax] + [ord::microns_to_dbu $halo]}]
-    set xhi [expr {$xlo + [ord::microns_to_dbu $pin_strip]}]
+    set xlo [expr {[$box xMax] + round($halo * $dbu)}]
+    set xhi [expr {$xlo + round($pin_strip * $dbu)}]
   } else {
-    set xhi [expr {[$box xMin] - [ord::microns_to_dbu $halo]}]
-    set xlo [expr {$xhi - [ord::microns_to_dbu $pin_strip]}]
+    set xhi [expr {[$box xMin] - round($halo * $dbu)}]
+    set xlo [expr {$xhi - round($pin_strip * $dbu)}]
   }
   set blockage [odb::dbBlockage_create $block $xlo $ylo $xhi $yhi]
   $blockage setSoft
@@ -225,8 +232,7 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in
 
 set tap_area 0.0
 foreach inst [masters_named $tap_master] {
-  set master [$inst getMaster]
-  set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / 1e6}]
+  set tap_area [expr {$tap_area + [area_of [$inst getMaster]]}]
 }
 set utilization [expr {($cell_area + $tap_area + $macro_area) / ($core_side * $core_side)}]
 puts [format "floorplan: core %.3f um, taps %.1f um2, utilization %.1f%% after the scan swap" \

@@ -92,19 +92,21 @@ set west   $margin
 set middle [expr {$margin + $side + $channel}]
 set east   [expr {$width - $margin - $side}]
 
-proc place {inst x y orientation} {
+# place_macro moves each block onto the routing tracks of its own pins, the
+# mirrored partition too, so the locations are rounded down first.
+proc place_block {inst x y orientation} {
   global site_width row_height
   place_macro -macro_name [$inst getName] \
     -location [list [format %.3f [expr {floor($x / $site_width) * $site_width}]] \
                     [format %.3f [expr {floor($y / $row_height) * $row_height}]]] \
-    -orientation $orientation -exact
+    -orientation $orientation
   $inst setPlacementStatus FIRM
 }
 
-place $antenna(0) $west   $south R0
-place $antenna(1) $east   $south MY
-place $antenna(2) $middle $north R0
-place $antenna(3) $west   $north R0
+place_block $antenna(0) $west   $south R0
+place_block $antenna(1) $east   $south MY
+place_block $antenna(2) $middle $north R0
+place_block $antenna(3) $west   $north R0
 
 set p2_east [expr {[[$antenna(2) getBBox] xMax] / double($dbu)}]
 require [expr {abs($notch_x - $p2_east - $channel) < 1.1}] \
@@ -138,11 +140,21 @@ set pair_a    [expr {$square_x + 8.0}]
 set pair_b    [expr {$square_x + $side - 8.0 - 2 * $ram_width}]
 set centre    [expr {$square_x + ($side - $ram_width) / 2}]
 
-place [lindex $estimates 0] $pair_a $ram_y R0
-place [lindex $estimates 1] [expr {$pair_a + $ram_width}] $ram_y MY
-place [lindex $staging 0]   $centre $ram_y R0
-place [lindex $estimates 2] $pair_b $ram_y R0
-place [lindex $estimates 3] [expr {$pair_b + $ram_width}] $ram_y MY
+# The mirrored buffer of a pair abuts its partner exactly.
+proc place_behind {inst partner} {
+  global dbu
+  set box [$partner getBBox]
+  place_macro -macro_name [$inst getName] \
+    -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -orientation MY -exact
+  $inst setPlacementStatus FIRM
+}
+
+place_block  [lindex $estimates 0] $pair_a $ram_y R0
+place_behind [lindex $estimates 1] [lindex $estimates 0]
+place_block  [lindex $staging 0]   $centre $ram_y R0
+place_block  [lindex $estimates 2] $pair_b $ram_y R0
+place_behind [lindex $estimates 3] [lindex $estimates 2]
 
 # ------------------------------------------------------------------------------
 #  Pin channels

@@ -14,8 +14,8 @@ set db [ord::get_db]
 
 # scan_replace crashes on this platform, so the database is edited directly.
 # DFFHQNx<n> and SDFHx<n> share D, CLK and QN and both invert, so each flop
-# keeps its name and nets and gains SE on the scan enable. SI is left open for the chain
-# stitching that follows placement. Flops with an asynchronous clear (the reset
+# keeps its name and nets and gains SE on the scan enable. SI stays open for the
+# chain stitching after placement. Flops with an asynchronous clear (the reset
 # synchronizers) have no scan twin and stay out, and so do the stages of the
 # data synchronizers (instances u_sync_*), to keep chains off their first stage.
 set scan_enable [[$block findBTerm scan_en] getNet]

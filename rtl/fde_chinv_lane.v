@@ -197,14 +197,15 @@ module fde_chinv_lane (
     reg  [5:0]   exponent;
     reg  [127:0] product_h;
 
+    // A zero sum means every estimate is zero, so the products are zero
+    // whatever the reciprocal; only f needs forcing.
     always @(posedge lane_clk) begin
         if (load_stage) begin
+            reciprocal <= {quotient, digit};
             if (power_zero) begin
-                reciprocal <= 16'd0;
-                exponent   <= 6'd0;
+                exponent <= 6'd0;
             end else begin
-                reciprocal <= {quotient, digit};
-                exponent   <= 6'd33 + {2'b00, est_shift} - leading_zeros;
+                exponent <= 6'd33 + {2'b00, est_shift} - leading_zeros;
             end
         end
     end

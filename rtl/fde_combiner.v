@@ -75,6 +75,7 @@ module fde_combiner (
     wire eq0;
     wire eq1;
     wire stage_write0;
+    wire stage_write1;
     wire load0;
     wire load1;
     wire direct;
@@ -82,6 +83,7 @@ module fde_combiner (
     assign eq0          = (dest0 == DEST_EQ);
     assign eq1          = (dest1 == DEST_EQ);
     assign stage_write0 = (dest0 == DEST_STAGING);
+    assign stage_write1 = (dest1 == DEST_STAGING);
     assign load0        = dest0[2];
     assign load1        = dest1[2];
     assign direct       = |mask2;
@@ -267,7 +269,7 @@ module fde_combiner (
     assign to_load0    = stage_valid0 & load0;
     assign to_load1    = stage_valid1 & load1;
     assign to_staging0 = stage_valid0 & stage_write0;
-    assign to_staging1 = stage_valid1 & (dest1 == DEST_STAGING);
+    assign to_staging1 = stage_valid1 & stage_write1;
 
     reg         eq_valid_q;
     reg  [31:0] eq_data_q;
@@ -412,7 +414,7 @@ module fde_combiner (
             end else begin
                 finished0 <= finished0 | (stage_valid0 & stage_last0);
             end
-            if (dest1 == DEST_STAGING) begin
+            if (stage_write1) begin
                 finished1 <= finished1 | (staging_write & write_last);
             end else begin
                 finished1 <= finished1 | (stage_valid1 & stage_last1);

@@ -1,6 +1,7 @@
-// ==============================================================================
-//  fde_sequencer.v : slot schedule for OFDM and single carrier
-// ==============================================================================
+// ============================================================================
+// fde_sequencer.v
+// Slot schedule for OFDM and single carrier
+// ============================================================================
 
 module fde_sequencer (
     input  wire        clk_core,
@@ -89,9 +90,12 @@ module fde_sequencer (
     // ---------------------------------------------------------------- single-carrier round
     // Slot tables of the five-slot round, partition p at bit p. A first fill
     // starts a block, a second fill completes the block started one slot before.
+    // An empty engine restarts the round at slot 4 of the round before, so that
+    // block 0 of every single-carrier run takes the same place in the round.
+    wire [2:0] round_position;
     wire [2:0] next_position = (active_mode == MODE_SC) ?
-                               ((position == 3'd4) ? 3'd0 : position + 3'd1) :
-                               position;
+                               ((round_position == 3'd4) ? 3'd0 : round_position + 3'd1) :
+                               round_position;
 
     reg [3:0]  round_first;
     reg [3:0]  round_second;
@@ -210,6 +214,8 @@ module fde_sequencer (
     wire complete     = ~slot_open | finished;
     wire nothing_left = ~(|cur_transform) & ~(|cur_fill) & ~(|cur_load);
     wire drained      = nothing_left & complete;
+
+    assign round_position = drained ? 3'd3 : position;
 
     wire switch_wanted = (ctrl_mode != active_mode) |
                          ((active_mode == MODE_SC) & (ctrl_log2n != sc_log2n));

@@ -191,7 +191,6 @@ module fde_top_tb;
     // nothing is judged before a reset has acted.
     bit         checks_armed      = 1'b0;
     int         core_reset_count  = 0;
-    int         cfg_reset_count   = 0;
     realtime    core_reset_fall   = 0;
     realtime    core_reset_rise   = 0;
     realtime    cfg_reset_rise    = 0;
@@ -202,8 +201,6 @@ module fde_top_tb;
     end
 
     always @(posedge rst_core_n) core_reset_rise = $realtime;
-
-    always @(negedge rst_cfg_n) cfg_reset_count++;
 
     always @(posedge rst_cfg_n) cfg_reset_rise = $realtime;
 
@@ -1029,9 +1026,12 @@ module fde_top_tb;
         note($sformatf("largest queue per antenna %0d %0d %0d %0d, largest skew between antennas %0d",
                        smp_backlog_max[0], smp_backlog_max[1], smp_backlog_max[2], smp_backlog_max[3],
                        smp_skew_max));
+        // Antennas sampled together wait up to two slots of arrivals: one for
+        // their own load slot and one for the spread of a block's fills over
+        // the partitions (1,640 samples at 1,024 points).
         for (int a = 0; a < 4; a++)
-            if (smp_backlog_max[a] > 1024)
-                fail($sformatf("antenna %0d queue reached %0d samples at core cycle %0d, more than one block (first output at cycle %0d)",
+            if (smp_backlog_max[a] > 1640)
+                fail($sformatf("antenna %0d queue reached %0d samples at core cycle %0d, more than two slots of arrivals (first output at cycle %0d)",
                                a, smp_backlog_max[a], smp_backlog_at[a], first_cycle.size() > 0 ? first_cycle[0] : -1));
         if (smp_skew_max == 0)
             fail("the four antennas were always accepted together in single-carrier mode");
@@ -1325,9 +1325,11 @@ module fde_top_tb;
             fail("bench did not issue the access in the first cycle after the register-port reset");
         expect_register(REG_NOISE_VAR, scenario_noise, "NOISE_VAR after a register-port reset");
         expect_register(REG_EST_SHIFT, scenario_shift & 32'hf, "EST_SHIFT after a register-port reset");
+        // The flag's own reset value is 1: after a register-port reset the
+        // cfg side cannot know whether the core was reset meanwhile.
         read_status(data);
-        if (data[STATUS_CORE_RESET] !== 1'b0)
-            fail("STATUS.CORE_RESET set by a register-port reset alone");
+        if (data[STATUS_CORE_RESET] !== 1'b1)
+            fail("STATUS.CORE_RESET clear after a register-port reset");
 
         // traffic continues undisturbed
         wait_accepted(scenario_total, 200, "samples across a register-port reset");
@@ -1500,9 +1502,10 @@ module fde_top_tb;
             end
             default: expect_register(REG_ID, ID_VALUE, {what, ", read after the reset"});
         endcase
+        // A register-port reset leaves the flag at its reset value, 1
         read_status(status);
-        if (status[STATUS_CORE_RESET] !== 1'b0)
-            fail({what, ": STATUS.CORE_RESET set without a core reset"});
+        if (status[STATUS_CORE_RESET] !== 1'b1)
+            fail({what, ": STATUS.CORE_RESET clear after a register-port reset"});
         cfg_write(REG_NOISE_VAR, 32'h0000_0100 + offset);
         expect_register(REG_NOISE_VAR, 32'h0000_0100 + offset, {what, ", repeated write"});
     endtask
@@ -1567,24 +1570,44 @@ module fde_top_tb;
     // Output binary point
     // ========================================================================
 
-    // Blocks 0 and 1 of the scenario carry the same equalized symbols at two
-    // different block exponents, so their expected values are equal and the
-    // design must give the same word at each address.
+    // Blocks 0 and 1 of the scenario carry the same symbols in every flagged
+    // bin, and block 1 takes more shifts because of its other bins. With one
+    // binary point at every block exponent the flagged outputs agree, so their
+    // projection ratio is 1; a scale that followed the block exponent would
+    // give a power of two.
+    logic [3:0] same_flags [0:1023];
+
     task automatic test_binary_point();
         int size;
+        real correlation;
+        real power;
+        real ratio;
+        logic signed [15:0] i0, q0, i1, q1;
 
         power_up();
         load_scenario("bpoint");
+        $readmemh("tests/cases/sys_bpoint.same.hex", same_flags);
         size = 1 << scenario_log2n[0];
         if (scenario_blocks < 2 || scenario_log2n[1] != scenario_log2n[0]) begin
             fail("scenario bpoint must start with two blocks of one size");
             finish_run();
         end
+        correlation = 0.0;
+        power = 0.0;
         for (int i = 0; i < size; i++)
-            if (eq_lines[i] !== eq_lines[size + i]) begin
-                fail($sformatf("scenario bpoint: expected blocks 0 and 1 differ at address %0d", i));
-                break;
+            if (same_flags[i] == 4'd1) begin
+                i0 = eq_lines[i][15:0];
+                q0 = eq_lines[i][31:16];
+                i1 = eq_lines[size + i][15:0];
+                q1 = eq_lines[size + i][31:16];
+                correlation += $itor(i0) * $itor(i1) + $itor(q0) * $itor(q1);
+                power += $itor(i0) * $itor(i0) + $itor(q0) * $itor(q0);
             end
+        ratio = (power > 0.0) ? correlation / power : 0.0;
+        if (ratio < 0.98 || ratio > 1.02)
+            fail($sformatf("scenario bpoint: flagged bins of block 1 are %f times those of block 0", ratio));
+        else
+            $display("INFO binary point: flagged bins of block 1 are %f times those of block 0", ratio);
         restart_traffic();
         configure(1'b1);
         start_run();

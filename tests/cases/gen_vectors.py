@@ -158,9 +158,16 @@ def quantized_channel(words, est_shift, n):
 # System scenarios
 # ============================================================================
 
+def block_shift(samples, n):
+    half = fde.Half()
+    half.fill(samples, n)
+    half.transform(False)
+    return half.shifts
+
+
 def scenario(name, mode, sizes, seed, noise_db=30.0, zero_noise=False, zero_bins=(),
              fade_bins=(), mismatch_bins=(), flat=False, saturating_bins=False,
-             noise_var_override=None, extra_shift=0):
+             noise_var_override=None, extra_shift=0, boost_bins=()):
     rng = random.Random(seed)
     single_carrier = mode == 1
     top = max(sizes)
@@ -206,6 +213,7 @@ def scenario(name, mode, sizes, seed, noise_db=30.0, zero_noise=False, zero_bins
     weights = fde.weight_words(words, noise_var, est_shift)
 
     streams = [[] for _ in range(4)]
+    block_shifts = []
     expected = []
     errors = []
     for index, size in enumerate(sizes):
@@ -219,8 +227,16 @@ def scenario(name, mode, sizes, seed, noise_db=30.0, zero_noise=False, zero_bins
             transmit = np.array([qam16(rng, symbol_rms) for _ in range(size)])
             spectrum = np.fft.fft(transmit) / math.sqrt(size)
             reference = transmit * (1 << (n // 2)) / math.sqrt(size)
+        elif boost_bins and index > 0:
+            # Same symbols as block 0, with a few bins raised so that the
+            # block takes one more shift
+            spectrum = first_spectrum.copy()
+            for k in boost_bins:
+                spectrum[k] *= 4.0
+            reference = spectrum[fde.drf_table(n)]
         else:
             spectrum = np.array([qam16(rng, scale) for _ in range(size)])
+            first_spectrum = spectrum
             reference = spectrum[fde.drf_table(n)]
         block = []
         for a in range(4):
@@ -228,6 +244,8 @@ def scenario(name, mode, sizes, seed, noise_db=30.0, zero_noise=False, zero_bins
             received += np.array([complex_gauss(rng, math.sqrt(sigma2)) for _ in range(size)])
             block.append(samples_of(received))
             streams[a] += block[a]
+        if boost_bins:
+            block_shifts.append([block_shift(block[a], n) for a in range(4)])
         if single_carrier:
             out = fde.sc_block(block, weights, n, index)
         else:
@@ -239,6 +257,17 @@ def scenario(name, mode, sizes, seed, noise_db=30.0, zero_noise=False, zero_bins
                    not (saturating_bins and a in (5, 6)))]
         errors.append(10 * math.log10(np.mean(np.abs(got[usable] - reference[usable]) ** 2) /
                                       np.mean(np.abs(reference[usable]) ** 2)))
+
+    if boost_bins:
+        # Every antenna's block exponent differs between the two blocks, and
+        # the addresses of unchanged bins are flagged for the bench
+        assert all(later > first for first, later in zip(block_shifts[0], block_shifts[1])), block_shifts
+        size = sizes[0]
+        order = fde.drf_table(size.bit_length() - 1)
+        same = [0 if order[address] in boost_bins else 1 for address in range(size)]
+        write_hex(f"sys_{name}.same.hex", f"scenario {name}, 1 where blocks 0 and 1 carry the same symbol",
+                  same, 1)
+        print(f"{name:11s} block shifts {block_shifts[0]} then {block_shifts[1]}")
 
     total = len(streams[0])
     config = [mode, noise_var, est_shift, len(sizes), total] + [s.bit_length() - 1 for s in sizes]
@@ -274,6 +303,8 @@ def main():
              extra_shift=3)
     scenario("sc1024", 1, [1024] * 12, 15, extra_shift=1)
     scenario("sc64", 1, [64] * 8, 16)
+    scenario("bpoint", 0, [1024] * 2, 17, zero_noise=True, flat=True,
+             boost_bins=tuple(range(100, 1024, 64)))
     total = sum(os.path.getsize(os.path.join(HERE, f)) for f in os.listdir(HERE) if f.endswith(".hex"))
     print(f"vector files: {total / 1e6:.2f} MB")
     return 0

@@ -1,6 +1,7 @@
-// ==============================================================================
-//  tb_chinv_model.v : channel-inverse sweep timing model
-// ==============================================================================
+// ============================================================================
+// tb_chinv_model.v
+// Channel-inverse sweep timing model
+// ============================================================================
 
 // Sweeps of 8N/LANES cycles while run is high. run falling or a size change
 // stops issue and drains for DRAIN cycles; a cut sweep gives no sweep_done.

@@ -1,6 +1,7 @@
-// ==============================================================================
-//  tb_combiner_model.v : combiner and staging behavior model with tags
-// ==============================================================================
+// ============================================================================
+// tb_combiner_model.v
+// Combiner and staging behavior model with tags
+// ============================================================================
 
 // Each group merges the antenna masks of its partitions' bins (and of the
 // staging word) for one block; the result tag is {position, mask, address}.

@@ -1,6 +1,7 @@
-// ==============================================================================
-//  tb_partition_model.v : partition behavior model with block tags
-// ==============================================================================
+// ============================================================================
+// tb_partition_model.v
+// Partition behavior model with block tags
+// ============================================================================
 
 // Samples carry {antenna, position}; a half records which block it holds and
 // the bins carry {weighted, unweighted, position, antenna mask, address}.

@@ -1,10 +1,11 @@
-// ==============================================================================
-//  tb_top_smoke.v : fde_top integration smoke bench
-// ==============================================================================
+// ============================================================================
+// tb_top_smoke.v
+// Integration smoke bench of fde_top
+// ============================================================================
 
 // Checks wiring and control only: no handshake or register-port output is
 // unknown after reset, registers answer through the port, and OFDM blocks at
-// 64 points come out whole on eq_ (values are not checked here).
+// 64 points come out whole on eq_ in either mode (values are not checked).
 
 `timescale 1ps/1ps
 
@@ -154,8 +155,14 @@ module tb_top_smoke;
 
     // ---------------------------------------------------------------- sequence
     integer timeout;
+    integer entry;
+    reg     mode;
 
     initial begin
+        if (!$test$plusargs("single_carrier"))
+            mode = 1'b0;
+        else
+            mode = 1'b1;
         #(5 * CFG_PERIOD);
         rst_core_n = 1'b1;
         rst_cfg_n  = 1'b1;
@@ -173,19 +180,19 @@ module tb_top_smoke;
             $display("FAIL STATUS after reset %h", rdata);
         end
 
-        // twiddle table through the register port
+        // a few twiddle entries through the register port
         access(1'b1, 6'h05, 32'd0);
-        for (a = 0; a < 256; a = a + 1)
+        for (entry = 0; entry < 16; entry = entry + 1)
             access(1'b1, 6'h06, {16'd0, 16'd16384});
 
-        access(1'b1, 6'h01, 32'h00000061);
+        access(1'b1, 6'h01, {30'h18, mode, 1'b1});
         sending = 1'b1;
         timeout = 0;
         while (!(sent[0] == 384 && sent[1] == 384 && sent[2] == 384 && sent[3] == 384) && timeout < 200000) begin
             @(posedge clk_core);
             timeout = timeout + 1;
         end
-        access(1'b1, 6'h01, 32'h00000161);
+        access(1'b1, 6'h01, {30'h58, mode, 1'b1});
         timeout = 0;
         while (blocks < 6 && timeout < 200000) begin
             @(posedge clk_core);

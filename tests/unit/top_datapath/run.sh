@@ -1,5 +1,10 @@
 #!/bin/sh
-# Runs the top datapath unit benches; build output goes to build/top_datapath.
+# ============================================================================
+# run.sh
+# Top datapath unit benches
+# ============================================================================
+
+# Cases are generated into build/top_datapath/cases from the model.
 set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 OUT=$ROOT/build/top_datapath
@@ -16,14 +21,14 @@ RTL="rtl/fde_carry_save.v rtl/fde_booth16.v rtl/fde_chinv_lane.v rtl/fde_chinv.v
 status=0
 for lanes in 1 2 3; do
     iverilog -g2005 -Ptb_chinv.LANES=$lanes -o "$OUT/tb_chinv_$lanes.vvp" \
-        tests/unit/top_datapath/tb_chinv.v $RTL "$CELLS" 2>/dev/null
+        tests/unit/top_datapath/tb_chinv.v $RTL "$CELLS" 2>"$OUT/iverilog.log"
     for name in chinv_random chinv_edge chinv_full; do
         vvp -n "$OUT/tb_chinv_$lanes.vvp" +case="$OUT/cases/$name" | tee "$OUT/$name.$lanes.log" | grep -E "PASS|FAIL|ERROR" | head -20
         grep -q "^PASS" "$OUT/$name.$lanes.log" || status=1
     done
 done
 
-iverilog -g2005 -o "$OUT/tb_combiner.vvp" tests/unit/top_datapath/tb_combiner.v $RTL "$CELLS" 2>/dev/null
+iverilog -g2005 -o "$OUT/tb_combiner.vvp" tests/unit/top_datapath/tb_combiner.v $RTL "$CELLS" 2>"$OUT/iverilog.log"
 for seed in 1 2 3; do
     vvp -n "$OUT/tb_combiner.vvp" +case="$OUT/cases/comb_round" +seed=$seed | tee "$OUT/comb_round.$seed.log" | grep -E "PASS|FAIL|ERROR" | head -20
     grep -q "^PASS" "$OUT/comb_round.$seed.log" || status=1

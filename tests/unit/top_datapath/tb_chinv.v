@@ -305,6 +305,12 @@ module tb_chinv;
         est_shift = parameters[2][3:0];
         repeat (6) @(posedge clk);
         reset <= 1'b0;
+        @(posedge clk);
+        #0.1;
+        if (^{rd_en, wgt_valid, sweep_done, busy, est_ready} === 1'bx) begin
+            $display("ERROR: unknown control output after reset");
+            errors = errors + 1;
+        end
 
         // load the estimates while stopped
         write_estimates;

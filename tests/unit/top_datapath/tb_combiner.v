@@ -195,6 +195,7 @@ module tb_combiner;
     // ------------------------------------------------------------------------
 
     reg  [STALL_DELAY-1:0] stall_seen;
+    reg                    steady;
     reg                    issuing;
     integer                issue_slot;
     integer                issue_index;
@@ -225,7 +226,7 @@ module tb_combiner;
         random_word = $random(seed);
         if (reset) begin
             pipe_valid[0] <= 1'b0;
-        end else if (issuing && !stall_seen[STALL_DELAY-1] && (random_word & 7) != 0) begin
+        end else if (issuing && !stall_seen[STALL_DELAY-1] && (steady || (random_word & 7) != 0)) begin
             pipe_valid[0]  <= 1'b1;
             pipe_active[0] <= slot_cfg[issue_slot][7];
             pipe_first[0]  <= (issue_index == 0);
@@ -333,11 +334,16 @@ module tb_combiner;
 
     initial begin
         ready_hold = 0;
+        steady     = 1'b0;
     end
 
+    // In the steady slot eq_ready stays high: the queue must pass one bin a
+    // cycle without raising stall.
     always @(posedge clk) begin
         ready_word = $random(seed);
-        if (ready_hold > 0) begin
+        if (steady) begin
+            eq_ready <= 1'b1;
+        end else if (ready_hold > 0) begin
             ready_hold = ready_hold - 1;
             eq_ready <= 1'b0;
         end else if ((ready_word & 255) == 0) begin
@@ -357,6 +363,17 @@ module tb_combiner;
     integer loads_before;
     integer waited;
     integer gap;
+    integer steady_stalls;
+    integer steady_start;
+    integer cycle_count;
+
+    initial begin
+        cycle_count = 0;
+    end
+
+    always @(posedge clk) begin
+        cycle_count = cycle_count + 1;
+    end
 
     initial begin
         reset       = 1'b1;
@@ -374,8 +391,22 @@ module tb_combiner;
         repeat (5) @(posedge clk);
         reset <= 1'b0;
         repeat (3) @(posedge clk);
+        #0.1;
+        if (^{eq_push, ld_valid, done, eq_valid, stall, empty} === 1'bx) begin
+            $display("ERROR: unknown control output after reset");
+            errors = errors + 1;
+        end
 
         for (slot = 0; slot < slots; slot = slot + 1) begin
+            if (slot == slots - 1) begin
+                while (!empty) begin
+                    @(posedge clk);
+                end
+                steady = 1'b1;
+                repeat (2) @(posedge clk);
+                steady_stalls = stall_cycles;
+                steady_start  = cycle_count;
+            end
             pushes_before = pushes;
             loads_before  = loads;
             g0_mask    <= slot_cfg[slot][0];
@@ -425,6 +456,16 @@ module tb_combiner;
             gap = $random(seed) & 3;
             repeat (gap + 1) @(posedge clk);
         end
+
+        if (stall_cycles !== steady_stalls) begin
+            $display("ERROR: stall rose %0d cycles with eq_ready high", stall_cycles - steady_stalls);
+            errors = errors + 1;
+        end
+        if (cycle_count - steady_start > slot_cfg[slots-1][8] + 20) begin
+            $display("ERROR: steady slot of %0d bins took %0d cycles", slot_cfg[slots-1][8], cycle_count - steady_start);
+            errors = errors + 1;
+        end
+        steady = 1'b0;
 
         waited = 0;
         while (eq_index < eq_total && waited < 50000) begin
