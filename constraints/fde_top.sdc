@@ -114,6 +114,18 @@ if {$mode eq "func"} {
 }
 
 # ------------------------------------------------------------------------------
+#  Scan enable in the flow
+# ------------------------------------------------------------------------------
+
+# Without SIGNOFF_MODE the flow leaves scan_en free. It changes only between
+# shift and capture and is timed in shift at 10 ns, so the flow gives its paths
+# eight core periods instead of one. Sign-off always sets a mode.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold  7 -from [get_ports scan_en]
+}
+
+# ------------------------------------------------------------------------------
 #  Resets
 # ------------------------------------------------------------------------------
 

@@ -31,12 +31,14 @@ reason for none, and the test or run that covers it. Names such as
        apart, and no macro is left for a buffer.
      - High
      - Accepted as the behavior of the interface. Each antenna's
-       ``smp_ready`` is low for one slot in five, at its own slot, and the
-       source holds up to one block per antenna (Interface Specification,
-       section 9).
-     - ``sc_sources``: a queue per antenna at the single-carrier rate, each at
-       most one block, the antennas accepted apart, every block compared bit
-       for bit with the model.
+       ``smp_ready`` is low for one slot in five, at its own slot. With the
+       antennas sampled together, each source holds up to two slots of
+       arrivals (1,640 samples at 1,024 points), one for its refused slot and
+       one for the spread of a block's fills (Interface Specification,
+       section 9.2).
+     - ``sc_sources``: a queue per antenna at the single-carrier rate, none
+       above 1,640 samples, the antennas accepted apart, every block
+       compared bit for bit with the model.
    * - R2
      - Outputs leave in slots 0, 1, 2 and 4 of a round. Measured from the
        first to the last of 4 blocks the period reads 1,780 cycles, and over
@@ -154,8 +156,11 @@ reason for none, and the test or run that covers it. Names such as
      - The output is Q2.13 fixed point at every size and in both modes. The
        final block exponent is applied with rounding and saturation
        (Specification, section 4.4).
-     - ``binary_point``, and every scenario at every size and in both modes,
-       saturating deep fades included, compared bit for bit with the model.
+     - ``binary_point``: two OFDM blocks with the same symbols in the flagged
+       bins, the second with a block exponent two larger, give outputs of
+       the same scale there (ratio 1 within 2%). Every scenario at every size and in both modes,
+       saturating deep fades included, is compared bit for bit with the
+       model.
    * - S4
      - The IR-drop analysis of the top has no current for the four
        partitions.

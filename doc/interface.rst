@@ -402,10 +402,12 @@ Antenna  Refused slot
 3        3
 =======  =============
 
-At 1,024 points the single-carrier rate is one block per 1,668.75 cycles,
-or 0.614 samples per cycle, so about 820 samples per antenna arrive during a
-refused slot. The source must hold up to one block per antenna, and the four
-antennas are accepted up to a block apart.
+At 1,024 points the single-carrier rate is 0.614 samples per cycle per
+antenna, about 820 per slot. With the four antennas sampled together, each
+antenna's source must hold up to two slots of arrivals (1,640 samples at
+1,024 points), one for its own refused slot and one for the spread of a
+block's fills over two slots. The four antennas are accepted up to a block
+apart.
 
 9.3 Drain
 ---------

@@ -344,7 +344,10 @@ refilled. The halves swap at the start of every slot.
 The sequencer starts a slot only when every job of the previous slot is done
 in all four partitions and in the staging buffer: transform, readout, fill or
 load, and staging access. The next slot starts in the cycle after every
-partition and the combiner show done. Done is ignored for three cycles after
+partition and the combiner show done, and never earlier than T(N) cycles
+after the previous slot start when that slot had a transform. Without that
+timer a partition with no transform would begin its slot at once while the
+others wait for their engines, and the bin streams would leave lockstep. Done is ignored for three cycles after
 a slot start, so a unit with a job must have dropped it by then. A partition
 reports its engine done early and queues the next command, so with a source
 that always has samples and ``eq_ready`` high the turnaround adds no cycle
@@ -438,9 +441,12 @@ b mod 4  Staged partial     Completion              IFFT in
 A partition whose refill in a slot is a load accepts no samples in that slot.
 Each antenna is therefore refused for one slot in five, at a slot of its own
 (partition 1 in slot 0, partition 2 in slot 2, partition 3 in slot 3 and
-partition 0 in slot 4). At 1,024 points samples arrive at 1,024 / 1,668.75
-per cycle, so about 1,335 x 0.614 = 820 samples per antenna arrive during a
-refused slot and must be held by the source.
+partition 0 in slot 4). At 1,024 points samples arrive at 1,024 / 1,668.75 =
+0.614 per cycle, so about 1,335 x 0.614 = 820 samples per antenna arrive
+during one slot. With the four antennas sampled together, a source holds up
+to two slots of arrivals, one for its own refused slot and one because the
+fills of a block are spread over two slots: about 1,640 samples per antenna
+at 1,024 points.
 
 Outputs leave in slots 0, 1, 2 and 4 of a round, so the single-carrier block
 period is measured over whole rounds only. The figure ``sc_block_cycles`` is
@@ -454,7 +460,9 @@ that follows a mode change.
 Each channel-inverse lane refreshes one bin per eight cycles. A sweep covers
 physical addresses 0 to N-1 in order and repeats at once, so one sweep takes
 N x 8 / LANES cycles. The unit sweeps while RUN is set or blocks are still
-inside. The first weight word leaves about 32 cycles after a sweep starts.
+inside. A bin's weights are written 30 cycles after its first estimate read,
+so the first weight word leaves 31 + 24 / LANES cycles (43 with two lanes)
+after a sweep starts.
 Every completed word of four bins is written to all four partitions' weight
 macros at the same word address. The table gives the sweep time for one lane
 and for the two lanes built.
@@ -471,7 +479,7 @@ N      LANES = 1   LANES = 2
 
 A sweep at 1,024 points with two lanes lasts longer than three symbols, so a
 symbol can use a mix of old and new weights. Each bin reads its estimate
-word twice, 18 cycles apart, and samples NOISE_VAR when its sum is formed
+word twice, 19 cycles apart, and samples NOISE_VAR when its sum is formed
 and EST_SHIFT when its exponent is formed.
 
 STATUS.WEIGHTS_VALID is cleared by a core reset, a rising RUN and a change of
@@ -575,8 +583,8 @@ written again. The register side sets STATUS.CORE_RESET and completes any
 access in flight (Interface Specification, section 7.2).
 
 A register-port reset alone (``rst_cfg_n``) clears the ``clk_cfg`` side, holds
-``cfg_ack`` low and sets STATUS.CORE_RESET, so that every power-up shows the
-flag. The core and its traffic are not disturbed, and the core registers
+``cfg_ack`` low and sets STATUS.CORE_RESET, because the register side cannot
+know whether the core was reset meanwhile. The core and its traffic are not disturbed, and the core registers
 keep their values. A write that the core had already taken is still
 performed, so a write in flight at a register-port reset can take effect or
 not, and the host must repeat it.

@@ -30,17 +30,19 @@ module fde_chinv #(
 );
 
     // Lane l starts a bin at its phase 7 and reads its estimates at phases 0
-    // and 2; its results leave at phase 5. The offsets keep all reads in
-    // distinct cycles: {0} for one lane, {0, 4} for two, {0, 3, 4} for three.
+    // and 3; its results leave at phase 6. The offsets keep all reads in
+    // distinct cycles: {0} for one lane, {0, 4} for two, {0, 1, 2} for three.
     function [2:0] lane_offset;
         input integer lane;
         begin
             if (lane == 0) begin
                 lane_offset = 3'd0;
-            end else if (LANES == 2 || lane == 2) begin
+            end else if (LANES == 2) begin
                 lane_offset = 3'd4;
+            end else if (lane == 1) begin
+                lane_offset = 3'd1;
             end else begin
-                lane_offset = 3'd3;
+                lane_offset = 3'd2;
             end
         end
     endfunction
@@ -96,9 +98,9 @@ module fde_chinv #(
             assign lane_phase[3*lane +: 3] = phase;
 
             assign issue[lane]        = active & (phase == 3'd7);
-            assign product_read[lane] = lane_busy[4*lane+2] & (phase == 3'd1);
-            assign announce[lane]     = lane_busy[4*lane+3] & (phase == 3'd4);
-            assign transfer[lane]     = lane_busy[4*lane+3] & (phase == 3'd5);
+            assign product_read[lane] = lane_busy[4*lane+2] & (phase == 3'd2);
+            assign announce[lane]     = lane_busy[4*lane+3] & (phase == 3'd5);
+            assign transfer[lane]     = lane_busy[4*lane+3] & (phase == 3'd6);
 
             // entered[k] marks the bin that entered this lane k frames ago
             always @(posedge clk_core) begin
@@ -123,7 +125,7 @@ module fde_chinv #(
     assign product_next = (product_addr == last_addr) ? 10'd0 : product_addr + 10'd1;
     assign out_next     = (out_addr == last_addr) ? 10'd0 : out_addr + 10'd1;
 
-    // With three lanes two transfers can fall in adjacent cycles.
+    // With three lanes transfers fall in adjacent cycles.
     assign out_ahead = (|transfer) ? out_next : out_addr;
 
     always @(posedge clk_core) begin

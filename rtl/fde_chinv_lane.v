@@ -17,9 +17,9 @@ module fde_chinv_lane (
 );
 
     // A bin issued at lane cycle 0 has its estimates read at cycle 0 (power
-    // sum) and cycle 18 (conjugate product). Cycles 2 to 10 square and sum,
-    // cycle 11 normalizes, 12 to 19 divide, 20 to 28 multiply and round, and
-    // the eight results and f are complete in cycle 29. Every stage holds a
+    // sum) and cycle 19 (conjugate product). Cycles 2 to 11 square and sum,
+    // cycle 12 normalizes, 13 to 20 divide, 21 to 29 multiply and round, and
+    // the eight results and f are complete in cycle 30. Every stage holds a
     // bin for exactly eight cycles, so one phase decode serves all bins.
 
     wire lane_clk;
@@ -32,28 +32,37 @@ module fde_chinv_lane (
         .gclk    (lane_clk)
     );
 
-    wire load_power;
-    wire load_stage;
-    wire first_step;
+    // ------------------------------------------------------------------------
+    // Phase decode, registered for its fanout
+    // ------------------------------------------------------------------------
 
-    assign load_power = (phase == 3'd1);
-    assign load_stage = (phase == 3'd3);
-    assign first_step = (phase == 3'd4);
+    // The gate opens in phase 0 of a bin's first frame, so these flops are
+    // valid from phase 1 on, before their first use.
+    reg load_power;
+    reg load_stage;
+    reg first_step;
+    reg conjugate;
+
+    always @(posedge lane_clk) begin
+        load_power <= (phase == 3'd0);
+        load_stage <= (phase == 3'd3);
+        first_step <= (phase == 3'd4);
+        conjugate  <= phase[0];
+    end
 
     // ------------------------------------------------------------------------
     // Power sum: eight squares plus the noise variance
     // ------------------------------------------------------------------------
 
     reg  [127:0] power_h;
-    reg  [33:0]  square_sum;
-    reg  [33:0]  square_carry;
+    reg  [30:0]  square_sum;
+    reg  [30:0]  square_carry;
+    reg  [30:0]  square;
     reg  [33:0]  power;
 
-    wire [33:0]  square_sum_next;
-    wire [33:0]  square_carry_next;
+    wire [30:0]  square_sum_next;
+    wire [30:0]  square_carry_next;
     wire [33:0]  power_base;
-    wire [33:0]  power_sum;
-    wire [33:0]  power_carry;
 
     always @(posedge lane_clk) begin
         if (load_power) begin
@@ -63,9 +72,10 @@ module fde_chinv_lane (
         end
     end
 
+    // A square is below 2^31, so 31 bits of the rows are enough.
     fde_booth16 #(
         .B_WIDTH   (16),
-        .OUT_WIDTH (34),
+        .OUT_WIDTH (31),
         .OFFSET    (0)
     ) u_square (
         .multiplier   (power_h[15:0]),
@@ -78,20 +88,13 @@ module fde_chinv_lane (
     always @(posedge lane_clk) begin
         square_sum   <= square_sum_next;
         square_carry <= square_carry_next;
+        square       <= square_sum + square_carry;
     end
 
     assign power_base = load_stage ? {2'b00, noise_var} : power;
 
-    fde_carry_save #(.WIDTH(34)) u_power_add (
-        .a     (power_base),
-        .b     (square_sum),
-        .c     (square_carry),
-        .sum   (power_sum),
-        .carry (power_carry)
-    );
-
     always @(posedge lane_clk) begin
-        power <= power_sum + power_carry;
+        power <= power_base + {3'b000, square};
     end
 
     // ------------------------------------------------------------------------
@@ -137,14 +140,14 @@ module fde_chinv_lane (
 
     reg  [15:0] remainder;
     reg  [13:0] quotient;
+    reg  [17:0] divisor_three;
 
-    wire [15:0] partial;
+    wire [17:0] three_next;
+    wire        first_three;
+    wire [15:0] first_remainder;
     wire [17:0] trial;
     wire [18:0] less_one;
     wire [18:0] less_two;
-    wire [18:0] three_sum;
-    wire [18:0] three_carry;
-    wire [19:0] three_total;
     wire [18:0] less_three;
     wire        take_one;
     wire        take_two;
@@ -153,24 +156,17 @@ module fde_chinv_lane (
     wire [15:0] remainder_next;
 
     // The dividend's bits are all ones, so every step shifts in two ones.
-    assign partial = first_step ? 16'd32767 : remainder;
-    assign trial   = {partial, 2'b11};
+    // The first step starts from 2^17 - 1, which leaves ~3m or ~2m, and
+    // forms 3m for the later steps.
+    assign three_next      = {2'b00, divisor} + {1'b0, divisor, 1'b0};
+    assign first_three     = (divisor <= 16'd43690);
+    assign first_remainder = first_three ? ~three_next[15:0] : {~divisor[14:0], 1'b1};
 
-    assign less_one = {1'b0, trial} - {3'b000, divisor};
-    assign less_two = {1'b0, trial} - {2'b00, divisor, 1'b0};
+    assign trial = {remainder, 2'b11};
 
-    fde_carry_save #(.WIDTH(19)) u_three (
-        .a     ({1'b0, trial}),
-        .b     (~{3'b000, divisor}),
-        .c     (~{2'b00, divisor, 1'b0}),
-        .sum   (three_sum),
-        .carry (three_carry)
-    );
-
-    // Both complements need +1; one goes in the free carry bit, the other
-    // in the extra low bit of the adder.
-    assign three_total = {three_sum, 1'b1} + {three_carry[18:1], 1'b1, 1'b1};
-    assign less_three  = three_total[19:1];
+    assign less_one   = {1'b0, trial} - {3'b000, divisor};
+    assign less_two   = {1'b0, trial} - {2'b00, divisor, 1'b0};
+    assign less_three = {1'b0, trial} - {1'b0, divisor_three};
 
     assign take_three = ~less_three[18];
     assign take_two   = ~less_two[18];
@@ -185,8 +181,14 @@ module fde_chinv_lane (
                                          trial[15:0];
 
     always @(posedge lane_clk) begin
-        remainder <= remainder_next;
-        quotient  <= {quotient[11:0], digit};
+        if (first_step) begin
+            divisor_three <= three_next;
+            remainder     <= first_remainder;
+            quotient      <= {quotient[11:0], 1'b1, first_three};
+        end else begin
+            remainder     <= remainder_next;
+            quotient      <= {quotient[11:0], digit};
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -232,14 +234,14 @@ module fde_chinv_lane (
     wire [32:0]  rounded;
     wire [12:0]  weight;
 
-    // Odd phases carry the quadrature part, which enters conjugated.
+    // Every second product takes the quadrature part, which enters conjugated.
     fde_booth16 #(
         .B_WIDTH   (17),
         .OUT_WIDTH (33),
         .OFFSET    (262144)
     ) u_product (
         .multiplier   (product_h[15:0]),
-        .negate       (phase[0]),
+        .negate       (conjugate),
         .multiplicand ({1'b0, reciprocal}),
         .sum          (product_sum_next),
         .carry        (product_carry_next)

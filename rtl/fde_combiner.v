@@ -117,27 +117,66 @@ module fde_combiner (
         end
     end
 
-    // The staging word is read with the first bin of the word; the macro
-    // holds it for the next three.
-    assign staging_read = ((valid0 & staging0) | (valid1 & staging1)) & (in_addr[1:0] == 2'd0);
+    // The staging word for addresses 4w..4w+3 is read in the cycle of
+    // address 4w-1, whose own value the macro still shows, or right after
+    // slot_start for w = 0. No write can fall in such a cycle: a write
+    // follows the last address of a word by two cycles.
+    reg        first_read;
+    reg  [7:0] read_word;
+
+    always @(posedge clk_core) begin
+        if (reset) begin
+            first_read <= 1'b0;
+        end else begin
+            first_read <= slot_start & (g0_staging | g1_staging);
+        end
+    end
+
+    assign staging_read = first_read | (((valid0 & staging0) | (valid1 & staging1)) & (in_addr[1:0] == 2'd3));
+
+    always @(posedge clk_core) begin
+        if (reset) begin
+            read_word <= 8'd0;
+        end else if (slot_start) begin
+            read_word <= 8'd0;
+        end else if (staging_read) begin
+            read_word <= read_word + 8'd1;
+        end
+    end
+
+    wire [127:0] staging_word;
+    reg  [31:0]  staging_value;
+
+    always @(*) begin
+        case (in_addr[1:0])
+            2'd0:    staging_value = staging_word[31:0];
+            2'd1:    staging_value = staging_word[63:32];
+            2'd2:    staging_value = staging_word[95:64];
+            default: staging_value = staging_word[127:96];
+        endcase
+    end
 
     // ------------------------------------------------------------------------
-    // Stage 1: masked sum of the terms
+    // Stage 1: masked sum of the terms and the staging value
     // ------------------------------------------------------------------------
 
-    wire [51:0] group_sum0;
-    wire [51:0] group_sum1;
+    wire [53:0] group_sum0;
+    wire [53:0] group_sum1;
 
     fde_combiner_sum u_sum0 (
-        .mask     (mask0),
-        .bin_data (bin_data),
-        .sum      (group_sum0)
+        .mask          (mask0),
+        .staging       (staging0),
+        .bin_data      (bin_data),
+        .staging_value (staging_value),
+        .sum           (group_sum0)
     );
 
     fde_combiner_sum u_sum1 (
-        .mask     (mask1),
-        .bin_data (bin_data),
-        .sum      (group_sum1)
+        .mask          (mask1),
+        .staging       (staging1),
+        .bin_data      (bin_data),
+        .staging_value (staging_value),
+        .sum           (group_sum1)
     );
 
     reg         stage_valid0;
@@ -147,8 +186,8 @@ module fde_combiner (
     reg         stage_last0;
     reg         stage_last1;
     reg  [1:0]  stage_bin;
-    reg  [51:0] stage_sum0;
-    reg  [51:0] stage_sum1;
+    reg  [53:0] stage_sum0;
+    reg  [53:0] stage_sum1;
 
     always @(posedge clk_core) begin
         if (reset) begin
@@ -190,13 +229,11 @@ module fde_combiner (
 
     fde_combiner_round #(.WIDTH(24)) u_direct_re (
         .value  (direct_term[23:0]),
-        .add    (16'd0),
         .result (direct_result[15:0])
     );
 
     fde_combiner_round #(.WIDTH(24)) u_direct_im (
         .value  (direct_term[47:24]),
-        .add    (16'd0),
         .result (direct_result[31:16])
     );
 
@@ -204,50 +241,29 @@ module fde_combiner (
     assign direct_last  = |(bin_last & mask2);
 
     // ------------------------------------------------------------------------
-    // Stage 2: staging value, rounding, saturation
+    // Stage 2: rounding and saturation
     // ------------------------------------------------------------------------
 
-    wire [127:0] staging_word;
-    reg  [31:0]  staging_value;
-
-    always @(*) begin
-        case (stage_bin)
-            2'd0:    staging_value = staging_word[31:0];
-            2'd1:    staging_value = staging_word[63:32];
-            2'd2:    staging_value = staging_word[95:64];
-            default: staging_value = staging_word[127:96];
-        endcase
-    end
-
-    wire [31:0] add0;
-    wire [31:0] add1;
     wire [31:0] result0;
     wire [31:0] result1;
 
-    assign add0 = staging0 ? staging_value : 32'd0;
-    assign add1 = staging1 ? staging_value : 32'd0;
-
-    fde_combiner_round #(.WIDTH(26)) u_round0_re (
-        .value  (stage_sum0[25:0]),
-        .add    (add0[15:0]),
+    fde_combiner_round #(.WIDTH(27)) u_round0_re (
+        .value  (stage_sum0[26:0]),
         .result (result0[15:0])
     );
 
-    fde_combiner_round #(.WIDTH(26)) u_round0_im (
-        .value  (stage_sum0[51:26]),
-        .add    (add0[31:16]),
+    fde_combiner_round #(.WIDTH(27)) u_round0_im (
+        .value  (stage_sum0[53:27]),
         .result (result0[31:16])
     );
 
-    fde_combiner_round #(.WIDTH(26)) u_round1_re (
-        .value  (stage_sum1[25:0]),
-        .add    (add1[15:0]),
+    fde_combiner_round #(.WIDTH(27)) u_round1_re (
+        .value  (stage_sum1[26:0]),
         .result (result1[15:0])
     );
 
-    fde_combiner_round #(.WIDTH(26)) u_round1_im (
-        .value  (stage_sum1[51:26]),
-        .add    (add1[31:16]),
+    fde_combiner_round #(.WIDTH(27)) u_round1_im (
+        .value  (stage_sum1[53:27]),
         .result (result1[31:16])
     );
 
@@ -334,24 +350,21 @@ module fde_combiner (
     // Staging buffer
     // ------------------------------------------------------------------------
 
-    // Results for the staging buffer collect into a word. The word is
-    // written in the cycle after its fourth bin, or one cycle later when a
-    // read takes that cycle; both results and slots still hold then.
+    // Results for the staging buffer collect into a word, which is written
+    // in the cycle after its fourth result.
 
     reg  [127:0] write_word;
     reg  [7:0]   write_addr;
-    reg          write_pending;
+    reg          staging_write;
     reg          write_last;
 
     wire         to_staging;
     wire [31:0]  staging_result;
     wire         staging_last;
-    wire         staging_write;
 
     assign to_staging     = to_staging0 | to_staging1;
     assign staging_result = stage_write0 ? result0 : result1;
     assign staging_last   = stage_write0 ? stage_last0 : stage_last1;
-    assign staging_write  = write_pending & ~staging_read;
 
     always @(posedge clk_core) begin
         if (to_staging) begin
@@ -366,27 +379,29 @@ module fde_combiner (
 
     always @(posedge clk_core) begin
         if (reset) begin
-            write_pending <= 1'b0;
+            staging_write <= 1'b0;
             write_last    <= 1'b0;
-            write_addr    <= 8'd0;
+        end else begin
+            staging_write <= to_staging & (stage_bin == 2'd3);
+            write_last    <= to_staging & staging_last;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (reset) begin
+            write_addr <= 8'd0;
         end else if (slot_start) begin
-            write_pending <= 1'b0;
-            write_last    <= 1'b0;
-            write_addr    <= 8'd0;
-        end else if (to_staging && stage_bin == 2'd3) begin
-            write_pending <= 1'b1;
-            write_last    <= staging_last;
+            write_addr <= 8'd0;
         end else if (staging_write) begin
-            write_pending <= 1'b0;
-            write_addr    <= write_addr + 8'd1;
+            write_addr <= write_addr + 8'd1;
         end
     end
 
     fde_sram_sp_256x128 u_staging (
         .clk     (clk_core),
         .en      (staging_read | staging_write),
-        .we      (~staging_read),
-        .addr    (staging_read ? in_addr[9:2] : write_addr),
+        .we      (staging_write),
+        .addr    (staging_write ? write_addr : read_word),
         .wr_data (write_word),
         .rd_data (staging_word)
     );

@@ -4,29 +4,20 @@
 // ============================================================================
 
 module fde_combiner_round #(
-    parameter WIDTH = 26
+    parameter WIDTH = 27
 ) (
     input  wire [WIDTH-1:0] value,
-    input  wire [15:0]      add,
     output wire [15:0]      result
 );
 
-    // result = sat16(rnd(value + 64 * add, 6)). The rounding bit value[5]
-    // enters as the carry of the one adder.
-
     localparam TOTAL = WIDTH - 5;
 
-    wire [TOTAL-1:0] shifted;
-    wire [TOTAL-1:0] addend;
-    wire [TOTAL:0]   doubled;
     wire [TOTAL-1:0] total;
     wire             high;
     wire             low;
 
-    assign shifted = {value[WIDTH-1], value[WIDTH-1:6]};
-    assign addend  = {{(TOTAL-16){add[15]}}, add};
-    assign doubled = {shifted, value[5]} + {addend, value[5]};
-    assign total   = doubled[TOTAL:1];
+    // sat16(rnd(value, 6)): the rounding bit value[5] is the increment
+    assign total = {value[WIDTH-1], value[WIDTH-1:6]} + {{(TOTAL-1){1'b0}}, value[5]};
 
     assign high = ~total[TOTAL-1] & (|total[TOTAL-2:15]);
     assign low  = total[TOTAL-1] & ~(&total[TOTAL-2:15]);

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module fde_top #(
-    parameter LANES = 2
+    parameter LANES = 1
 ) (
     input  wire         clk_core,
     input  wire         clk_cfg,

@@ -366,6 +366,19 @@ module fde_top_tb;
             fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, addr, data, value));
     endtask
 
+    // Accesses issued back to back, each in the clk_cfg cycle after the last
+    // acknowledge fell, with alternating values, so that a stale acknowledge
+    // or stale read data from the access before shows as a wrong value.
+    task automatic register_burst(input string what);
+        for (int i = 0; i < 8; i++) begin
+            cfg_write(REG_NOISE_VAR, 32'h5a5a_0000 + i);
+            expect_register(REG_NOISE_VAR, 32'h5a5a_0000 + i, {what, ", read after write"});
+            expect_register(REG_ID, ID_VALUE, {what, ", ID after NOISE_VAR"});
+            cfg_write(REG_EST_SHIFT, i & 32'hf);
+            expect_register(REG_EST_SHIFT, i & 32'hf, {what, ", EST_SHIFT after write"});
+        end
+    endtask
+
     task automatic read_status(output logic [31:0] status);
         cfg_read(REG_STATUS, status);
     endtask
@@ -1117,6 +1130,14 @@ module fde_top_tb;
         long_stall_at_block(5, 1800);
         play_scenario(400);
         check_stall_exercised(1335, "single carrier at 1,024 points");
+
+        // odd size: the inverse transform's radix-2 pass comes first
+        load_scenario("sc512");
+        restart_traffic();
+        cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, 10, 1'b0));
+        configure(1'b1);
+        start_run();
+        play_scenario(300);
         stop_run();
     endtask
 
@@ -1128,6 +1149,7 @@ module fde_top_tb;
         logic [31:0] status;
 
         power_up();
+        register_burst("register burst after power-up");
         load_scenario("ofdm64");
         restart_traffic();
         configure(1'b1);

@@ -303,6 +303,7 @@ def main():
              extra_shift=3)
     scenario("sc1024", 1, [1024] * 12, 15, extra_shift=1)
     scenario("sc64", 1, [64] * 8, 16)
+    scenario("sc512", 1, [512] * 4, 18)
     scenario("bpoint", 0, [1024] * 2, 17, zero_noise=True, flat=True,
              boost_bins=tuple(range(100, 1024, 64)))
     total = sum(os.path.getsize(os.path.join(HERE, f)) for f in os.listdir(HERE) if f.endswith(".hex"))

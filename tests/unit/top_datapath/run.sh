@@ -20,7 +20,7 @@ RTL="rtl/fde_carry_save.v rtl/fde_booth16.v rtl/fde_chinv_lane.v rtl/fde_chinv.v
 
 status=0
 for lanes in 1 2 3; do
-    iverilog -g2005 -Ptb_chinv.LANES=$lanes -o "$OUT/tb_chinv_$lanes.vvp" \
+    iverilog -g2005 -s tb_chinv -Ptb_chinv.LANES=$lanes -o "$OUT/tb_chinv_$lanes.vvp" \
         tests/unit/top_datapath/tb_chinv.v $RTL "$CELLS" 2>"$OUT/iverilog.log"
     for name in chinv_random chinv_edge chinv_full; do
         vvp -n "$OUT/tb_chinv_$lanes.vvp" +case="$OUT/cases/$name" | tee "$OUT/$name.$lanes.log" | grep -E "PASS|FAIL|ERROR" | head -20
@@ -28,7 +28,11 @@ for lanes in 1 2 3; do
     done
 done
 
-iverilog -g2005 -o "$OUT/tb_combiner.vvp" tests/unit/top_datapath/tb_combiner.v $RTL "$CELLS" 2>"$OUT/iverilog.log"
+iverilog -g2005 -s tb_recip -o "$OUT/tb_recip.vvp" tests/unit/top_datapath/tb_recip.v $RTL "$CELLS" 2>"$OUT/iverilog.log"
+vvp -n "$OUT/tb_recip.vvp" | tee "$OUT/recip.log" | grep -E "PASS|FAIL|ERROR" | head -20
+grep -q "^PASS" "$OUT/recip.log" || status=1
+
+iverilog -g2005 -s tb_combiner -o "$OUT/tb_combiner.vvp" tests/unit/top_datapath/tb_combiner.v $RTL "$CELLS" 2>"$OUT/iverilog.log"
 for seed in 1 2 3; do
     vvp -n "$OUT/tb_combiner.vvp" +case="$OUT/cases/comb_round" +seed=$seed | tee "$OUT/comb_round.$seed.log" | grep -E "PASS|FAIL|ERROR" | head -20
     grep -q "^PASS" "$OUT/comb_round.$seed.log" || status=1
