@@ -29,7 +29,6 @@
     "rtl/fde_butterfly.v",
     "rtl/fde_twiddle_mult.v",
     "rtl/fde_booth_dot.v",
-    "rtl/fde_booth_csa.v",
     "rtl/fde_booth_row.v",
     "rtl/fde_booth_encoder.v",
     "rtl/fde_twiddle_table.v",

@@ -14,12 +14,12 @@
     "rtl/fde_butterfly.v",
     "rtl/fde_twiddle_mult.v",
     "rtl/fde_booth_dot.v",
-    "rtl/fde_booth_csa.v",
     "rtl/fde_booth_row.v",
     "rtl/fde_booth_encoder.v",
     "rtl/fde_twiddle_table.v",
     "rtl/fde_sram_sp_128x64.v",
-    "rtl/fde_clock_gate.v"
+    "rtl/fde_clock_gate.v",
+    "rtl/fde_carry_save.v"
   ],
   "inc": [],
   "clocks": [
@@ -45,7 +45,6 @@
       "rtl/fde_chinv.v",
       "rtl/fde_chinv_lane.v",
       "rtl/fde_booth16.v",
-      "rtl/fde_carry_save.v",
       "rtl/fde_combiner.v",
       "rtl/fde_combiner_sum.v",
       "rtl/fde_combiner_round.v",

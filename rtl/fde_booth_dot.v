@@ -72,7 +72,7 @@ module fde_booth_dot (
     genvar index;
     generate
         for (index = 0; index < 6; index = index + 1) begin : g_level1
-            fde_booth_csa u_csa (
+            fde_carry_save #(.WIDTH(35)) u_csa (
                 .a     (rows[3 * index]),
                 .b     (rows[3 * index + 1]),
                 .c     (rows[3 * index + 2]),
@@ -82,7 +82,7 @@ module fde_booth_dot (
         end
 
         for (index = 0; index < 4; index = index + 1) begin : g_level2
-            fde_booth_csa u_csa (
+            fde_carry_save #(.WIDTH(35)) u_csa (
                 .a     (level1[3 * index]),
                 .b     (level1[3 * index + 1]),
                 .c     (level1[3 * index + 2]),
@@ -92,7 +92,7 @@ module fde_booth_dot (
         end
 
         for (index = 0; index < 2; index = index + 1) begin : g_level3
-            fde_booth_csa u_csa (
+            fde_carry_save #(.WIDTH(35)) u_csa (
                 .a     (level2[3 * index]),
                 .b     (level2[3 * index + 1]),
                 .c     (level2[3 * index + 2]),
@@ -123,7 +123,7 @@ module fde_booth_dot (
     wire [34:0] level5 [0:2];
     wire [34:0] level6 [0:1];
 
-    fde_booth_csa u_csa4a (
+    fde_carry_save #(.WIDTH(35)) u_csa4a (
         .a     (stage6[0]),
         .b     (stage6[1]),
         .c     (stage6[2]),
@@ -131,7 +131,7 @@ module fde_booth_dot (
         .carry (level4[1])
     );
 
-    fde_booth_csa u_csa4b (
+    fde_carry_save #(.WIDTH(35)) u_csa4b (
         .a     (stage6[3]),
         .b     (stage6[4]),
         .c     (stage6[5]),
@@ -139,7 +139,7 @@ module fde_booth_dot (
         .carry (level4[3])
     );
 
-    fde_booth_csa u_csa5 (
+    fde_carry_save #(.WIDTH(35)) u_csa5 (
         .a     (level4[0]),
         .b     (level4[1]),
         .c     (level4[2]),
@@ -149,7 +149,7 @@ module fde_booth_dot (
 
     assign level5[2] = level4[3];
 
-    fde_booth_csa u_csa6 (
+    fde_carry_save #(.WIDTH(35)) u_csa6 (
         .a     (level5[0]),
         .b     (level5[1]),
         .c     (level5[2]),

@@ -1138,6 +1138,14 @@ module fde_top_tb;
         configure(1'b1);
         start_run();
         play_scenario(300);
+
+        // symbols far above full scale saturate the output both ways
+        load_scenario("sc_loud");
+        restart_traffic();
+        cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, 10, 1'b0));
+        configure(1'b1);
+        start_run();
+        play_scenario(100);
         stop_run();
     endtask
 

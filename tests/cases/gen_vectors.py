@@ -167,7 +167,7 @@ def block_shift(samples, n):
 
 def scenario(name, mode, sizes, seed, noise_db=30.0, zero_noise=False, zero_bins=(),
              fade_bins=(), mismatch_bins=(), flat=False, saturating_bins=False,
-             noise_var_override=None, extra_shift=0, boost_bins=()):
+             noise_var_override=None, extra_shift=0, boost_bins=(), loud_symbols=()):
     rng = random.Random(seed)
     single_carrier = mode == 1
     top = max(sizes)
@@ -225,6 +225,9 @@ def scenario(name, mode, sizes, seed, noise_db=30.0, zero_noise=False, zero_bins
         scale = symbol_rms * math.sqrt(size / top)
         if single_carrier:
             transmit = np.array([qam16(rng, symbol_rms) for _ in range(size)])
+            # A few symbols far above full scale drive the output into saturation
+            for k in loud_symbols:
+                transmit[k] *= 8.0
             spectrum = np.fft.fft(transmit) / math.sqrt(size)
             reference = transmit * (1 << (n // 2)) / math.sqrt(size)
         elif boost_bins and index > 0:
@@ -304,6 +307,7 @@ def main():
     scenario("sc1024", 1, [1024] * 12, 15, extra_shift=1)
     scenario("sc64", 1, [64] * 8, 16)
     scenario("sc512", 1, [512] * 4, 18)
+    scenario("sc_loud", 1, [64] * 4, 19, loud_symbols=(3, 17, 30, 41, 50, 60))
     scenario("bpoint", 0, [1024] * 2, 17, zero_noise=True, flat=True,
              boost_bins=tuple(range(100, 1024, 64)))
     total = sum(os.path.getsize(os.path.join(HERE, f)) for f in os.listdir(HERE) if f.endswith(".hex"))

@@ -43,7 +43,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     "$root/rtl/fde_twiddle_mult.v" \
     "$root/rtl/fde_booth_dot.v" \
     "$root/rtl/fde_booth_row.v" \
-    "$root/rtl/fde_booth_csa.v" \
+    "$root/rtl/fde_carry_save.v" \
     "$root/rtl/fde_booth_encoder.v" \
     "$root/rtl/fde_clock_gate.v" \
     "$root/rtl/fde_sram_sp_128x64.v" \
