@@ -129,14 +129,23 @@ module fde_regs (
     end
 
     // ---------------------------------------------------------------- block counters
+    // The events are registered first: block_out comes from the eq_ready
+    // input, whose 470 ps budget leaves no room for a 32-bit increment.
+    reg block_in_seen;
+    reg block_out_seen;
+
     always @(posedge clk_core) begin
         if (reset) begin
-            blocks_in  <= 32'd0;
-            blocks_out <= 32'd0;
+            block_in_seen  <= 1'b0;
+            block_out_seen <= 1'b0;
+            blocks_in      <= 32'd0;
+            blocks_out     <= 32'd0;
         end else begin
-            if (block_in)
+            block_in_seen  <= block_in;
+            block_out_seen <= block_out;
+            if (block_in_seen)
                 blocks_in <= blocks_in + 32'd1;
-            if (block_out)
+            if (block_out_seen)
                 blocks_out <= blocks_out + 32'd1;
         end
     end
