@@ -27,7 +27,8 @@ STAGE = LEVEL=$(1) STAGE_DIR=$($(5)) PARTITION_DIR=$(ANTENNA) PROJECT_DIR=$(CURD
 
 .PHONY: all platform synth-antenna floorplan-antenna pdn-antenna scan-antenna \
         global-antenna place-antenna ci-antenna abstract-antenna \
-        synth-top floorplan-top pdn-top scan-top global-top place-top clean
+        synth-top floorplan-top pdn-top scan-top global-top place-top clean \
+        ci ci-function ci-flow ci-early ci-floorplan
 
 all: place-top
 
@@ -130,6 +131,40 @@ $(TOP)/4_global.odb: $(TOP)/3_scan.odb flow/global_place.tcl
 
 $(TOP)/4_place.odb: $(TOP)/4_global.odb flow/detail_place.tcl
 	$(call STAGE,fde_top,$(TOP_CORES),4_place,detail_place,TOP)
+
+# ------------------------------------------------------------------------------
+#  Continuous integration
+# ------------------------------------------------------------------------------
+
+# Function checks of both levels with mutants, the partition's flow through
+# placement with its setup, macro and supply checks, the early sign-off of
+# both levels, and the floorplan and scan targets, which must also fail on a
+# database with planted faults.
+CI       := $(BUILD)/ci
+SIGNOFF  ?= signoff
+CI_CHECK  = CHECK_FLOW=flow/common.tcl $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+ci: ci-function ci-flow ci-early ci-floorplan
+
+ci-function:
+	python3 model/test_model.py
+	$(SIGNOFF) run signoff/fde_antenna.toml --only lock,design,bench,mutants -j 8 --out $(CI)/fde_antenna
+	$(SIGNOFF) run signoff/fde_top.toml --only lock,design,bench,mutants -j 8 --out $(CI)/fde_top
+
+ci-flow: place-antenna ci-antenna synth-top
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/fde_antenna.toml --early $(ANTENNA)/4_place.odb --out $(CI)/fde_antenna.early
+	$(SIGNOFF) run signoff/fde_top.toml --early $(TOP)/1_synth.v --out $(CI)/fde_top.early
+
+ci-floorplan: ci-flow
+	CHECK_LEVEL=fde_antenna CHECK_DB=$(ANTENNA)/4_place.odb $(CI_CHECK)
+	mkdir -p $(CI)
+	CHECK_DB=$(ANTENNA)/4_place.odb CHECK_BAD_DB=$(CI)/floorplan_bad.odb \
+	  $(OPENROAD) -exit -no_init tests/cases/floorplan_bad.tcl
+	CHECK_LEVEL=fde_antenna CHECK_DB=$(CI)/floorplan_bad.odb $(CI_CHECK) > $(CI)/floorplan_bad.log 2>&1; \
+	  test $$? -eq 1 && grep -q "FAIL  macro_orient" $(CI)/floorplan_bad.log \
+	  && grep -q "FAIL  pin_sides" $(CI)/floorplan_bad.log
 
 # ------------------------------------------------------------------------------
 #  Housekeeping

@@ -28,6 +28,11 @@ set target_utilization 0.54
 set core_margin        1.08
 set tap_distance       25.0
 
+# Gain buffering before placement adds about 8% of the cell area, and the
+# clock tree and hold repair add more, so the outline is sized for cells 12%
+# above the synthesized area and reaches 54% only once routed.
+set growth 1.12
+
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -45,10 +50,10 @@ foreach inst [$block getInsts] {
 if {[info exists ::env(ANTENNA_SIDE)]} {
   set side $::env(ANTENNA_SIDE)
 } else {
-  set core_side [expr {sqrt(($cell_area + $macro_area) / $target_utilization)}]
+  set core_side [expr {sqrt(($cell_area * $growth + $macro_area) / $target_utilization)}]
   set tap_width [expr {[[[ord::get_db] findMaster $tap_master] getWidth] / double($dbu)}]
   set tap_area [expr {($core_side / $row_height) * ($core_side / $tap_distance + 2) * $tap_width * $row_height}]
-  set core_side [expr {sqrt(($cell_area + $tap_area + $macro_area) / $target_utilization)}]
+  set core_side [expr {sqrt(($cell_area * $growth + $tap_area + $macro_area) / $target_utilization)}]
   set side [expr {$core_side + 2 * $core_margin}]
 }
 
