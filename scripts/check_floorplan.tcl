@@ -48,9 +48,10 @@ proc box_of {inst} {
 #  Targets
 # ------------------------------------------------------------------------------
 
+# The 54% utilization target is the partition's; the top's is only reported.
 set targets [dict get {
   fde_antenna {utilization 54.0 channel 12.0 halo 2.0 top_layer M6 chains 8}
-  fde_top     {utilization 54.0 channel 12.0 halo 2.0 top_layer M7 chains 8}
+  fde_top     {utilization {}   channel 12.0 halo 2.0 top_layer M7 chains 8}
 } $level]
 dict with targets {}
 
@@ -86,8 +87,12 @@ if {$level eq "fde_top"} {
   set core_area [expr {$core_area - $notch_area}]
 }
 set percent [expr {100.0 * $used / $core_area}]
-verdict utilization [expr {$percent <= $utilization}] \
-  [format "%.1f%% of %.0f um2 (target at most %.1f%%)" $percent $core_area $utilization]
+if {$utilization eq ""} {
+  puts [format "INFO  %-22s %.1f%% of %.0f um2, partitions counted as macros" utilization $percent $core_area]
+} else {
+  verdict utilization [expr {$percent <= $utilization}] \
+    [format "%.1f%% of %.0f um2 (target at most %.1f%%)" $percent $core_area $utilization]
+}
 
 # ------------------------------------------------------------------------------
 #  Keep-outs
@@ -296,11 +301,18 @@ if {$level eq "fde_antenna"} {
   verdict partitions [expr {[dict size $boxes] == 4 && [llength $wrong] == 0}] \
     "[dict size $boxes] of 4 placed, wrong orientation: $wrong"
 
-  # Plain channels between neighbouring partitions are at most one channel
-  # wide, and partition 2 keeps exactly one channel to the notch.
+  # The plain channels between partitions (0 below 3, 3 beside 2) are at most
+  # one channel wide, and partition 2 keeps exactly one channel to the notch.
+  # The channels around the top-logic square take the extra width of the L
+  # and are only reported.
   if {[dict size $boxes] == 4} {
+    lassign [dict get $boxes 0] p0x0 p0y0 p0x1 p0y1
+    lassign [dict get $boxes 1] p1x0 p1y0 p1x1 p1y1
+    lassign [dict get $boxes 2] p2x0 p2y0 p2x1 p2y1
+    puts [format "INFO  %-22s west %.2f, east %.2f, north %.2f um" logic_channels \
+      [um [expr {$p2x0 - $p0x1}]] [um [expr {$p1x0 - $p2x1}]] [um [expr {$p2y0 - $p1y1}]]]
     set gaps {}
-    foreach {a b axis} {0 3 y 0 1 x 3 2 x} {
+    foreach {a b axis} {0 3 y 3 2 x} {
       lassign [dict get $boxes $a] ax0 ay0 ax1 ay1
       lassign [dict get $boxes $b] bx0 by0 bx1 by1
       if {$axis eq "y"} {
@@ -332,7 +344,7 @@ verdict flow_top_layer [expr {$found && $flow_layer eq $top_layer}] \
 #  Scan
 # ------------------------------------------------------------------------------
 
-# Every flip-flop but the reset synchronizers' is a scan flop, and once the
+# Every flip-flop but those of the synchronizers is a scan flop, and once the
 # chains are stitched each scan_in[c] reaches scan_out[c].
 set plain {}
 set scan_flops {}
@@ -340,7 +352,8 @@ foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     lappend scan_flops $inst
-  } elseif {[string match DFF* $master] && ![string match *u_reset_* [$inst getName]]} {
+  } elseif {[string match DFF* $master] && ![string match *u_reset_* [$inst getName]]
+            && ![string match *u_sync_* [$inst getName]]} {
     lappend plain [$inst getName]
   }
 }

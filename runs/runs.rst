@@ -1,0 +1,28 @@
+.. ============================================================================
+.. runs.rst : table of the implementation runs
+.. ============================================================================
+
+Run table
+=========
+
+Each row is one run of a level, on the commit given. Slacks are at SS for
+setup and FF for hold, from the flow's own timing of the stage named
+(placement parasitics, ideal clocks before the tree). Area is standard-cell
+area with macros. Overflow and DRC count are empty until routing.
+
+.. table:: Runs
+
+   ===========  ==========  =============  =========  ==========  =========  ========  =====  ==========
+   level        commit      stage reached  WNS (ps)   TNS (ps)    hold (ps)  overflow  DRC    area (um2)
+   ===========  ==========  =============  =========  ==========  =========  ========  =====  ==========
+   fde_antenna  cc4d67d     4_place        -3.10      -4.7        -9.9                         10,133
+   fde_top      cc4d67d     4_place        +4.53      0           -13.4                        90,966
+   ===========  ==========  =============  =========  ==========  =========  ========  =====  ==========
+
+The top's area counts each partition as a macro of its full outline. Earlier
+runs on uncommitted RTL are described in ``placement.rst`` and have no row.
+
+The records below explain the runs that decided something.
+
+- ``first_synthesis.rst``: cell counts and the channel-inverse lane count.
+- ``placement.rst``: the placed timing of both levels and the fixes that got there.

@@ -1,0 +1,74 @@
+# luangwa-fde
+
+luangwa-fde is the four-antenna frequency-domain equalizer engine of a handset
+modem, implemented on ASAP7 with RVT and LVT cells only at 850 MHz (SS,
+0.63 V, 100 C). Four copies of the hardened partition `fde_antenna` each fill,
+transform (64 to 1,024-point radix-4/radix-2 FFT and IFFT with block floating
+point) and weight one antenna's samples. The top `fde_top` holds the
+register port, the sequencer for OFDM and single-carrier modes, the estimate
+buffers, the channel-inverse unit, the combiner with its staging buffer, and
+the four partitions in an L-shaped outline. The design has 53 SRAM macros.
+
+![fde_top after placement](runs/fde_top_placed.png)
+
+The top after detailed placement (commit cc4d67d, `make place-top`): the four
+partitions (orange squares), the five estimate and staging macros in the
+top-logic square, and the demapper's notch (grey).
+
+## Status
+
+The design is **not signed off**. Both levels are placed at the real clock on
+their designed floorplans; clock tree, routing, GDS and the full sign-off run
+are not done yet. The table gives the targets against the measured figures,
+each with the run that made it.
+
+| target | required | measured | run |
+|---|---|---|---|
+| OFDM symbol period at 1,024 points | at most 1,335 cycles | 1,335 | `signoff run signoff/fde_top.toml --only lock,design,bench`, commit cc4d67d |
+| single-carrier block period at 1,024 points | at most 1,670 cycles | 1,668.8 | same run |
+| bench runs passing, top and partition | 12 of 12 | 12 of 12 (partition tested where it stands) | same run, and the same on `signoff/fde_antenna.toml` |
+| mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | `--only mutants`, commit 28a6e04 |
+| mutants caught, partition | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | `--only mutants`, commit 5dd1949 |
+| partition placed WNS / TNS at SS | WNS at least -0.059 ns | -0.0031 ns / -0.0047 ns | `make place-antenna`, commit cc4d67d |
+| top placed WNS / TNS at SS | WNS at least -0.059 ns | +0.0045 ns / 0 | `make place-top`, commit cc4d67d (partition abstract from its placed database) |
+| partition cells at synthesis | planned 56,000 (estimate 28,000) | 38,350 | `make synth-antenna`, commit cc4d67d |
+| top's own cells at synthesis | planned 32,000 (estimate 16,000) | 16,315 with one lane | `make synth-top`, commit cc4d67d; lane choice in runs/first_synthesis.rst |
+| partition utilization | 54% on the routed database | 51.4% placed | `scripts/check_floorplan.tcl` on the placed partition, commit cc4d67d |
+| plain channels between partitions | at most 12 um | 12.00 and 11.99 um; 12.26 um to the notch | same script on the placed top |
+| early sign-off (constraints, taps) | pass | PARTIAL with no failure, both levels | `signoff run --early`, commit cc4d67d |
+| setup and hold, all modes and corners, routed | no negative slack | not run | |
+| static IR drop | 0.7% partition, 1.8% top | not run | |
+| Vt: no SLVT, RVT at least 30% | per level | not run on the final layout | |
+| DRC, LVS, antennas | clean | not run | |
+
+The full sign-off run has not been made yet, so `signoff/pending` lists only
+the open items of the project's own checks.
+
+## Using the repository
+
+The tools are those of the machine: the `signoff` command (the project's
+sign-off, `signoff help`), OpenROAD and OpenROAD-flow-scripts, Yosys, Verilator,
+Icarus Verilog, KLayout and Python 3 with NumPy.
+
+| command | what it does |
+|---|---|
+| `.ci/run` | the test command: runs `make ci` |
+| `make ci` | function checks of both levels with mutants, the partition's flow through placement with its setup, macro and supply checks, early sign-off of both levels, and the floorplan and scan target check |
+| `make place-antenna`, `make place-top` | synthesis, floorplan, power grid, scan-flop swap and placement of a level, a database per stage under `build/` |
+| `python3 model/test_model.py` | self-tests of the bit-accurate reference model |
+| `python3 tests/cases/gen_vectors.py` | regenerates the committed vectors in `tests/cases/` |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, interface specification, design review |
+| `model/` | bit-accurate reference model and slot-schedule model |
+| `rtl/` | hand-written Verilog, one module per file; `rtl/models/` holds the SRAM behavioral models |
+| `tb/` | self-checking top-level testbench |
+| `tests/` | vectors and their generator (`tests/cases/`), unit benches (`tests/unit/`) |
+| `constraints/` | SDC of each level, by mode |
+| `flow/` | technology set-up, synthesis settings and the project's Tcl stages |
+| `scripts/` | the project's own checks and the layout picture |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `runs/` | records of the runs that decided something |
