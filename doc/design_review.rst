@@ -194,3 +194,54 @@ holding:
 * the port budgets against the wire lengths of the L
 * the top-logic square with five macros
 * the split of the IR-drop budget
+
+3 Faults found later
+====================
+
+The faults below were found while the design was built and tested. Each was
+fixed at its cause, and the table names the test or run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The engine took a new start only in the cycle after ``busy`` fell,
+       so back-to-back transforms were 1,336 cycles apart at 1,024 points
+       and the OFDM symbol period missed 1,335.
+     - High
+     - ``busy`` falls in the last cycle of the last pass and a start in that
+       cycle is taken.
+     - ``workload`` (symbol_cycles 1335), the partition smoke bench (engine
+       starts 1,335 cycles apart) and the engine unit bench.
+   * - F2
+     - After a flush and a restart in single-carrier mode the round went on
+       from the slot where it stopped, so block 0 took another place in the
+       round. Its staging split, and with it the last bit of its output,
+       differed from the specification.
+     - Medium
+     - An empty engine restarts the round at slot 4 of the round before, as
+       at reset (Specification, section 5).
+     - ``sc_stress``: single carrier at 64, 1,024 and 512 points in turn,
+       each after a flush, compared bit for bit.
+   * - F3
+     - With the four antennas sampled together, a source at the
+       single-carrier rate queued up to 1,608 samples on one antenna, twice
+       the one block stated in R1, because the fills of one block are spread
+       over two slots across the partitions.
+     - Medium
+     - The interface states two slots of arrivals per antenna (1,640 samples
+       at 1,024 points) as the source's buffer.
+     - ``sc_sources``: the largest queue of each antenna against 1,640.
+   * - F4
+     - The ``eq_ready`` input fed a 32-bit increment of BLOCKS_OUT in the
+       same cycle, after its 470 ps budget, and the placed top missed by
+       172 ps at SS.
+     - Medium
+     - The block events are registered before the counters.
+     - Placed timing of the top at SS (runs/placement.rst).
