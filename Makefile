@@ -80,14 +80,23 @@ $(ANTENNA)/3_scan.odb: $(ANTENNA)/3_pdn.odb flow/scan_swap.tcl
 $(ANTENNA)/4_global.odb: $(ANTENNA)/3_scan.odb flow/global_place.tcl
 	$(call STAGE,fde_antenna,$(ANTENNA_CORES),4_global,global_place,ANTENNA)
 
-$(ANTENNA)/4_place.odb: $(ANTENNA)/4_global.odb flow/detail_place.tcl
+# Chains are stitched by location on the globally placed cells, ahead of
+# legalization.
+$(ANTENNA)/4_stitch.odb: $(ANTENNA)/4_global.odb flow/scan_stitch.tcl
+	$(call STAGE,fde_antenna,$(ANTENNA_CORES),4_stitch,scan_stitch,ANTENNA)
+
+$(ANTENNA)/4_place.odb: $(ANTENNA)/4_stitch.odb flow/detail_place.tcl
 	$(call STAGE,fde_antenna,$(ANTENNA_CORES),4_place,detail_place,ANTENNA)
 
-$(ANTENNA)/fde_antenna.lef: $(ANTENNA)/4_place.odb flow/abstract.tcl
-	VIEW=lef $(call STAGE,fde_antenna,$(ANTENNA_CORES),5_abstract_lef,abstract,ANTENNA)
+# The views come from the final database. ABSTRACT_SOURCE=4_place gives early
+# views of the placed partition, so that the top can start before it is routed.
+ABSTRACT_SOURCE ?= 6_final
 
-$(ANTENNA)/fde_antenna_%.lib: $(ANTENNA)/4_place.odb flow/abstract.tcl constraints/fde_antenna.sdc
-	VIEW=$* $(call STAGE,fde_antenna,$(ANTENNA_CORES),5_abstract_$*,abstract,ANTENNA)
+$(ANTENNA)/fde_antenna.lef: $(ANTENNA)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
+	VIEW=lef ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(call STAGE,fde_antenna,$(ANTENNA_CORES),7_abstract_lef,abstract,ANTENNA)
+
+$(ANTENNA)/fde_antenna_%.lib: $(ANTENNA)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl constraints/fde_antenna.sdc
+	VIEW=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(call STAGE,fde_antenna,$(ANTENNA_CORES),7_abstract_$*,abstract,ANTENNA)
 
 # The CI run stops after global placement and fails on any finding of the
 # setup, placement and power grid checks.
@@ -129,7 +138,10 @@ $(TOP)/3_scan.odb: $(TOP)/3_pdn.odb flow/scan_swap.tcl
 $(TOP)/4_global.odb: $(TOP)/3_scan.odb flow/global_place.tcl
 	$(call STAGE,fde_top,$(TOP_CORES),4_global,global_place,TOP)
 
-$(TOP)/4_place.odb: $(TOP)/4_global.odb flow/detail_place.tcl
+$(TOP)/4_stitch.odb: $(TOP)/4_global.odb flow/scan_stitch.tcl
+	$(call STAGE,fde_top,$(TOP_CORES),4_stitch,scan_stitch,TOP)
+
+$(TOP)/4_place.odb: $(TOP)/4_stitch.odb flow/detail_place.tcl
 	$(call STAGE,fde_top,$(TOP_CORES),4_place,detail_place,TOP)
 
 # ------------------------------------------------------------------------------
@@ -158,13 +170,82 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/fde_top.toml --early $(TOP)/1_synth.v --out $(CI)/fde_top.early
 
 ci-floorplan: ci-flow
-	CHECK_LEVEL=fde_antenna CHECK_DB=$(ANTENNA)/4_place.odb $(CI_CHECK)
+	CHECK_LEVEL=fde_antenna CHECK_DB=$(ANTENNA)/4_place.odb CHECK_CHAINS=1 $(CI_CHECK)
 	mkdir -p $(CI)
 	CHECK_DB=$(ANTENNA)/4_place.odb CHECK_BAD_DB=$(CI)/floorplan_bad.odb \
 	  $(OPENROAD) -exit -no_init tests/cases/floorplan_bad.tcl
-	CHECK_LEVEL=fde_antenna CHECK_DB=$(CI)/floorplan_bad.odb $(CI_CHECK) > $(CI)/floorplan_bad.log 2>&1; \
+	CHECK_LEVEL=fde_antenna CHECK_DB=$(CI)/floorplan_bad.odb CHECK_CHAINS=1 $(CI_CHECK) > $(CI)/floorplan_bad.log 2>&1; \
 	  test $$? -eq 1 && grep -q "FAIL  macro_orient" $(CI)/floorplan_bad.log \
-	  && grep -q "FAIL  pin_sides" $(CI)/floorplan_bad.log
+	  && grep -q "FAIL  pin_sides" $(CI)/floorplan_bad.log \
+	  && grep -q "FAIL  chains" $(CI)/floorplan_bad.log
+
+# ------------------------------------------------------------------------------
+#  Clock tree, routing and final layout of both levels
+# ------------------------------------------------------------------------------
+
+# Each stage starts from the database of the one before. Global and detailed
+# routing are separate stages, so that a placement is judged at global route
+# before the long detailed route starts.
+.PHONY: cts-antenna route-antenna final-antenna cts-top route-top final-top
+
+KLAYOUT   ?= klayout
+CELL_LEFS  = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
+               asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef)
+CELL_GDS   = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds)
+
+# The .lyt names its LEFs relative to the DEF's folder, so it is written there.
+# The fake SRAMs have no layout and stay empty cells (GDS_ALLOW_EMPTY).
+define STREAM
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(1)/klayout.lyt \
+	  --lef-files $(CELL_LEFS) $(3) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(2) \
+	  -rd in_def=$(abspath $(1))/6_final.def -rd in_files="$(CELL_GDS) $(4)" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$(abspath $(1))/6_final.gds \
+	  -rd tech_file=$(abspath $(1))/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/6_gds.log 2>&1
+endef
+
+ANTENNA_MACRO_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,fakeregfile_128x64.lef fakeram7_128x64.lef fakeram_256x128.lef)
+TOP_MACRO_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(ANTENNA)/fde_antenna.lef
+
+cts-antenna:   $(ANTENNA)/5_cts.odb
+route-antenna: $(ANTENNA)/5_route.odb
+final-antenna: $(ANTENNA)/6_final.odb $(ANTENNA)/6_final.gds
+
+$(ANTENNA)/5_cts.odb: $(ANTENNA)/4_place.odb flow/cts.tcl
+	$(call STAGE,fde_antenna,$(ANTENNA_CORES),5_cts,cts,ANTENNA)
+
+$(ANTENNA)/5_grt.odb: $(ANTENNA)/5_cts.odb flow/route.tcl
+	ROUTE_STEP=global $(call STAGE,fde_antenna,$(ANTENNA_CORES),5_grt,route,ANTENNA)
+
+$(ANTENNA)/5_route.odb: $(ANTENNA)/5_grt.odb flow/route.tcl
+	ROUTE_STEP=detail $(call STAGE,fde_antenna,$(ANTENNA_CORES),5_route,route,ANTENNA)
+
+$(ANTENNA)/6_final.odb: $(ANTENNA)/5_route.odb flow/final.tcl
+	$(call STAGE,fde_antenna,$(ANTENNA_CORES),6_final,final,ANTENNA)
+
+$(ANTENNA)/6_final.gds: $(ANTENNA)/6_final.odb
+	$(call STREAM,$(ANTENNA),fde_antenna,$(ANTENNA_MACRO_LEFS),)
+
+cts-top:   $(TOP)/5_cts.odb
+route-top: $(TOP)/5_route.odb
+final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds
+
+$(TOP)/5_cts.odb: $(TOP)/4_place.odb flow/cts.tcl
+	$(call STAGE,fde_top,$(TOP_CORES),5_cts,cts,TOP)
+
+$(TOP)/5_grt.odb: $(TOP)/5_cts.odb flow/route.tcl
+	ROUTE_STEP=global $(call STAGE,fde_top,$(TOP_CORES),5_grt,route,TOP)
+
+$(TOP)/5_route.odb: $(TOP)/5_grt.odb flow/route.tcl
+	ROUTE_STEP=detail $(call STAGE,fde_top,$(TOP_CORES),5_route,route,TOP)
+
+$(TOP)/6_final.odb: $(TOP)/5_route.odb flow/final.tcl
+	$(call STAGE,fde_top,$(TOP_CORES),6_final,final,TOP)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(ANTENNA)/6_final.gds
+	$(call STREAM,$(TOP),fde_top,$(TOP_MACRO_LEFS),$(abspath $(ANTENNA))/6_final.gds)
 
 # ------------------------------------------------------------------------------
 #  Housekeeping

@@ -71,6 +71,8 @@ set register_in   [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set register_out  [get_ports {cfg_rdata* cfg_ack}]
 set scan_in       [get_ports {scan_en scan_in*}]
 set scan_out      [get_ports {scan_out*}]
+set scan_cfg_in   [get_ports {scan_cfg_in}]
+set scan_cfg_out  [get_ports {scan_cfg_out}]
 
 if {$mode eq "func"} {
   set_input_delay  {*}$core -max 530 $samples_in
@@ -99,6 +101,12 @@ if {$mode eq "func"} {
   set_input_delay  {*}$core -min 0   $scan_in
   set_output_delay {*}$core -max 588 $scan_out
   set_output_delay {*}$core -min 0   $scan_out
+
+  # The register port's own chain shifts on clk_cfg, as the port does.
+  set_input_delay  {*}$cfg -max 4000 $scan_cfg_in
+  set_input_delay  {*}$cfg -min 0    $scan_cfg_in
+  set_output_delay {*}$cfg -max 4000 $scan_cfg_out
+  set_output_delay {*}$cfg -min 0    $scan_cfg_out
 } else {
   set core_in  [concat $samples_in $estimates_in $equalized_in $scan_in]
   set core_out [concat $samples_out $estimates_out $equalized_out $scan_out]
@@ -107,10 +115,12 @@ if {$mode eq "func"} {
   set_output_delay {*}$core -max 4000 $core_out
   set_output_delay {*}$core -min 0    $core_out
 
-  set_input_delay  {*}$cfg -max 4000 $register_in
-  set_input_delay  {*}$cfg -min 0    $register_in
-  set_output_delay {*}$cfg -max 4000 $register_out
-  set_output_delay {*}$cfg -min 0    $register_out
+  set cfg_in  [concat $register_in $scan_cfg_in]
+  set cfg_out [concat $register_out $scan_cfg_out]
+  set_input_delay  {*}$cfg -max 4000 $cfg_in
+  set_input_delay  {*}$cfg -min 0    $cfg_in
+  set_output_delay {*}$cfg -max 4000 $cfg_out
+  set_output_delay {*}$cfg -min 0    $cfg_out
 }
 
 # ------------------------------------------------------------------------------

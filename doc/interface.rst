@@ -16,41 +16,47 @@ schedule behind the ports are given in the luangwa-fde Specification.
 The table lists every port of ``fde_top``. Bit 0 of every vector is its least
 significant bit, and every signed field is two's complement.
 
-===============  ===  =====  ==========  ==============================================
-Port             Dir  Width  Clock       Function
-===============  ===  =====  ==========  ==============================================
-``clk_core``     in   1                  Core clock, 1.176 ns
-``clk_cfg``      in   1                  Register port clock, 10 ns, asynchronous
-                                         to ``clk_core``
-``rst_core_n``   in   1      async       Core reset, active low
-``rst_cfg_n``    in   1      async       Register port reset, active low
-``smp_valid``    in   4      clk_core    Sample valid, bit a for antenna a
-``smp_ready``    out  4      clk_core    Sample ready, bit a for antenna a
-``smp_data``     in   96     clk_core    Samples, antenna a at bits 24a + 23 to 24a
-``est_valid``    in   1      clk_core    Estimate word valid
-``est_ready``    out  1      clk_core    Estimate word ready
-``est_antenna``  in   2      clk_core    Antenna of the estimate word
-``est_addr``     in   8      clk_core    Word address of the estimate word
-``est_data``     in   128    clk_core    Four estimates
-``eq_valid``     out  1      clk_core    Output valid
-``eq_ready``     in   1      clk_core    Output ready
-``eq_data``      out  32     clk_core    Equalized value, {Q, I} in Q2.13
-``eq_first``     out  1      clk_core    First value of a block (address 0)
-``eq_last``      out  1      clk_core    Last value of a block (address N-1)
-``cfg_req``      in   1      clk_cfg     Register request
-``cfg_we``       in   1      clk_cfg     1 for a write, 0 for a read
-``cfg_addr``     in   6      clk_cfg     Register word address
-``cfg_wdata``    in   32     clk_cfg     Write data
-``cfg_rdata``    out  32     clk_cfg     Read data, valid while ``cfg_ack`` is high
-``cfg_ack``      out  1      clk_cfg     Register acknowledge
-``scan_en``      in   1                  Scan enable, 1 while shifting
-``scan_in``      in   8                  Scan chain inputs
-``scan_out``     out  8                  Scan chain outputs
-===============  ===  =====  ==========  ==============================================
+================  ===  =====  ==========  ==============================================
+Port              Dir  Width  Clock       Function
+================  ===  =====  ==========  ==============================================
+``clk_core``      in   1                  Core clock, 1.176 ns
+``clk_cfg``       in   1                  Register port clock, 10 ns, asynchronous
+                                          to ``clk_core``
+``rst_core_n``    in   1      async       Core reset, active low
+``rst_cfg_n``     in   1      async       Register port reset, active low
+``smp_valid``     in   4      clk_core    Sample valid, bit a for antenna a
+``smp_ready``     out  4      clk_core    Sample ready, bit a for antenna a
+``smp_data``      in   96     clk_core    Samples, antenna a at bits 24a + 23 to 24a
+``est_valid``     in   1      clk_core    Estimate word valid
+``est_ready``     out  1      clk_core    Estimate word ready
+``est_antenna``   in   2      clk_core    Antenna of the estimate word
+``est_addr``      in   8      clk_core    Word address of the estimate word
+``est_data``      in   128    clk_core    Four estimates
+``eq_valid``      out  1      clk_core    Output valid
+``eq_ready``      in   1      clk_core    Output ready
+``eq_data``       out  32     clk_core    Equalized value, {Q, I} in Q2.13
+``eq_first``      out  1      clk_core    First value of a block (address 0)
+``eq_last``       out  1      clk_core    Last value of a block (address N-1)
+``cfg_req``       in   1      clk_cfg     Register request
+``cfg_we``        in   1      clk_cfg     1 for a write, 0 for a read
+``cfg_addr``      in   6      clk_cfg     Register word address
+``cfg_wdata``     in   32     clk_cfg     Write data
+``cfg_rdata``     out  32     clk_cfg     Read data, valid while ``cfg_ack`` is high
+``cfg_ack``       out  1      clk_cfg     Register acknowledge
+``scan_en``       in   1                  Scan enable, 1 while shifting
+``scan_in``       in   8                  Scan chain inputs
+``scan_out``      out  8                  Scan chain outputs
+``scan_cfg_in``   in   1      clk_cfg     Scan input of the register port's chain
+``scan_cfg_out``  out  1      clk_cfg     Scan output of the register port's chain
+================  ===  =====  ==========  ==============================================
 
 Chain c runs from ``scan_in[c]`` through chain c of every partition in turn
-and the top's own chain c to ``scan_out[c]``. The chains are stitched after
-placement, so ``scan_out`` is tied low in the RTL.
+and the top's own chain c to ``scan_out[c]``. The register port's ``clk_cfg``
+flops form a chain of their own from ``scan_cfg_in`` to ``scan_cfg_out``, so
+that no chain mixes the clocks. The chains are stitched after placement, so
+``scan_out`` and ``scan_cfg_out`` are tied low in the RTL. Each scan flop
+inverts (SDFH has only QN), so a bit shifted in leaves a chain of L flops
+inverted when L is odd.
 
 3 Port timing
 =============
@@ -69,6 +75,7 @@ Ports                                       Clock     Delay   Edge
 ``eq_first``, ``eq_last``
 ``cfg_*``                                   clk_cfg   4.0 ns  South
 ``scan_en``, ``scan_in``, ``scan_out``      clk_core  588 ps  South
+``scan_cfg_in``, ``scan_cfg_out``           clk_cfg   4.0 ns  South
 ==========================================  ========  ======  ===========================
 
 The reset pins reach only their reset synchronizers and are bounded to one

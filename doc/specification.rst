@@ -633,8 +633,10 @@ Scan is inserted by the project's own script after synthesis. Scan flops
 Chains never mix clock domains and never end on the first stage of a
 synchronizer. Each partition has eight chains, and chain c of the top runs
 through chain c of each partition in turn and the top's own chain c, between
-``scan_in[c]`` and ``scan_out[c]``. In mode ``shift`` ``scan_en`` is held at 1
-by case analysis, and in mode ``func`` at 0.
+``scan_in[c]`` and ``scan_out[c]``. The register port's ``clk_cfg`` flops form
+a ninth chain of the top, between ``scan_cfg_in`` and ``scan_cfg_out``. The
+flops of the synchronizers stay out of the chains. In mode ``shift``
+``scan_en`` is held at 1 by case analysis, and in mode ``func`` at 0.
 
 8 Floorplan
 ===========

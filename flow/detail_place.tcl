@@ -4,7 +4,7 @@
 
 source $::env(PROJECT_DIR)/flow/common.tcl
 
-load_stage 4_global
+load_stage 4_stitch
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

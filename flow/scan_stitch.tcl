@@ -11,7 +11,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set chain_count 8
 
 # ------------------------------------------------------------------------------
-#  Helpers
+#  Procedures
 # ------------------------------------------------------------------------------
 
 # Follows a clock pin back through buffers, inverters and clock gates to the
@@ -51,11 +51,6 @@ proc clock_root {iterm} {
 
 proc center {inst} {
   set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc pin_center {bterm} {
-  set box [[lindex [$bterm getBPins] 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -145,7 +140,7 @@ proc stitch {name head flops port} {
   free_port $port
   $port connect $net
 
-  lappend chain_report [list $name [llength $flops] $wire [lindex $flops 0] [lindex $flops end]]
+  lappend chain_report [list $name [llength $flops] $wire [lindex $flops 0] [lindex $flops end] $head]
 }
 
 # Cuts one domain's flops into equal pieces along the serpentine.
@@ -202,6 +197,10 @@ for {set c 0} {$c < $chain_count} {incr c} {
     }
   } else {
     set net [$port getNet]
+    if {$net eq "NULL"} {
+      set net [new_net [$port getName]]
+      $port connect $net
+    }
     foreach load [$net getITerms] {
       if {[regexp {^BUF} [[[$load getInst] getMaster] getName]]} {
         set net [[[$load getInst] findITerm Y] getNet]
@@ -290,8 +289,8 @@ global_connect
 # Every chain is walked again from its head through the SI pins, so that a
 # branch, a loop or a flop left out stops the stage.
 set visited 0
-foreach entry $chain_report head [concat $heads [expr {[dict exists $domains clk_cfg] ? [list [$cfg_in getNet]] : {}}]] {
-  lassign $entry name length
+foreach entry $chain_report {
+  lassign $entry name length wire first last head
   set net $head
   set count 0
   set root ""

@@ -36,7 +36,9 @@ module fde_top #(
 
     input  wire         scan_en,
     input  wire [7:0]   scan_in,
-    output wire [7:0]   scan_out
+    output wire [7:0]   scan_out,
+    input  wire         scan_cfg_in,
+    output wire         scan_cfg_out
 );
 
     // ==========================================================================
@@ -497,8 +499,10 @@ module fde_top #(
     assign cfg_ack   = port_ack & cfg_reset_n;
     assign block_out = eq_valid & eq_ready & eq_last;
 
-    // Chains are stitched after placement: the top's own chains go between
-    // partition 3 and scan_out.
-    assign scan_out  = 8'b0000_0000;
+    // Chains are stitched after placement: the top's own clk_core chains go
+    // between partition 3 and scan_out, and its clk_cfg flops form a chain of
+    // their own between scan_cfg_in and scan_cfg_out.
+    assign scan_out     = 8'b0000_0000;
+    assign scan_cfg_out = 1'b0;
 
 endmodule

@@ -368,36 +368,66 @@ foreach bterm [$block getBTerms] {
 }
 verdict scan_ports [expr {$ports == 2 * $chains}] "$ports scan_in/scan_out bits (target [expr {2 * $chains}])"
 
-if {$stitched} {
-  set complete 0
-  for {set c 0} {$c < $chains} {incr c} {
-    set net [[$block findBTerm "scan_in\[$c\]"] getNet]
-    set length 0
-    while {$net ne "NULL"} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-          set flop [$iterm getInst]
-          set next [[$flop findITerm QN] getNet]
-          incr length
-          break
-        }
+# A chain runs from its scan_in port through SI and QN of each flop to its
+# scan_out port. From each net the walk follows buffers and inverters (BUF, HB
+# and INV cells, which port and repair buffering insert) until it reaches SI
+# pins or the port; more than one SI on the way is a broken chain.
+proc reach {net port} {
+  set flops {}
+  set at_port 0
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0 && [llength $seen] < 64} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend seen $net
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        set at_port 1
       }
-      if {$next eq "NULL"} {
-        foreach bterm [$net getBTerms] {
-          if {[$bterm getName] eq "scan_out\[$c\]"} {
-            incr complete
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
           }
         }
-        break
-      }
-      set net $next
-      if {$length > [llength $scan_flops]} {
-        break
       }
     }
   }
-  verdict chains [expr {$complete == $chains}] "$complete of $chains chains run from scan_in to scan_out"
+  return [list $flops $at_port]
+}
+
+if {$stitched} {
+  set complete 0
+  set lengths {}
+  for {set c 0} {$c < $chains} {incr c} {
+    set port "scan_out\[$c\]"
+    set net [[$block findBTerm "scan_in\[$c\]"] getNet]
+    set length 0
+    while {$net ne "NULL" && $length <= [llength $scan_flops]} {
+      lassign [reach $net $port] flops at_port
+      if {[llength $flops] == 0 && $at_port} {
+        incr complete
+        lappend lengths $length
+        break
+      }
+      if {[llength $flops] != 1} {
+        break
+      }
+      incr length
+      set net [[[lindex $flops 0] findITerm QN] getNet]
+    }
+  }
+  verdict chains [expr {$complete == $chains}] \
+    "$complete of $chains chains run from scan_in to scan_out, lengths $lengths"
 } else {
   puts "SKIP  chains                 not stitched at this stage"
 }

@@ -47,15 +47,23 @@ sdc  = ["constraints/fde_top.sdc"]
 # ------------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "scan_cfg_in", "scan_cfg_out"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by location after placement"
 
 # ------------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ------------------------------------------------------------------------------
-# The scan ports carry no functional data; half the period each way keeps them
-# timed in func.
+# The scan ports carry no functional data; half the core period each way keeps
+# them timed in func. The register port's chain shifts on clk_cfg like the port.
+[[timing.port]]
+name      = "scan_cfg_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]

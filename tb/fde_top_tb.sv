@@ -143,7 +143,9 @@ module fde_top_tb;
         .cfg_ack     (cfg_ack),
         .scan_en     (scan_en),
         .scan_in     (scan_in),
-        .scan_out    (scan_out)
+        .scan_out    (scan_out),
+        .scan_cfg_in (1'b0),
+        .scan_cfg_out()
     );
 
     // ========================================================================

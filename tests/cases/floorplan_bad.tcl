@@ -3,8 +3,9 @@
 # ==============================================================================
 #
 #  Writes a copy of the placed partition in which one bank is flipped to MX,
-#  which breaks the bank pairs and the pin-edge rule, and one pin is moved to
-#  the west edge. The floorplan check must fail on it.
+#  which breaks the bank pairs and the pin-edge rule, one pin is moved to the
+#  west edge, and one scan flop's SI is cut off its chain. The floorplan check
+#  must fail on it.
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -26,6 +27,16 @@ foreach bpin [$bterm getBPins] {
   set width [expr {[$box xMax] - [$box xMin]}]
   odb::dbBox_destroy $box
   odb::dbBox_create $bpin $layer 0 $y0 $width $y1
+}
+
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+      break
+    }
+  }
 }
 
 write_db $::env(CHECK_BAD_DB)

@@ -1,0 +1,72 @@
+# ==============================================================================
+#  final.tcl : fill, final database, netlist and parasitics
+# ==============================================================================
+
+source $::env(PROJECT_DIR)/flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage 5_route
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+#  Fill
+# ------------------------------------------------------------------------------
+
+# Plain fillers only: decap cells placed after routing can break the spacing
+# to wires already on M1.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+#  Database, layout and netlist
+# ------------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the block, so every view of the
+# layout is written ahead of it.
+save_stage 6_final
+write_def $build/6_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/6_final.v
+
+# ------------------------------------------------------------------------------
+#  Parasitics
+# ------------------------------------------------------------------------------
+
+# One set of extraction rules serves every corner, so each corner's SPEF is
+# the same extraction under its own name.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final_slow.spef
+file copy -force $build/6_final_slow.spef $build/6_final_typical.spef
+file copy -force $build/6_final_slow.spef $build/6_final_fast.spef
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final_$corner.spef
+}
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+write_sdc $build/6_final.sdc
+
+# ------------------------------------------------------------------------------
+#  Report
+# ------------------------------------------------------------------------------
+
+report_clock_skew
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -digits 1
+report_checks -path_delay max -corner slow -format slack_only
+report_checks -path_delay min -corner fast -format slack_only
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
