@@ -50,20 +50,21 @@ reason = "scan flops are swapped in and chains stitched by location after placem
 # ------------------------------------------------------------------------------
 # Every partition port is registered next to its pin band, so the partition
 # keeps 470 ps of the period and the top's channel wiring gets 706 ps. The scan
-# ports take half the period each way in func.
-[[timing.port]]
-name      = "*"
-modes     = ["func"]
-input_ns  = [0.0, 0.706]
-output_ns = [0.0, 0.706]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4.0
-
+# ports take half the period each way in func; the first entry that matches a
+# port binds, so theirs comes first.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.588]
 output_ns = [0.0, 0.588]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.706]
+output_ns = [0.0, 0.706]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
