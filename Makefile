@@ -28,7 +28,7 @@ STAGE = LEVEL=$(1) STAGE_DIR=$($(5)) PARTITION_DIR=$(ANTENNA) PROJECT_DIR=$(CURD
 .PHONY: all platform synth-antenna floorplan-antenna pdn-antenna scan-antenna \
         global-antenna place-antenna ci-antenna abstract-antenna \
         synth-top floorplan-top pdn-top scan-top global-top place-top clean \
-        ci ci-function ci-flow ci-early ci-floorplan
+        ci ci-function ci-flow ci-early ci-floorplan check-floorplan-top
 
 all: place-top
 
@@ -246,6 +246,10 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb flow/final.tcl
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(ANTENNA)/6_final.gds
 	$(call STREAM,$(TOP),fde_top,$(TOP_MACRO_LEFS),$(abspath $(ANTENNA))/6_final.gds)
+
+# The top's floorplan, pin and chain targets, on its placed database
+check-floorplan-top: $(TOP)/4_place.odb
+	CHECK_LEVEL=fde_top CHECK_DB=$(TOP)/4_place.odb CHECK_CHAINS=1 $(CI_CHECK)
 
 # ------------------------------------------------------------------------------
 #  Housekeeping

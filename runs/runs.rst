@@ -17,9 +17,12 @@ area with macros. Overflow and DRC count are empty until routing.
    ===========  ==========  =============  =========  ==========  =========  ========  =====  ==========
    fde_antenna  cc4d67d     4_place        -3.10      -4.7        -9.9                         10,133
    fde_top      cc4d67d     4_place        +4.53      0           -13.4                        90,966
+   fde_antenna  2fe58a0     4_place        -1.76      -7.4        -6.6                         10,142
+   fde_top      2fe58a0     4_place        +4.00      0           -10.2                        90,960
    ===========  ==========  =============  =========  ==========  =========  ========  =====  ==========
 
-The top's area counts each partition as a macro of its full outline. Earlier
+Runs on 2fe58a0 have the scan chains stitched between global and detailed
+placement. The top's area counts each partition as a macro of its full outline. Earlier
 runs on uncommitted RTL are described in ``placement.rst`` and have no row.
 
 The records below explain the runs that decided something.

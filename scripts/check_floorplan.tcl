@@ -391,8 +391,16 @@ proc reach {net port} {
         continue
       }
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
         lappend flops $inst
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> chain]} {
+        # A partition's own chains are checked at its level, so the walk
+        # goes on from the partition's scan_out of the same chain.
+        set output [$inst findITerm "scan_out\[$chain\]"]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
       } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -408,9 +416,16 @@ proc reach {net port} {
 if {$stitched} {
   set complete 0
   set lengths {}
+  set ends {}
   for {set c 0} {$c < $chains} {incr c} {
-    set port "scan_out\[$c\]"
-    set net [[$block findBTerm "scan_in\[$c\]"] getNet]
+    lappend ends "scan_in\[$c\]" "scan_out\[$c\]"
+  }
+  if {$level eq "fde_top"} {
+    lappend ends scan_cfg_in scan_cfg_out
+    incr chains
+  }
+  foreach {first port} $ends {
+    set net [[$block findBTerm $first] getNet]
     set length 0
     while {$net ne "NULL" && $length <= [llength $scan_flops]} {
       lassign [reach $net $port] flops at_port

@@ -11,35 +11,39 @@ the four partitions in an L-shaped outline. The design has 53 SRAM macros.
 
 ![fde_top after placement](runs/fde_top_placed.png)
 
-The top after detailed placement (commit cc4d67d, `make place-top`): the four
-partitions (orange squares), the five estimate and staging macros in the
-top-logic square, and the demapper's notch (grey).
+The top after detailed placement (commit 2fe58a0, `make place-top
+ABSTRACT_SOURCE=4_place`): the four partitions (orange squares), the five
+estimate and staging macros in the top-logic square, and the demapper's notch
+(grey).
 
 ## Status
 
 The design is **not signed off**. Both levels are placed at the real clock on
-their designed floorplans; clock tree, routing, GDS and the full sign-off run
-are not done yet. The table gives the targets against the measured figures,
-each with the run that made it.
+their designed floorplans with stitched scan chains. The partition has been
+taken through clock tree, routing and GDS once, on an earlier placement without
+chains; the top has not been routed, and the full sign-off run has not been
+made. The table gives the targets against the measured figures, each with the
+run that made it.
 
 | target | required | measured | run |
 |---|---|---|---|
-| OFDM symbol period at 1,024 points | at most 1,335 cycles | 1,335 | `signoff run signoff/fde_top.toml --only lock,design,bench`, commit cc4d67d |
+| OFDM symbol period at 1,024 points | at most 1,335 cycles | 1,335 | `signoff run signoff/fde_top.toml --only lock,design,bench`, commit 2fe58a0 |
 | single-carrier block period at 1,024 points | at most 1,670 cycles | 1,668.8 | same run |
-| bench runs passing, top and partition | 12 of 12 | 12 of 12 (partition tested where it stands) | same run, and the same on `signoff/fde_antenna.toml` |
+| bench runs passing, top and partition | 12 of 12 | 12 of 12 (the partition is tested where it stands, in the top's bench) | same run, and `.ci/run` on a clean clone of commit 2fe58a0 for both levels |
 | mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | `--only mutants`, commit 28a6e04 |
 | mutants caught, partition | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | `--only mutants`, commit 5dd1949 |
-| partition placed WNS / TNS at SS | WNS at least -0.059 ns | -0.0031 ns / -0.0047 ns | `make place-antenna`, commit cc4d67d |
-| top placed WNS / TNS at SS | WNS at least -0.059 ns | +0.0045 ns / 0 | `make place-top`, commit cc4d67d (partition abstract from its placed database) |
-| partition cells at synthesis | planned 56,000 (estimate 28,000) | 38,350 | `make synth-antenna`, commit cc4d67d |
-| top's own cells at synthesis | planned 32,000 (estimate 16,000) | 16,315 with one lane | `make synth-top`, commit cc4d67d; lane choice in runs/first_synthesis.rst |
-| partition utilization | 54% on the routed database | 51.4% placed | `scripts/check_floorplan.tcl` on the placed partition, commit cc4d67d |
-| plain channels between partitions | at most 12 um | 12.00 and 11.99 um; 12.26 um to the notch | same script on the placed top |
-| early sign-off (constraints, taps) | pass | PARTIAL with no failure, both levels | `signoff run --early`, commit cc4d67d |
+| partition placed WNS / TNS at SS | WNS at least -0.059 ns | -0.0018 ns / -0.0074 ns | `make place-top ABSTRACT_SOURCE=4_place`, commit 2fe58a0 |
+| top placed WNS / TNS at SS | WNS at least -0.059 ns | +0.0040 ns / 0 (estimate: partition abstract from its placed database) | same run |
+| partition cells at synthesis | planned 56,000 (estimate 28,000) | 38,350 | same run (`1_synth_stat.txt`) |
+| top's own cells at synthesis | planned 32,000 (estimate 16,000) | 16,316 with one lane | same run; lane choice in runs/first_synthesis.rst |
+| partition utilization | 54% on the routed database | 51.5% placed | `scripts/check_floorplan.tcl` on the placed partition, same run |
+| plain channels between partitions | at most 12 um | 12.00 and 11.99 um; 12.26 um to the notch | `make check-floorplan-top`, same run |
+| scan chains | 8 per partition, top joined, no mixed clocks | 8 of 432 to 433 flops; top 8 plus the clk_cfg chain of 75 | same script with chains, same run |
+| Vt: no SLVT, RVT at least 30% | per level | no SLVT; RVT 97.9% partition, 99.7% top (placed) | `scripts/vt_report.py` on the placed databases, same run |
+| early sign-off (constraints, taps) | pass | PARTIAL with no failure, both levels | `.ci/run` on a clean clone, commit 2fe58a0 with the port-order fix of the next commit |
 | setup and hold, all modes and corners, routed | no negative slack | not run | |
 | static IR drop | 0.7% partition, 1.8% top | not run | |
-| Vt: no SLVT, RVT at least 30% | per level | not run on the final layout | |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS, antennas | clean | not run by the sign-off command | |
 
 The full sign-off run has not been made yet, so `signoff/pending` lists only
 the open items of the project's own checks.
