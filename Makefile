@@ -148,7 +148,7 @@ $(TOP)/4_place.odb: $(TOP)/4_stitch.odb flow/detail_place.tcl
 #  Continuous integration
 # ------------------------------------------------------------------------------
 
-# Function checks of both levels with mutants, the partition's flow through
+# Function checks of both levels with coverage and mutants, the partition's flow through
 # placement with its setup, macro and supply checks, the early sign-off of
 # both levels, and the floorplan and scan targets, which must also fail on a
 # database with planted faults.
@@ -160,8 +160,8 @@ ci: ci-function ci-flow ci-early ci-floorplan
 
 ci-function:
 	python3 model/test_model.py
-	$(SIGNOFF) run signoff/fde_antenna.toml --only lock,design,bench,mutants -j 8 --out $(CI)/fde_antenna
-	$(SIGNOFF) run signoff/fde_top.toml --only lock,design,bench,mutants -j 8 --out $(CI)/fde_top
+	$(SIGNOFF) run signoff/fde_antenna.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/fde_antenna
+	$(SIGNOFF) run signoff/fde_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/fde_top
 
 ci-flow: place-antenna ci-antenna synth-top
 

@@ -5,10 +5,14 @@ include  = "signoff/fde_antenna.limits.toml"
 design   = "designs/fde_antenna.json"
 patience = 4
 
+# The build folder can be pointed at a copy of a finished run (-D build=...).
+[vars]
+build = "build/fde_antenna"
+
 [files]
-synth = "build/fde_antenna/1_synth.v"
-odb   = "build/fde_antenna/6_final.odb"
-gds   = "build/fde_antenna/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
