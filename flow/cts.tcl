@@ -51,10 +51,10 @@ set_propagated_clock [all_clocks]
 #  SRAMs on the register tree
 # ------------------------------------------------------------------------------
 
-# Nets below a clock net that drive registers, found through the tree's
-# buffers. Clock gates end the walk, since they start trees of their own, and
-# a partition's clock pin is no register: it sits a whole insertion delay
-# ahead of the registers.
+# Nets below a clock net that drive register clock pins, found through the
+# tree's buffers. Clock gates end the walk, since they start trees of their
+# own. The tree's dummy loads and a partition's clock pin, which sits a whole
+# insertion delay ahead of the registers, are no registers.
 proc register_leaves {net} {
   set leaves {}
   set queue [list $net]
@@ -73,7 +73,7 @@ proc register_leaves {net} {
             lappend queue [$output getNet]
           }
         }
-      } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
         incr sinks
       }
     }
@@ -189,7 +189,13 @@ report_checks -path_delay min -corner fast -format slack_only
 # picoseconds that hold inside the partition loses in flat timing at the top.
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 15}]
 
-repair_design
+# The top's channel nets run a few hundred um to partition pins, whose views
+# carry no slew limit, so their wires are cut into buffered pieces.
+set wire_limit {}
+if {$level eq "fde_top"} {
+  set wire_limit {-max_wire_length 100}
+}
+repair_design {*}$wire_limit
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_timing -setup -repair_tns 100 -verbose

@@ -14,7 +14,7 @@ set_propagated_clock [all_clocks]
 
 # Plain fillers only: decap cells placed after routing can break the spacing
 # to wires already on M1.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 

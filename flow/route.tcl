@@ -49,16 +49,24 @@ if {$step eq "global"} {
   set_propagated_clock [all_clocks]
   report_stage
 
-  # Electrical repair
-  repair_design
+  # Electrical repair. The extracted wires load the nets up to half again as
+  # much as the global route's estimate, so slew and capacitance are repaired
+  # with margin here, where buffers still cost no detailed route.
+  set wire_limit {}
+  if {$level eq "fde_top"} {
+    set wire_limit {-max_wire_length 100}
+  }
+  repair_design -slew_margin 40 -cap_margin 20 {*}$wire_limit
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/5_grt_congestion_design.rpt
 
-  # Setup and hold repair
-  set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 15}]
+  # Setup and hold repair. Extracted setup came out 33 ps worse than the
+  # global route's estimate, hence the setup margin.
+  set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 50}]
+  set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 20}]
   estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
   global_connect
   global_route -start_incremental

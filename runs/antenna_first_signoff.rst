@@ -54,3 +54,30 @@ Failed, each listed in ``signoff/pending``:
 
 Not judged by this run: the partition's place in the top, flat timing, the
 scan shift simulation on this layout, and the top level.
+
+Second run, with slew margin in repair
+--------------------------------------
+
+The electrical misses came from nets that the global route's estimate
+under-loaded. The global-route stage now repairs slew and capacitance with
+40% and 20% margin, and the flow was run again from the same clock tree
+(``5_grt`` onwards, same placement). The whole run on the new layout gave 23
+checks passed, electrical among them, and the rest open on the pending list
+(SIGNOFF FAIL only because the electrical row was no longer needed).
+
+.. table:: First and second run
+
+   =========================  ==============  ==============
+   figure                     first run       second run
+   =========================  ==============  ==============
+   setup slack, SS            -33 ps, 21 end  -2.6 ps, 1 end
+   hold slack, FF             +5.0 ps         +15.8 ps
+   slew misses at SS          118             0
+   utilization (routed)       53.6%           53.9%
+   static IR drop             0.34%           0.34%
+   power at TT                72.2 mW         72.3 mW
+   router violations          0               0
+   =========================  ==============  ==============
+
+The last setup miss is the same path, from the engine's half select to a
+bank's address pin. It is left for an ECO on the stitched layout.
