@@ -19,9 +19,14 @@ area with macros. Overflow and DRC count are empty until routing.
    fde_top      cc4d67d     4_place        +4.53      0           -13.4                        90,966
    fde_antenna  2fe58a0     4_place        -1.76      -7.4        -6.6                         10,142
    fde_top      2fe58a0     4_place        +4.00      0           -10.2                        90,960
+   fde_antenna  cc4d67d     6_final        -33.2      -353.7      +5.0       0         0      10,473
+   fde_antenna  56306b1     6_final        -2.6       -2.6        +15.8      0         0      10,536
    ===========  ==========  =============  =========  ==========  =========  ========  =====  ==========
 
-Runs on 2fe58a0 have the scan chains stitched between global and detailed
+The 6_final rows are the whole sign-off runs of the routed partition (slack
+from the command's own timing with extracted parasitics, area as cells plus
+macros); both start from the placement of commit cc4d67d, the second with the
+routing stages of commit 56306b1. Runs on 2fe58a0 have the scan chains stitched between global and detailed
 placement. The top's area counts each partition as a macro of its full outline. Earlier
 runs on uncommitted RTL are described in ``placement.rst`` and have no row.
 

@@ -21,8 +21,9 @@ estimate and staging macros in the top-logic square, and the demapper's notch
 The design is **not signed off**. Both levels are placed at the real clock on
 their designed floorplans with stitched scan chains. The partition has been
 taken through clock tree, routing and GDS once, on an earlier placement without
-chains, and its whole sign-off run passes 23 checks and fails five, each listed
-in `signoff/pending`. The top has not been routed and has no whole run yet. The table gives the targets against the measured figures, each with the
+chains, and its second whole sign-off run passes 23 checks; the four that fail
+(scan structure and constraints of the unstitched layout, one setup endpoint
+at -2.6 ps, and the missing record row) are listed in `signoff/pending`. The top has not been routed and has no whole run yet. The table gives the targets against the measured figures, each with the
 run that made it.
 
 | target | required | measured | run |
@@ -41,10 +42,12 @@ run that made it.
 | scan chains | 8 per partition, top joined, no mixed clocks | 8 of 432 to 433 flops; top 8 plus the clk_cfg chain of 75 | same script with chains, same run |
 | Vt: no SLVT, RVT at least 30% | per level | no SLVT; RVT 97.9% partition, 99.7% top (placed) | `scripts/vt_report.py` on the placed databases, same run |
 | early sign-off (constraints, taps) | pass | PARTIAL with no failure, both levels | `.ci/run` on a clean clone, commit 2fe58a0 with the port-order fix of the next commit |
-| setup and hold, all modes and corners, routed | no negative slack | partition: setup -33 ps on 21 endpoints at SS, hold +5.0 ps at FF; top not routed | whole `signoff run` of the partition on its routed layout from commit cc4d67d's placement (runs/antenna_first_signoff.rst) |
+| setup and hold, all modes and corners, routed | no negative slack | partition: setup -2.6 ps on 1 endpoint at SS, hold +15.8 ps at FF; top not routed | second whole `signoff run` of the partition, routed with commit 56306b1's stages from commit cc4d67d's placement (runs/antenna_first_signoff.rst) |
+| slew, capacitance, fanout | within limits | partition: no miss | same run |
 | static IR drop | 0.7% partition, 1.8% top | partition 0.34% on each rail; top not run | same run |
 | DRC, LVS | clean | partition clean (LVS by tracing, the kit has no deck); top not run | same run |
-| routed partition utilization | 54% | 53.6% | same run |
+| routed partition utilization | 54% | 53.9% | same run |
+| routed partition Vt | no SLVT, RVT at least 30% | no SLVT, RVT 93.7% | `scripts/vt_report.py` on that layout |
 | coverage of the bench | 90% of lines and branches | top 98.8% and 96.9%, partition 97.9% and 95.2% | `--only coverage`, commit 677f1fa |
 
 `signoff/pending` lists every miss of the partition's whole run with its
