@@ -21,12 +21,15 @@ area with macros. Overflow and DRC count are empty until routing.
    fde_top      2fe58a0     4_place        +4.00      0           -10.2                        90,960
    fde_antenna  cc4d67d     6_final        -33.2      -353.7      +5.0       0         0      10,473
    fde_antenna  56306b1     6_final        -2.6       -2.6        +15.8      0         0      10,536
+   fde_antenna  4cc5798     6_final        +23.2      0           +13.9      0         0      10,614
    ===========  ==========  =============  =========  ==========  =========  ========  =====  ==========
 
 The 6_final rows are the whole sign-off runs of the routed partition (slack
 from the command's own timing with extracted parasitics, area as cells plus
 macros); both start from the placement of commit cc4d67d, the second with the
-routing stages of commit 56306b1. Runs on 2fe58a0 have the scan chains stitched between global and detailed
+routing stages of commit 56306b1. The third is the stitched layout built by
+``make final-antenna`` on commit 4cc5798, whose run passed
+(``antenna_signoff.rst``). Runs on 2fe58a0 have the scan chains stitched between global and detailed
 placement. The top's area counts each partition as a macro of its full outline. Earlier
 runs on uncommitted RTL are described in ``placement.rst`` and have no row.
 
@@ -34,3 +37,5 @@ The records below explain the runs that decided something.
 
 - ``first_synthesis.rst``: cell counts and the channel-inverse lane count.
 - ``placement.rst``: the placed timing of both levels and the fixes that got there.
+- ``antenna_first_signoff.rst``: the first two whole runs of the partition.
+- ``antenna_signoff.rst``: the passing whole run of the stitched partition.
