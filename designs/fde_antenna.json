@@ -38,6 +38,7 @@
     "top": "fde_top_tb",
     "files": [
       "rtl/fde_top.v",
+      "rtl/fde_sample_skid.v",
       "rtl/fde_cfg_port.v",
       "rtl/fde_regs.v",
       "rtl/fde_sequencer.v",

@@ -245,3 +245,16 @@ fixed at its cause, and the table names the test or run that shows it.
      - Medium
      - The block events are registered before the counters.
      - Placed timing of the top at SS (runs/placement.rst).
+   * - F5
+     - The sample ports ran straight to each partition's pins on its east
+       edge, so every ``smp_`` path crossed a whole partition after its
+       530 ps input delay. The top missed setup by 122 ps on 51 such
+       endpoints after global route.
+     - Medium
+     - A two-entry register per antenna at the west edge
+       (``fde_sample_skid``), with ``smp_ready`` from a flop. Up to two
+       samples now wait there after a fill closes (Interface Specification,
+       section 9.4).
+     - ``ofdm_stress`` (size changes timed by the third accepted sample) and
+       every other run, bit for bit, and the top's routed timing
+       (runs/top_signoff.rst).

@@ -114,7 +114,8 @@ Each antenna has its own lane of ``smp_data``, its own ``smp_valid`` bit and
 its own ``smp_ready`` bit. A lane holds one complex sample as
 {Q[11:0], I[11:0]}, 12-bit signed, I in the lower half. A block is the next N
 samples of one antenna, where N = 2^LOG2N is the size in force when the block
-is started (section 6.2).
+is started (section 6.2). A block has started once the port has accepted its
+third sample (section 9.4).
 
 5.2 Estimates
 -------------
@@ -365,7 +366,7 @@ every case.
      - The load writes each address only after the readout has read it.
    * - Fill against the readout of the same half
      - The fill writes each address only after the readout has read it. A
-       sample offered ahead of the readout waits with ``smp_ready`` low.
+       sample offered ahead of the readout waits in the west-edge register.
    * - Samples of the four antennas
      - Each antenna is accepted on its own ``smp_ready``. The source must not
        assume that the four antennas are accepted together (section 9).
@@ -383,22 +384,23 @@ every case.
 9.1 Fill
 --------
 
-A partition accepts samples only while its refill in the current slot is a
-fill, fewer than N samples of the block have been accepted, and the fill
-address is behind the readout address. Its ``smp_ready`` is low otherwise,
-and also while a drain has cancelled its fill.
+A partition takes samples only while its refill in the current slot is a
+fill, fewer than N samples of the block have been taken, and the fill
+address is behind the readout address. It takes none otherwise, nor while a
+drain has cancelled its fill, and the port's ``smp_ready`` then falls once
+the west-edge register holds two samples (section 9.4).
 
-In OFDM mode the four partitions fill in the same slots. Each antenna's
-``smp_ready`` falls when its N samples are in, and the next slot starts only
-when all four are in.
+In OFDM mode the four partitions fill in the same slots. Each antenna's fill
+closes when its N samples are in, and the next slot starts only when all four
+are in.
 
 9.2 Single carrier
 ------------------
 
 In single-carrier mode each partition takes a load instead of samples in one
-slot of five, at a slot of its own, and its ``smp_ready`` is low for that
-whole slot. The table gives the refused slot of each antenna within the
-round of the Specification, section 5.3.
+slot of five, at a slot of its own, and takes no sample in that whole slot.
+The table gives the refused slot of each antenna within the round of the
+Specification, section 5.3.
 
 =======  =============
 Antenna  Refused slot
@@ -422,10 +424,22 @@ apart.
 A drain (Specification, section 5.5) starts no new block. A block that has
 taken a sample on any antenna is still completed from the source, so the
 source must deliver the rest of every started block on all four antennas. A
-fill whose block has taken no sample is cancelled, and its antenna's
-``smp_ready`` stays low until the drain has ended. STATUS.FLUSHING is clear
+fill whose block has taken no sample is cancelled, and its antenna takes no
+sample until the drain has ended. STATUS.FLUSHING is clear
 when no job is left. The last values can still wait in the output FIFO, and
 STATUS.IDLE is set once they have left.
+
+9.4 West-edge register
+----------------------
+
+Each antenna's samples pass a two-entry register at the west edge before
+they reach the sequencer and the partition. ``smp_ready`` shows room in that
+register, not the state of the fill, so it stays high for up to two samples
+after a fill has closed, and those samples open the next block. Every rule of
+sections 9.1 to 9.3 applies to the samples as they leave the register. A
+sample that waits there counts as accepted, so STATUS.IDLE is clear while one
+does. A drain that cancels a fill leaves them in the register for the first
+block after the drain. The register adds one cycle from the port to the fill.
 
 10 Partition interface
 ======================

@@ -168,6 +168,7 @@ module fde_top #(
     wire [3:0]  chinv_log2n;
     wire        chinv_busy;
     wire        sweep_done;
+    wire        sequencer_idle;
 
     fde_sequencer u_sequencer (
         .clk_core             (clk_core),
@@ -176,7 +177,7 @@ module fde_top #(
         .ctrl_mode            (ctrl_mode),
         .ctrl_log2n           (ctrl_log2n),
         .flush_request        (flush_request),
-        .smp_valid            (smp_valid),
+        .smp_valid            (sample_valid),
         .smp_ready            (partition_smp_ready),
         .fill_open            (fill_open),
         .fill_pad             (fill_pad),
@@ -202,11 +203,38 @@ module fde_top #(
         .chinv_log2n          (chinv_log2n),
         .chinv_busy           (chinv_busy),
         .sweep_done           (sweep_done),
-        .status_idle          (status_idle),
+        .status_idle          (sequencer_idle),
         .status_weights_valid (status_weights_valid),
         .status_flushing      (status_flushing),
         .block_in             (block_in)
     );
+
+    // ==========================================================================
+    //  Sample registers
+    // ==========================================================================
+    // Samples are registered at the west edge, so that no port path crosses a
+    // partition. The spare entry keeps the rate while smp_ready is a flop.
+    wire [3:0]  sample_port_ready;
+    wire [3:0]  sample_valid;
+    wire [95:0] sample_data;
+
+    genvar antenna;
+    generate
+        for (antenna = 0; antenna < 4; antenna = antenna + 1) begin : g_sample
+            fde_sample_skid u_skid (
+                .clk_core  (clk_core),
+                .reset     (core_reset),
+                .in_take   (smp_valid[antenna] & smp_ready[antenna]),
+                .in_ready  (sample_port_ready[antenna]),
+                .in_data   (smp_data[24*antenna+23:24*antenna]),
+                .out_valid (sample_valid[antenna]),
+                .out_ready (partition_smp_ready[antenna] & fill_open[antenna]),
+                .out_data  (sample_data[24*antenna+23:24*antenna])
+            );
+        end
+    endgenerate
+
+    assign status_idle = sequencer_idle & ~(|sample_valid);
 
     // ==========================================================================
     //  Estimates and channel inverse
@@ -255,7 +283,7 @@ module fde_top #(
     // ==========================================================================
     //  Partitions
     // ==========================================================================
-    wire [3:0]   partition_smp_valid = (smp_valid & fill_open) | fill_pad;
+    wire [3:0]   partition_smp_valid = (sample_valid & fill_open) | fill_pad;
     wire [3:0]   bin_valid;
     wire [191:0] bin_data;
     wire [3:0]   bin_first;
@@ -275,7 +303,7 @@ module fde_top #(
         .scan_out      (chain_0_1),
         .smp_valid     (partition_smp_valid[0]),
         .smp_ready     (partition_smp_ready[0]),
-        .smp_data      (smp_data[23:0]),
+        .smp_data      (sample_data[23:0]),
         .wgt_valid     (wgt_valid),
         .wgt_addr      (wgt_addr),
         .wgt_data      (wgt_data[127:0]),
@@ -307,7 +335,7 @@ module fde_top #(
         .scan_out      (chain_1_2),
         .smp_valid     (partition_smp_valid[1]),
         .smp_ready     (partition_smp_ready[1]),
-        .smp_data      (smp_data[47:24]),
+        .smp_data      (sample_data[47:24]),
         .wgt_valid     (wgt_valid),
         .wgt_addr      (wgt_addr),
         .wgt_data      (wgt_data[255:128]),
@@ -339,7 +367,7 @@ module fde_top #(
         .scan_out      (chain_2_3),
         .smp_valid     (partition_smp_valid[2]),
         .smp_ready     (partition_smp_ready[2]),
-        .smp_data      (smp_data[71:48]),
+        .smp_data      (sample_data[71:48]),
         .wgt_valid     (wgt_valid),
         .wgt_addr      (wgt_addr),
         .wgt_data      (wgt_data[383:256]),
@@ -371,7 +399,7 @@ module fde_top #(
         .scan_out      (chain_3_top),
         .smp_valid     (partition_smp_valid[3]),
         .smp_ready     (partition_smp_ready[3]),
-        .smp_data      (smp_data[95:72]),
+        .smp_data      (sample_data[95:72]),
         .wgt_valid     (wgt_valid),
         .wgt_addr      (wgt_addr),
         .wgt_data      (wgt_data[511:384]),
@@ -493,7 +521,7 @@ module fde_top #(
     // ==========================================================================
     // Handshake outputs are gated by the synchronizer outputs themselves, so
     // they drop in the cycle a reset asserts, ahead of the registered reset.
-    assign smp_ready = partition_smp_ready & fill_open & {4{core_reset_n}};
+    assign smp_ready = sample_port_ready & {4{core_reset_n}};
     assign est_ready = est_unit_ready & core_reset_n;
     assign eq_valid  = eq_unit_valid & core_reset_n;
     assign cfg_ack   = port_ack & cfg_reset_n;

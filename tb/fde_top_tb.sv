@@ -900,7 +900,9 @@ module fde_top_tb;
     // Feeds every block of the loaded scenario. Where the size changes, the
     // last sample of the block before is held until the new LOG2N has been
     // written, and the write is made only once that block has started, so
-    // the new size applies exactly to the next block.
+    // the new size applies exactly to the next block. The west-edge register
+    // holds up to two samples, so the block has started once its third
+    // sample has been accepted.
     task automatic feed_scenario(input int timeout_us);
         int change;
         smp_end   = scenario_total;
@@ -914,7 +916,7 @@ module fde_top_tb;
                 break;
             end
             smp_limit = scenario_offset[change] - 1;
-            wait_accepted(scenario_offset[change-1] + 1, timeout_us, "first sample before a size change");
+            wait_accepted(scenario_offset[change-1] + 3, timeout_us, "third sample before a size change");
             cfg_write(REG_CTRL, ctrl_value(1'b1, scenario_mode, scenario_log2n[change], 1'b0));
             change++;
         end
