@@ -8,10 +8,12 @@ BUILD         := build
 PLATFORM_DIR  := $(CURDIR)/$(BUILD)/platform/asap7
 RTL_DIR       ?= rtl
 RTL_FILES      = $(sort $(wildcard $(RTL_DIR)/*.v))
+ANTENNA_RTL    = $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 -c \
+                   'import json; print(*json.load(open("designs/fde_antenna.json"))["files"])'))
 
-# Threads: the partition runs alone with eight, the rest side by side with four.
+# Threads: each level runs alone with eight.
 ANTENNA_CORES ?= 8
-TOP_CORES     ?= 4
+TOP_CORES     ?= 8
 
 # The platform overwrites DONT_USE_CELLS, so the full list goes on make's
 # command line. DFFHQx4 has no scan twin, which the scan swap needs.
@@ -30,7 +32,7 @@ STAGE = LEVEL=$(1) STAGE_DIR=$($(5)) PARTITION_DIR=$(ANTENNA) PROJECT_DIR=$(CURD
         synth-top floorplan-top pdn-top scan-top global-top place-top clean \
         ci ci-function ci-flow ci-early ci-floorplan check-floorplan-top
 
-all: place-top
+all: views
 
 # ------------------------------------------------------------------------------
 #  Platform
@@ -45,8 +47,8 @@ $(PLATFORM_DIR)/config.mk: flow/setup_platform.sh
 #  Partition fde_antenna
 # ------------------------------------------------------------------------------
 
-# ANTENNA_SIDE (um) pins the partition's side once the RTL is frozen; until
-# then the floorplan derives it from the netlist for 54% utilization.
+# The partition's side is frozen in flow/floorplan_antenna.tcl, and the top's
+# outline follows from it.
 ANTENNA ?= $(BUILD)/fde_antenna
 ANTENNA_VIEWS = $(addprefix $(ANTENNA)/fde_antenna,.lef _slow.lib _typical.lib _fast.lib)
 
@@ -58,10 +60,10 @@ global-antenna:    $(ANTENNA)/4_global.odb
 place-antenna:     $(ANTENNA)/4_place.odb
 abstract-antenna:  $(ANTENNA_VIEWS)
 
-$(ANTENNA)/1_synth.v: $(RTL_FILES) flow/fde_antenna.mk $(PLATFORM_DIR)/config.mk
+$(ANTENNA)/1_synth.v: $(ANTENNA_RTL) flow/fde_antenna.mk $(PLATFORM_DIR)/config.mk
 	mkdir -p $(ANTENNA)
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fde_antenna.mk WORK_HOME=$(abspath $(ANTENNA))/orfs \
-	  VERILOG_FILES='$(abspath $(RTL_FILES))' NUM_CORES=$(ANTENNA_CORES) \
+	  VERILOG_FILES='$(abspath $(ANTENNA_RTL))' NUM_CORES=$(ANTENNA_CORES) \
 	  $(abspath $(ANTENNA))/orfs/results/asap7/fde_antenna/base/1_2_yosys.v \
 	  > $(ANTENNA)/1_synth.log 2>&1
 	cp $(ANTENNA)/orfs/results/asap7/fde_antenna/base/1_2_yosys.v $@
@@ -250,6 +252,80 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(ANTENNA)/6_final.gds
 # The top's floorplan, pin and chain targets, on its placed database
 check-floorplan-top: $(TOP)/4_place.odb
 	CHECK_LEVEL=fde_top CHECK_DB=$(TOP)/4_place.odb CHECK_CHAINS=1 $(CI_CHECK)
+
+# ------------------------------------------------------------------------------
+#  Sign-off
+# ------------------------------------------------------------------------------
+
+# The command judges each level whole, the partition first, since the top's
+# levels check reads the partition's run. The project's own checks follow:
+# scan shift and the four-state reset on the final netlists, the Vt report,
+# the floorplan targets on the routed databases and timing across both levels.
+.PHONY: signoff signoff-antenna signoff-top checks-antenna checks-top flat-timing views
+
+SIGNOFF_OUT   := $(BUILD)/signoff
+SIGNOFF_CORES ?= 8
+CHECKS        := $(BUILD)/checks
+FLAT          := $(BUILD)/flat
+FLAT_RUNS      = $(foreach mode,func shift,$(foreach corner,slow typical fast,$(FLAT)/$(mode)_$(corner).log))
+
+signoff: signoff-antenna signoff-top checks-antenna checks-top flat-timing
+
+signoff-antenna: final-antenna
+	$(SIGNOFF) run signoff/fde_antenna.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/fde_antenna
+
+signoff-top: final-top abstract-antenna signoff-antenna
+	$(SIGNOFF) run signoff/fde_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/fde_top
+
+checks-antenna: final-antenna
+	mkdir -p $(CHECKS)
+	python3 scripts/scan_shift_sim.py $(ANTENNA)/6_final.odb $(ANTENNA)/scan_chains.txt \
+	  --scratch $(CHECKS)/antenna_shift
+	python3 scripts/four_state_reset.py $(ANTENNA)/6_final.v --scratch $(CHECKS)/antenna_reset
+	python3 scripts/vt_report.py $(ANTENNA)/6_final.odb --level fde_antenna --out $(CHECKS)/fde_antenna_vt.txt
+	CHECK_LEVEL=fde_antenna CHECK_DB=$(ANTENNA)/6_final.odb CHECK_CHAINS=1 $(CI_CHECK)
+
+checks-top: final-top final-antenna
+	mkdir -p $(CHECKS)
+	python3 scripts/scan_shift_sim.py $(TOP)/6_final.odb $(TOP)/scan_chains.txt \
+	  --partition $(ANTENNA)/6_final.odb $(ANTENNA)/scan_chains.txt --scratch $(CHECKS)/top_shift
+	python3 scripts/four_state_reset.py $(TOP)/6_final.v --partition $(ANTENNA)/6_final.v \
+	  --scratch $(CHECKS)/top_reset
+	python3 scripts/vt_report.py $(TOP)/6_final.odb --level fde_top --out $(CHECKS)/fde_top_vt.txt
+	CHECK_LEVEL=fde_top CHECK_DB=$(TOP)/6_final.odb CHECK_CHAINS=1 $(CI_CHECK)
+
+# Timing across the hierarchy, from the netlists and parasitics of both
+# levels' sign-off runs, one mode and corner a session.
+flat-timing: $(FLAT_RUNS)
+
+$(FLAT)/%.log: scripts/flat_timing.tcl
+	mkdir -p $(FLAT)
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_OUT=$(FLAT) \
+	  TOP_DIR=$(SIGNOFF_OUT)/fde_top PARTITION_DIR=$(SIGNOFF_OUT)/fde_antenna \
+	  PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  sta -no_init -exit -threads 4 scripts/flat_timing.tcl > $@.tmp 2>&1; \
+	  status=$$?; tail -8 $@.tmp; mv $@.tmp $@; exit $$status
+
+# Hand-off views of the top for chip integration: GDS, LEF, netlists, SPEF,
+# constraints and the partition's views.
+HANDOFF := $(BUILD)/handoff
+
+TOP_VIEWS = $(addprefix $(TOP)/fde_top,.lef _slow.lib _typical.lib _fast.lib)
+
+$(TOP)/fde_top.lef: $(TOP)/6_final.odb flow/abstract.tcl
+	VIEW=lef $(call STAGE,fde_top,$(TOP_CORES),7_abstract_lef,abstract,TOP)
+
+$(TOP)/fde_top_%.lib: $(TOP)/6_final.odb flow/abstract.tcl constraints/fde_top.sdc
+	VIEW=$* $(call STAGE,fde_top,$(TOP_CORES),7_abstract_$*,abstract,TOP)
+
+views: final-top abstract-antenna $(TOP_VIEWS)
+	mkdir -p $(HANDOFF)
+	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.sdc $(TOP_VIEWS) $(HANDOFF)/
+	for corner in slow typical fast; do cp $(TOP)/6_final_$$corner.spef $(HANDOFF)/fde_top_$$corner.spef; done
+	cp $(ANTENNA)/6_final.gds $(HANDOFF)/fde_antenna.gds
+	cp $(ANTENNA)/6_final.v $(HANDOFF)/fde_antenna.v
+	cp $(ANTENNA_VIEWS) $(HANDOFF)/
+	cp constraints/fde_top.sdc $(HANDOFF)/fde_top_modes.sdc
 
 # ------------------------------------------------------------------------------
 #  Housekeeping

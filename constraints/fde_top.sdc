@@ -158,3 +158,12 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+
+# The crossing bound above would also catch scan_en, timed against clk_core,
+# at the scan enable pins of the clk_cfg flops, and it outranks the multicycle
+# path. The flow gives that pin-to-clock path the same eight core periods.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_max_delay [expr {8 * $core_period}] -ignore_clock_latency \
+    -from [get_ports scan_en] -to [get_clocks clk_cfg]
+}
+

@@ -40,10 +40,18 @@ puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tre
 #  Tree
 # ------------------------------------------------------------------------------
 
+# At the top the register tree spans the L, and its branch points stand up to
+# 90 um from their leaves in the channels, which made some leaves 130 ps late.
+# Buffers every 50 um along the trunk keep those branches in step.
+set trunk {}
+if {$level eq "fde_top"} {
+  set trunk {-distance_between_buffers 50}
+}
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable \
+  {*}$trunk \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 

@@ -30,8 +30,8 @@ proc um {value} {
 set side    [expr {[[$db findMaster $partition_master] getWidth] / double($dbu)}]
 set channel 12.0
 set margin  6.0
-set height  [expr {ceil(($margin + 2 * $side + 2 * $channel) / 1.08) * 1.08}]
-set width   [expr {ceil(1.5 * $height / 1.08) * 1.08}]
+set height  [expr {ceil(($margin + 2 * $side + 2 * $channel) / 1.08 - 1e-6) * 1.08}]
+set width   [expr {ceil(1.5 * $height / 1.08 - 1e-6) * 1.08}]
 set notch_x [expr {$width * 2 / 3}]
 set notch_y [expr {$height / 2}]
 set core_margin 1.08

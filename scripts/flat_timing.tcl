@@ -1,0 +1,193 @@
+# ==============================================================================
+#  flat_timing.tcl : timing across both levels in one session
+# ==============================================================================
+
+# Usage: sta -no_init -exit scripts/flat_timing.tcl, with FLAT_MODE
+# (func or shift), FLAT_CORNER (slow, typical or fast), FLAT_OUT (report
+# folder), TOP_DIR and PARTITION_DIR (each level's sign-off run folder, which
+# holds the netlist and parasitics extracted from its final layout) and the
+# flow's PROJECT_DIR and PLATFORM_DIR. Exits 1 on a negative slack or a
+# missing input.
+
+set mode   $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out    $::env(FLAT_OUT)
+set top_dir       $::env(TOP_DIR)
+set partition_dir $::env(PARTITION_DIR)
+set platform      $::env(PLATFORM_DIR)
+set project       $::env(PROJECT_DIR)
+file mkdir $out
+
+proc fail {message} {
+  puts "flat_timing: FAIL $message"
+  exit 1
+}
+
+set code [dict get {slow SS fast FF typical TT} $corner]
+set inputs [list $top_dir/layout/final.v $partition_dir/layout/final.v \
+                 $top_dir/parasitics/$code.spef $partition_dir/parasitics/$code.spef]
+foreach file $inputs {
+  if {![file readable $file]} {
+    fail "missing $file"
+  }
+}
+
+# ------------------------------------------------------------------------------
+#  Libraries of one corner
+# ------------------------------------------------------------------------------
+
+# One corner per session, as the sign-off command times them. The partition is
+# read as its netlist, so its Liberty view is left out.
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
+foreach vt {RVT LVT} {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_${date}.lib.gz
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+}
+foreach master {fakeregfile_128x64 fakeram7_128x64 fakeram_256x128} {
+  read_liberty $platform/lib/NLDM/$master.lib
+}
+
+# ------------------------------------------------------------------------------
+#  Netlists and parasitics
+# ------------------------------------------------------------------------------
+
+read_verilog $partition_dir/layout/final.v
+read_verilog $top_dir/layout/final.v
+link_design fde_top
+
+read_spef $top_dir/parasitics/$code.spef
+set partitions [get_cells -filter "ref_name == fde_antenna"]
+if {[llength $partitions] != 4} {
+  fail "[llength $partitions] fde_antenna instances found, 4 expected"
+}
+foreach inst $partitions {
+  read_spef -path [get_full_name $inst] $partition_dir/parasitics/$code.spef
+}
+
+# ------------------------------------------------------------------------------
+#  Constraints of the mode
+# ------------------------------------------------------------------------------
+
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $project/constraints/fde_top.sdc
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+#  Reports
+# ------------------------------------------------------------------------------
+
+set tag ${mode}_$corner
+set setup_wns [sta::worst_slack_cmd max]
+set hold_wns  [sta::worst_slack_cmd min]
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_tns  [sta::total_negative_slack_cmd min]
+
+report_checks -path_delay max -group_path_count 10 -fields {slew cap} -digits 1 > $out/setup_$tag.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap} -digits 1 > $out/hold_$tag.rpt
+
+# Worst hold inside each partition, which the partition's own run timed alone.
+set data_pins [all_registers -data_pins]
+set lines {}
+foreach inst $partitions {
+  set name [get_full_name $inst]
+  set pins {}
+  foreach pin $data_pins {
+    if {[string match $name/* [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    fail "no register data pins found inside $name"
+  }
+  set worst inf
+  foreach path [find_timing_paths -path_delay min -to $pins -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  lappend lines [format "  %-12s internal hold %8.1f ps" $name $worst]
+}
+
+# ------------------------------------------------------------------------------
+#  Clock arrival at the boundary registers
+# ------------------------------------------------------------------------------
+
+# Insertion delay and spread of the registers on both sides of each partition
+# boundary, which only the flat view shows together. Reported, not judged:
+# the slack above decides.
+proc clock_pin_of {pin} {
+  set cell [get_cells -of_objects [get_pins $pin]]
+  foreach name {CLK clk} {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/$name]
+    if {[llength $clock_pin]} {
+      return $clock_pin
+    }
+  }
+  return {}
+}
+
+set boundary {}
+foreach inst $partitions {
+  set name [get_full_name $inst]
+  foreach direction {input output} {
+    set pins [get_pins -filter "direction == $direction" $name/*]
+    set pins [lsearch -all -inline -not -regexp [lmap pin $pins {get_full_name $pin}] {/(clk_core|rst_core_n|scan_en)$}]
+    if {$direction eq "input"} {
+      set paths [find_timing_paths -path_delay max -through $pins -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    } else {
+      set paths [find_timing_paths -path_delay max -through $pins -group_path_count 100000]
+    }
+    foreach path $paths {
+      foreach end {startpoint endpoint} {
+        set pin [get_property $path $end]
+        set clock_pin [clock_pin_of [get_full_name $pin]]
+        if {[llength $clock_pin]} {
+          dict set boundary [get_full_name $clock_pin] 1
+        }
+      }
+    }
+  }
+}
+if {[dict size $boundary] == 0} {
+  fail "no boundary register found"
+}
+
+set groups {}
+foreach clock_pin [dict keys $boundary] {
+  set group top
+  foreach inst $partitions {
+    if {[string match [get_full_name $inst]/* $clock_pin]} {
+      set group [get_full_name $inst]
+    }
+  }
+  dict lappend groups $group [get_property [get_pins $clock_pin] arrival_max_rise]
+}
+set all_arrivals [concat {*}[dict values $groups]]
+set mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
+foreach {group arrivals} $groups {
+  set low  [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  set group_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  lappend lines [format "  %-12s %5d boundary registers, clock arrival %7.1f mean, %7.1f to %7.1f ps" \
+    $group [llength $arrivals] $group_mean $low $high]
+}
+lappend lines [format "  %-12s %5d boundary registers, clock arrival %7.1f mean" all [llength $all_arrivals] $mean]
+
+set summary [format "flat_timing: %-5s %-7s setup WNS %8.1f ps TNS %10.1f ps  hold WNS %8.1f ps TNS %10.1f ps" \
+  $mode $corner [expr {$setup_wns * 1e12}] [expr {$setup_tns * 1e12}] \
+  [expr {$hold_wns * 1e12}] [expr {$hold_tns * 1e12}]]
+set report [open $out/summary_$tag.txt w]
+puts $report $summary
+puts $report [join $lines "\n"]
+close $report
+puts $summary
+puts [join $lines "\n"]
+
+if {$setup_wns < 0 || $hold_wns < 0} {
+  fail "negative slack in $mode at $corner"
+}
+
+puts "flat_timing: PASS $mode $corner"
