@@ -72,6 +72,9 @@ Register port           ``fde_cfg_port`` on ``clk_cfg`` and ``fde_regs`` on
                         ``clk_core``. Four-phase request and acknowledge,
                         crossing by a synchronized request and acknowledge
                         with held data.
+Sample registers        ``fde_sample_skid``, one per antenna at the west
+                        edge. Two entries, so that ``smp_ready`` leaves a
+                        flop and the rate stays one sample per cycle.
 Sequencer               ``fde_sequencer``. Slot timing, OFDM and
                         single-carrier schedules, transform size, drain,
                         mode changes at block boundaries.
@@ -505,8 +508,8 @@ mode, and STATUS.FLUSHING is set while it runs. During a drain:
 * no new block is started
 * a block that has taken at least one sample on any antenna is completed
   from the source
-* a fill whose block has taken no sample is cancelled, so the antenna's
-  ``smp_ready`` stays low, the partition's fill is padded internally and the
+* a fill whose block has taken no sample is cancelled, so the antenna takes
+  no sample, the partition's fill is padded internally and the
   block is marked empty (no transform, no readout, no output, not counted)
 * slots run until no valid job is left
 
@@ -708,12 +711,38 @@ stays the same for all four.
 --------
 
 Samples enter on the west edge at the height of the channel between the rows
-and are registered there. Estimates, the register port and scan use the south
-edge under the top logic. ``eq_`` leaves on the notch's inner vertical edge,
+and are registered there by ``fde_sample_skid``. Without that register the
+sample ports ran straight to the partitions' east-edge pins, across a whole
+partition, and missed setup by 122 ps after global route (Design review,
+F5). Estimates, the register port and scan use the south edge under the top
+logic. ``eq_`` leaves on the notch's inner vertical edge,
 x = 2W/3, close to its lower end.
 
-The outlines of the partition and the top are set from the first full pass at
-RTL freeze and do not grow after it. They are not yet set.
+8.4 Frozen outlines
+-------------------
+
+The RTL is frozen, and the outlines below are fixed with it. They are derived
+from the routed partition of the first full pass (stitched scan chains,
+commit 4cc5798), whose standard cells with taps plus macros cover
+10,704 um², 54.3% of its 140.4 um core. The side is chosen on the row grid
+(0.27 um) with a core margin of 1.08 um. The table gives the candidates.
+
+=========  ============  =================================
+Side S     Core side     Utilization at 10,704 um²
+=========  ============  =================================
+142.56 um  140.40 um     54.3%, above the target
+143.10 um  140.94 um     53.9%, 20 um² short of the target
+143.37 um  141.21 um     53.7%, 60 um² short of the target
+=========  ============  =================================
+
+S = 143.37 um is frozen, since repair and hold buffers move the routed area
+by more than 20 um² from one run to the next. The top follows from S as in
+section 8.2: H = 6 um + 2S + 2 x 12 um, rounded up to 1.08 um, is 317.52 um,
+and W = 1.5 H = 476.28 um, with the notch from (317.52, 158.76). Partition 2's
+east edge then lies at 304.74 um, 12.78 um from the notch. The floorplan
+scripts set these outlines, and the floorplan check holds every placed and
+routed database to them. From this freeze on, an RTL change needs a reason
+from a report, a review finding or a failing test.
 
 9 Power
 =======

@@ -21,18 +21,15 @@ proc area_of {master} {
 #  Outline
 # ------------------------------------------------------------------------------
 
-# Utilization counts standard cells with taps, and macros, over the core. The
-# scan swap widens every DFFHQN to SDFH (1.08 to 1.35 um), so the side is
-# derived from the swapped area. ANTENNA_SIDE pins it once the RTL is frozen.
-set target_utilization 0.54
-set core_margin        1.08
-set tap_distance       25.0
+# The outline is frozen with the RTL. Its side gives 53.7% utilization, counted
+# as standard cells with taps plus macros over the core, for the routed area of
+# the first full pass (Specification, section 8.1).
+set side        143.370
+set core_margin 1.080
+set tap_distance 25.0
+set core_side [expr {$side - 2 * $core_margin}]
 
-# Gain buffering before placement adds about 8% of the cell area, and the
-# clock tree and hold repair add more, so the outline is sized for cells 12%
-# above the synthesized area and reaches 54% only once routed.
-set growth 1.12
-
+# The scan swap widens every DFFHQN to SDFH (1.08 to 1.35 um).
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -46,20 +43,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-if {[info exists ::env(ANTENNA_SIDE)]} {
-  set side $::env(ANTENNA_SIDE)
-} else {
-  set core_side [expr {sqrt(($cell_area * $growth + $macro_area) / $target_utilization)}]
-  set tap_width [expr {[[[ord::get_db] findMaster $tap_master] getWidth] / double($dbu)}]
-  set tap_area [expr {($core_side / $row_height) * ($core_side / $tap_distance + 2) * $tap_width * $row_height}]
-  set core_side [expr {sqrt(($cell_area * $growth + $tap_area + $macro_area) / $target_utilization)}]
-  set side [expr {$core_side + 2 * $core_margin}]
-}
-
-# Whole 1.08 um steps (four rows, twenty sites) keep the core on the row grid.
-set side [format %.3f [expr {ceil($side / 1.08 - 1e-6) * 1.08}]]
-set core_side [expr {$side - 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, side %.3f um" $cell_area $macro_area $side]
 
 initialize_floorplan \

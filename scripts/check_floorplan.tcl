@@ -49,9 +49,10 @@ proc box_of {inst} {
 # ------------------------------------------------------------------------------
 
 # The 54% utilization target is the partition's; the top's is only reported.
+# The outlines were frozen with the RTL (Specification, section 8.1).
 set targets [dict get {
-  fde_antenna {utilization 54.0 channel 12.0 halo 2.0 top_layer M6 chains 8}
-  fde_top     {utilization {}   channel 12.0 halo 2.0 top_layer M7 chains 8}
+  fde_antenna {outline {143.370 143.370} utilization 54.0 channel 12.0 halo 2.0 top_layer M6 chains 8}
+  fde_top     {outline {476.280 317.520} utilization {}   channel 12.0 halo 2.0 top_layer M7 chains 8}
 } $level]
 dict with targets {}
 
@@ -59,6 +60,14 @@ set die  [$block getDieArea]
 set core [$block getCoreArea]
 set die_w [um [$die dx]]
 set die_h [um [$die dy]]
+
+# ------------------------------------------------------------------------------
+#  Outline
+# ------------------------------------------------------------------------------
+
+lassign $outline outline_w outline_h
+verdict outline [expr {abs($die_w - $outline_w) < 0.001 && abs($die_h - $outline_h) < 0.001}] \
+  [format "%.3f x %.3f um (frozen %.3f x %.3f um)" $die_w $die_h $outline_w $outline_h]
 
 set macros {}
 set cells  {}
