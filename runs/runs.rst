@@ -22,13 +22,15 @@ area with macros. Overflow and DRC count are empty until routing.
    fde_antenna  cc4d67d     6_final        -33.2      -353.7      +5.0       0         0      10,473
    fde_antenna  56306b1     6_final        -2.6       -2.6        +15.8      0         0      10,536
    fde_antenna  4cc5798     6_final        +23.2      0           +13.9      0         0      10,614
+   fde_antenna  b4fe45c     6_final        +49.7      0           +8.9       0         0      10,582
    ===========  ==========  =============  =========  ==========  =========  ========  =====  ==========
 
 The 6_final rows are the whole sign-off runs of the routed partition (slack
 from the command's own timing with extracted parasitics, area as cells plus
 macros); both start from the placement of commit cc4d67d, the second with the
 routing stages of commit 56306b1. The third is the stitched layout built by
-``make final-antenna`` on commit 4cc5798, whose run passed
+``make final-antenna`` on commit 4cc5798, whose run passed, and the last is
+the same build with the frozen outline on commit b4fe45c, which passed too
 (``antenna_signoff.rst``). Runs on 2fe58a0 have the scan chains stitched between global and detailed
 placement. The top's area counts each partition as a macro of its full outline. Earlier
 runs on uncommitted RTL are described in ``placement.rst`` and have no row.
