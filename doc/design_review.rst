@@ -81,8 +81,9 @@ reason for none, and the test or run that covers it. Names such as
      - The locked limits end with a catch-all entry that gives every port its
        driver and load. The scan ports in ``func`` get the project's own
        budget, and the resets are bounded by ``set_max_delay`` in both modes.
-     - ``signoff run --early`` on each level in CI, and the constraint checks
-       of the full run.
+     - ``signoff run --early`` on each level in CI, and the sdc and
+       constrained checks of each level's whole run (runs/antenna_signoff.rst,
+       runs/top_signoff.rst).
    * - R6
      - With a plain synchronous reset, ``smp_ready``, ``est_ready`` and
        ``eq_valid`` stay active for up to five cycles after ``rst_core_n``
@@ -107,7 +108,9 @@ reason for none, and the test or run that covers it. Names such as
        vertical edge, and the width of the outline is derived from it
        (Specification, section 8.2).
      - Floorplan check script in CI (channel widths, pin sides, notch
-       keep-out) and a top-level global route without overflow.
+       keep-out) and the top's global route on the frozen outline, with no
+       overflow on any layer and at most 14.4% of any layer's tracks used
+       (runs/top_signoff.rst).
    * - R8
      - The cell limits of 56,000 and 32,000 let synthesis reach 84,000 and
        48,000 cells under the size check's factor of 1.5, which would not

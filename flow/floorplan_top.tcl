@@ -86,11 +86,15 @@ foreach inst $partitions {
   set antenna($index) $inst
 }
 
+# The outline is rounded up to the 1.08 um grid. The west margin takes what
+# the rounding adds, so that partition 2 stands exactly one channel from the
+# notch.
 set south  $margin
 set north  [expr {$margin + $side + $channel}]
-set west   $margin
-set middle [expr {$margin + $side + $channel}]
+set west   [expr {$notch_x - 2 * $side - 2 * $channel}]
+set middle [expr {$west + $side + $channel}]
 set east   [expr {$width - $margin - $side}]
+require [expr {$west >= $margin}] "west margin [format %.2f $west] um is under $margin um"
 
 # place_macro moves each block onto the routing tracks of its own pins, the
 # mirrored partition too, so the locations are rounded down first.

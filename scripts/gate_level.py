@@ -49,7 +49,10 @@ def netlist(path, scratch, tool):
     if not path.endswith(".odb"):
         return os.path.abspath(path)
     os.makedirs(scratch, exist_ok=True)
-    name = os.path.splitext(os.path.basename(path))[0]
+    # Both levels' databases are called 6_final.odb, so the folder goes into
+    # the name.
+    folder = os.path.basename(os.path.dirname(os.path.abspath(path)))
+    name = folder + "_" + os.path.splitext(os.path.basename(path))[0]
     written = os.path.join(scratch, f"{name}.v")
     script = os.path.join(scratch, f"{name}_write.tcl")
     with open(script, "w") as tcl:
