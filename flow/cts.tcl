@@ -56,6 +56,55 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
+#  Registers left on trunk nets
+# ------------------------------------------------------------------------------
+
+# The tree builder can leave a register on a trunk net beside its leaf buffers,
+# where it sees the trunk's whole wire. At the top two such clock pins reached
+# 190 ps of slew at TT, against 60 ps. Each is moved to the nearest leaf buffer
+# of the same net, which also puts it at a leaf's depth.
+if {$level eq "fde_top"} {
+  set moved 0
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set leaves {}
+    set strays {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaves $inst
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+        lappend strays $iterm
+      }
+    }
+    foreach iterm $strays {
+      lassign [[$iterm getInst] getLocation] x y
+      set best NULL
+      set best_distance inf
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      if {$best ne "NULL"} {
+        $iterm disconnect
+        $iterm connect [[$best findITerm Y] getNet]
+        incr moved
+      }
+    }
+  }
+  puts "cts: $moved register clock pins moved from trunk nets to leaf nets"
+}
+
+# ------------------------------------------------------------------------------
 #  SRAMs on the register tree
 # ------------------------------------------------------------------------------
 

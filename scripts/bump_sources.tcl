@@ -36,8 +36,8 @@ proc rail_straps {block name dbu} {
 #  Bumps
 # ------------------------------------------------------------------------------
 
-# Each rail has bumps 50 um apart in both directions, on every other one of its
-# M9 straps. The ground bumps sit half a pitch higher than the supply bumps, so
+# Each rail has bumps 50 um apart in both directions, on the first of its M9
+# straps and then on the next one at least 50 um further east. The ground bumps sit half a pitch higher than the supply bumps, so
 # that neighbouring pads of the two rails stay more than a pad apart.
 set die [$block getDieArea]
 set die_y0 [expr {[$die yMin] / double($dbu)}]
@@ -51,8 +51,15 @@ set total 0
 foreach {name phase} {VDD 0.0 VSS 0.5} {
   set points {}
   set straps [rail_straps $block $name $dbu]
-  set columns [lsort -real -unique [lmap strap $straps {lindex $strap 0}]]
-  foreach x [lmap {column skipped} $columns {set column}] {
+  set columns {}
+  set next -inf
+  foreach x [lsort -real -unique [lmap strap $straps {lindex $strap 0}]] {
+    if {$x >= $next - 0.01} {
+      lappend columns $x
+      set next [expr {$x + $bump_pitch}]
+    }
+  }
+  foreach x $columns {
     set y [expr {$die_y0 + $bump_pitch * (0.5 + $phase)}]
     while {$y + $pad_side / 2 <= $die_y1} {
       foreach strap $straps {
