@@ -243,7 +243,13 @@ $(TOP)/5_grt.odb: $(TOP)/5_cts.odb flow/route.tcl
 $(TOP)/5_route.odb: $(TOP)/5_grt.odb flow/route.tcl
 	ROUTE_STEP=detail $(call STAGE,fde_top,$(TOP_CORES),5_route,route,TOP)
 
-$(TOP)/6_final.odb: $(TOP)/5_route.odb flow/final.tcl
+# The last slew, hold and port-buffer misses of the routed top are mended by
+# a scripted ECO on its routed database.
+$(TOP)/5_eco.odb: $(TOP)/5_route.odb flow/eco.tcl
+	ECO_STEP=extract $(call STAGE,fde_top,$(TOP_CORES),5_eco_extract,eco,TOP)
+	ECO_STEP=repair $(call STAGE,fde_top,$(TOP_CORES),5_eco,eco,TOP)
+
+$(TOP)/6_final.odb: $(TOP)/5_eco.odb flow/final.tcl
 	$(call STAGE,fde_top,$(TOP_CORES),6_final,final,TOP)
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(ANTENNA)/6_final.gds

@@ -4,8 +4,9 @@
 
 source $::env(PROJECT_DIR)/flow/common.tcl
 
+# The top's routed database passes an ECO stage first.
 set ::clock_tree_built 1
-load_stage 5_route
+load_stage [expr {$level eq "fde_top" ? "5_eco" : "5_route"}]
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------

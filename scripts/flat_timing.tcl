@@ -38,9 +38,6 @@ foreach file $inputs {
 
 # One corner per session, as the sign-off command times them. The partition is
 # read as its netlist, so its Liberty view is left out.
-suppress_message STA 1212
-suppress_message STA 1111
-suppress_message STA 1140
 foreach vt {RVT LVT} {
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_${date}.lib.gz
@@ -119,11 +116,10 @@ foreach inst $partitions {
 # boundary, which only the flat view shows together. Reported, not judged:
 # the slack above decides.
 proc clock_pin_of {pin} {
-  set cell [get_cells -of_objects [get_pins $pin]]
-  foreach name {CLK clk} {
-    set clock_pin [get_pins -quiet [get_full_name $cell]/$name]
-    if {[llength $clock_pin]} {
-      return $clock_pin
+  set cell [get_cells -of_objects $pin]
+  foreach candidate [get_pins -of_objects $cell] {
+    if {[get_name $candidate] in {CLK clk}} {
+      return $candidate
     }
   }
   return {}
@@ -133,8 +129,12 @@ set boundary {}
 foreach inst $partitions {
   set name [get_full_name $inst]
   foreach direction {input output} {
-    set pins [get_pins -filter "direction == $direction" $name/*]
-    set pins [lsearch -all -inline -not -regexp [lmap pin $pins {get_full_name $pin}] {/(clk_core|rst_core_n|scan_en)$}]
+    set pins {}
+    foreach pin [get_pins -filter "direction == $direction" $name/*] {
+      if {![regexp {/(clk_core|rst_core_n|scan_en)$} [get_full_name $pin]]} {
+        lappend pins $pin
+      }
+    }
     if {$direction eq "input"} {
       set paths [find_timing_paths -path_delay max -through $pins -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
     } else {
@@ -143,9 +143,12 @@ foreach inst $partitions {
     foreach path $paths {
       foreach end {startpoint endpoint} {
         set pin [get_property $path $end]
-        set clock_pin [clock_pin_of [get_full_name $pin]]
+        if {[get_cells -quiet -of_objects $pin] eq ""} {
+          continue
+        }
+        set clock_pin [clock_pin_of $pin]
         if {[llength $clock_pin]} {
-          dict set boundary [get_full_name $clock_pin] 1
+          dict set boundary [get_full_name $clock_pin] $clock_pin
         }
       }
     }
@@ -156,14 +159,14 @@ if {[dict size $boundary] == 0} {
 }
 
 set groups {}
-foreach clock_pin [dict keys $boundary] {
+dict for {clock_name clock_pin} $boundary {
   set group top
   foreach inst $partitions {
-    if {[string match [get_full_name $inst]/* $clock_pin]} {
+    if {[string match [get_full_name $inst]/* $clock_name]} {
       set group [get_full_name $inst]
     }
   }
-  dict lappend groups $group [get_property [get_pins $clock_pin] arrival_max_rise]
+  dict lappend groups $group [get_property $clock_pin arrival_max_rise]
 }
 set all_arrivals [concat {*}[dict values $groups]]
 set mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]

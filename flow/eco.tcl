@@ -1,0 +1,160 @@
+# ==============================================================================
+#  eco.tcl : last repairs on the routed top
+# ==============================================================================
+
+source $::env(PROJECT_DIR)/flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage 5_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc report_stage {} {
+  report_checks -path_delay max -corner slow -format slack_only
+  report_checks -path_delay min -corner fast -format slack_only
+  report_check_types -max_slew -max_capacitance -violators
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+# ------------------------------------------------------------------------------
+#  Extracted parasitics
+# ------------------------------------------------------------------------------
+
+# The repairs work on the routed wires as sign-off extracts them. Extraction
+# drops the router's patches from the block, so it runs in a session of its
+# own (ECO_STEP = extract) and the repair session reads its SPEF.
+if {$::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_eco_routed.spef
+  exit
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_eco_routed.spef
+}
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+report_stage
+
+# The global router follows every edit from here, so that only the touched
+# nets are routed again.
+global_route -start_incremental
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# ------------------------------------------------------------------------------
+#  Port buffers
+# ------------------------------------------------------------------------------
+
+# Every output port that switches needs a buffer of its own. A scan chain can
+# end on a flop right beside its port, with no wire long enough to be buffered.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set added 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || [regexp {^(BUF|TIE)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$added"]
+  set inner [odb::dbNet_create $block "port_buffer_net_$added"]
+  $driver disconnect
+  $driver connect $inner
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  foreach iterm [$net getITerms] {
+    if {$iterm ne [$buffer findITerm Y] && [$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  }
+  set box [lindex [$bterm getBPins] 0]
+  set pin_box [$box getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "eco: buffer on port [$bterm getName] after [[$driver getInst] getName]"
+  incr added
+}
+global_connect
+
+# ------------------------------------------------------------------------------
+#  Repair
+# ------------------------------------------------------------------------------
+
+# Only new and resized cells may move, so the cells that stay are locked.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_connect
+
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+#  Reroute
+# ------------------------------------------------------------------------------
+
+# The wires of every net that meets a new, resized or moved cell are removed,
+# and the router connects them again around the rest.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]}]
+  if {!$changed} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $touched] nets to reroute, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route \
+  -output_drc $build/5_eco_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+set markers 0
+if {[file exists $build/5_eco_drc.rpt]} {
+  set file [open $build/5_eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+}
+puts "eco: $markers router violations"
+save_stage 5_eco
+require [expr {$markers == 0}] "the ECO route left $markers violations"
+require [expr {[check_antennas] == 0}] "antenna violations after the ECO route"
