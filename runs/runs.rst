@@ -23,6 +23,10 @@ area with macros. Overflow and DRC count are empty until routing.
    fde_antenna  56306b1     6_final        -2.6       -2.6        +15.8      0         0      10,536
    fde_antenna  4cc5798     6_final        +23.2      0           +13.9      0         0      10,614
    fde_antenna  b4fe45c     6_final        +49.7      0           +8.9       0         0      10,582
+   fde_top      b4fe45c     5_grt          +18.8      0           +12.6      0                92,668
+   fde_top      b4fe45c     6_final        +4.1       0           +7.8       0         0      92,668
+   fde_top      2803e91     6_final        +18.5      0           -9.0       0         0      92,670
+   fde_top      4fb07de     6_final        +10.8      0           -7.8       0         0      92,664
    ===========  ==========  =============  =========  ==========  =========  ========  =====  ==========
 
 The 6_final rows are the whole sign-off runs of the routed partition (slack
@@ -35,9 +39,16 @@ the same build with the frozen outline on commit b4fe45c, which passed too
 placement. The top's area counts each partition as a macro of its full outline. Earlier
 runs on uncommitted RTL are described in ``placement.rst`` and have no row.
 
+The fde_top rows are taken from the flow at global route and from the whole
+sign-off run on the final layout, where the top is timed through the
+partition's Liberty views. The 2803e91 layout (new floorplan, old grid) was
+timed by the command without drc and ir. Its area and the next one's count
+each partition as a macro of its full outline.
+
 The records below explain the runs that decided something.
 
 - ``first_synthesis.rst``: cell counts and the channel-inverse lane count.
 - ``placement.rst``: the placed timing of both levels and the fixes that got there.
 - ``antenna_first_signoff.rst``: the first two whole runs of the partition.
-- ``antenna_signoff.rst``: the passing whole run of the stitched partition.
+- ``antenna_signoff.rst``: the passing whole runs of the stitched partition.
+- ``top_signoff.rst``: routing, ECO and whole runs of the top, and flat timing.

@@ -9,61 +9,71 @@ register port, the sequencer for OFDM and single-carrier modes, the estimate
 buffers, the channel-inverse unit, the combiner with its staging buffer, and
 the four partitions in an L-shaped outline. The design has 53 SRAM macros.
 
-![fde_top after placement](runs/fde_top_placed.png)
+![fde_top after routing](runs/fde_top_routed.png)
 
-The top after detailed placement (commit 2fe58a0, `make place-top
-ABSTRACT_SOURCE=4_place`): the four partitions (orange squares), the five
-estimate and staging macros in the top-logic square, and the demapper's notch
-(grey).
+The routed top (`make final-top` on commit 4fb07de): the four partitions
+(orange squares), the five estimate and staging macros in the top-logic
+square, the top's own cells (blue) and the demapper's notch (grey).
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at the real clock on
-their designed floorplans with stitched scan chains. The partition has been
-taken through clock tree, routing and GDS once, on an earlier placement without
-chains, and its second whole sign-off run passes 23 checks; the four that fail
-(scan structure and constraints of the unstitched layout, one setup endpoint
-at -2.6 ps, and the missing record row) are listed in `signoff/pending`. The top has not been routed and has no whole run yet. The table gives the targets against the measured figures, each with the
-run that made it.
+The RTL is frozen, and so are the outlines: 143.37 um for the partition and
+476.28 x 317.52 um for the top (doc/specification.rst, section 8.4). The
+partition passes the whole sign-off command on its frozen layout (SIGNOFF
+PASS, 27 checks). The top is routed on the frozen outline with no overflow
+and no router violation, through a scripted ECO stage, and its whole run
+passes 27 checks. It is **not signed off**. Hold misses by up to 7.8 ps on
+ten partition-to-top endpoints as timed through the partition's Liberty view
+(flat timing passes them), and the static IR check reads 3.1% and 3.2%
+against 1.8% at the partitions' centres, where the analysis draws each
+partition's current (a `tool:` row). Flat timing of both levels misses hold
+by 2.5 ps at FF inside one partition. The table gives the targets against the
+measured figures, each with the run that made it. `signoff/pending` lists
+every open item with its figure.
 
 | target | required | measured | run |
 |---|---|---|---|
-| OFDM symbol period at 1,024 points | at most 1,335 cycles | 1,335 | `signoff run signoff/fde_top.toml --only lock,design,bench`, commit 2fe58a0 |
-| single-carrier block period at 1,024 points | at most 1,670 cycles | 1,668.8 | same run |
-| bench runs passing, top and partition | 12 of 12 | 12 of 12 (the partition is tested where it stands, in the top's bench) | same run, and `.ci/run` on a clean clone of commit 2fe58a0 for both levels |
-| mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | `--only mutants`, commit 28a6e04 |
-| mutants caught, partition | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | `--only mutants`, commit 5dd1949 |
-| partition placed WNS / TNS at SS | WNS at least -0.059 ns | -0.0018 ns / -0.0074 ns | `make place-top ABSTRACT_SOURCE=4_place`, commit 2fe58a0 |
-| top placed WNS / TNS at SS | WNS at least -0.059 ns | +0.0040 ns / 0 (estimate: partition abstract from its placed database) | same run |
-| partition cells at synthesis | planned 56,000 (estimate 28,000) | 38,350 | same run (`1_synth_stat.txt`) |
-| top's own cells at synthesis | planned 32,000 (estimate 16,000) | 16,316 with one lane | same run; lane choice in runs/first_synthesis.rst |
-| partition utilization | 54% on the routed database | 51.5% placed | `scripts/check_floorplan.tcl` on the placed partition, same run |
-| plain channels between partitions | at most 12 um | 12.00 and 11.99 um; 12.26 um to the notch | `make check-floorplan-top`, same run |
-| scan chains | 8 per partition, top joined, no mixed clocks | 8 of 432 to 433 flops; top 8 plus the clk_cfg chain of 75 | same script with chains, same run |
-| Vt: no SLVT, RVT at least 30% | per level | no SLVT; RVT 97.9% partition, 99.7% top (placed) | `scripts/vt_report.py` on the placed databases, same run |
-| early sign-off (constraints, taps) | pass | PARTIAL with no failure, both levels | `.ci/run` on a clean clone, commit 2fe58a0 with the port-order fix of the next commit |
-| setup and hold, all modes and corners, routed | no negative slack | partition: setup -2.6 ps on 1 endpoint at SS, hold +15.8 ps at FF; top not routed | second whole `signoff run` of the partition, routed with commit 56306b1's stages from commit cc4d67d's placement (runs/antenna_first_signoff.rst) |
-| slew, capacitance, fanout | within limits | partition: no miss | same run |
-| static IR drop | 0.7% partition, 1.8% top | partition 0.34% on each rail; top not run | same run |
-| DRC, LVS | clean | partition clean (LVS by tracing, the kit has no deck); top not run | same run |
-| routed partition utilization | 54% | 53.9% | same run |
-| routed partition Vt | no SLVT, RVT at least 30% | no SLVT, RVT 93.7% | `scripts/vt_report.py` on that layout |
-| coverage of the bench | 90% of lines and branches | top 98.8% and 96.9%, partition 97.9% and 95.2% | `--only coverage`, commit 677f1fa |
-
-`signoff/pending` lists every miss of the partition's whole run with its
-figure, and the open items of the project's own checks.
+| OFDM symbol period at 1,024 points | at most 1,335 cycles | 1,335 | whole `signoff run` of each level, commit b4fe45c and later |
+| single-carrier block period at 1,024 points | at most 1,670 cycles | 1,668.8 | same runs |
+| bench runs passing, top and partition | all | 16 of 16 at the top, 15 of 15 for the partition (tested in place) | same runs |
+| coverage of the bench | 90% of lines and branches | top 98.8% and 96.9%, partition 97.9% and 95.2% | same runs, and in CI |
+| mutants caught | 26 of 30, 14 of 20 control | top 26 of 30 and 18 of 20, partition 27 of 30 and 17 of 20 | same runs |
+| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/fde_antenna.toml --record` on the layout of commit b4fe45c (runs/antenna_signoff.rst) |
+| partition setup / hold, every mode and corner | not negative | +49.7 ps at SS / +8.9 ps at FF | same run |
+| partition static IR drop | at most 0.7% | 0.34% on each rail | same run |
+| partition utilization (routed) | 54% | 53.6% | same run, and `make checks-antenna` |
+| partition Vt | no SLVT, RVT at least 30% | no SLVT, RVT 93.5% | `make checks-antenna` on that layout |
+| partition scan shift, four-state reset | pass | 8 of 8 chains; 6 of 6 outputs known after reset | same |
+| top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, slack (hold) and ir open | `signoff run signoff/fde_top.toml --record` on the layout of commit 4fb07de (runs/top_signoff.rst) |
+| top setup, every mode and corner | not negative | +10.8 ps at SS | same run |
+| top hold, every mode and corner | not negative | -7.8 ps at SS on 10 of 7,008 endpoints (partition view) | same run |
+| top static IR drop | at most 1.8% | VDD 3.12%, VSS 3.24% (partition centres); top cells 2.04% and 2.37% | same run, and `scripts/ir_levels.py` |
+| top global route | no overflow | 0 on every layer, at most 14.4% used | `make final-top`, commit b4fe45c and later |
+| top DRC, LVS, routing | clean | 0 judged drc markers (308 of 1,536 windows), LVS clean by tracing, 0 router violations | same whole run |
+| top clock slew at TT | at most 60 ps | 59.7 ps | same run |
+| top utilization (partitions as macros) | reported | 74.5% | `make checks-top` (floorplan check), commit 4fb07de |
+| plain channels between partitions, notch channel | at most 12 um; 12 um | 11.96 and 11.99 um; 12.04 um to the notch | same |
+| top Vt | no SLVT, RVT at least 30% | no SLVT, RVT 94.6% | `scripts/vt_report.py` on the final top |
+| scan shift through both levels | every chain | 9 of 9 (8 of 2,049 to 2,053 flops, and the clk_cfg chain of 75) | `scripts/scan_shift_sim.py` on the final top (and on the first routed one) |
+| four-state reset, top | no control output unknown | 7 of 7 known | `scripts/four_state_reset.py` on the final netlists |
+| flat timing, both levels | not negative | setup +30.0 ps at SS; hold +2.2 ps at SS, -2.5 ps at FF inside u_antenna1 | `make flat-timing` on both levels' whole runs |
+| power, workload at TT | reported | 324.4 mW (each partition at its own 72.5 mW) | top's whole run |
 
 ## Using the repository
 
 The tools are those of the machine: the `signoff` command (the project's
-sign-off, `signoff help`), OpenROAD and OpenROAD-flow-scripts, Yosys, Verilator,
-Icarus Verilog, KLayout and Python 3 with NumPy.
+sign-off, `signoff help`), OpenROAD and OpenROAD-flow-scripts, OpenSTA (`sta`),
+Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: runs `make ci` |
 | `make ci` | function checks of both levels with mutants, the partition's flow through placement with its setup, macro and supply checks, early sign-off of both levels, and the floorplan and scan target check |
 | `make place-antenna`, `make place-top` | synthesis, floorplan, power grid, scan-flop swap and placement of a level, a database per stage under `build/` |
+| `make final-antenna`, `make final-top` | the same through clock tree, global and detailed routing (the top also through its ECO stage), fill, extraction and GDS |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off command on each, and the project's own checks: scan shift, four-state reset, Vt report and floorplan targets on the final databases (`checks-antenna`, `checks-top`), and flat timing across both levels in every mode and corner (`flat-timing`) |
+| `make` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty per corner, netlists, SPEF and constraints of the top, and the partition's views |
+| `python3 scripts/ir_levels.py build/signoff/fde_top build/signoff/fde_antenna` | the static drop of the top's cells and the partition's own run against their shares of the budget |
 | `python3 model/test_model.py` | self-tests of the bit-accurate reference model |
 | `python3 tests/cases/gen_vectors.py` | regenerates the committed vectors in `tests/cases/` |
 
