@@ -751,7 +751,20 @@ Partitions route signals on M1 to M6 and carry their grid to M6, with M5
 straps over the macros and supply pins on M6. The top routes signals on M1 to
 M7, joins the partitions' M6 pins with M7 straps, and uses M8 and M9 for power
 only. The top is fed from flip-chip bumps on M9, 50 um apart for each rail,
-each modeled as feed points on the straps under a 16 um pad.
+each modeled as feed points on the straps under a 16 um pad. The table gives
+the top's straps above M6.
+
+=====  =========  ========  ==========================================
+Layer  Width      Pitch     Purpose
+=====  =========  ========  ==========================================
+M7     0.544 um   5.4 um    Joins the partitions' M6 supply pins
+M8     2.0 um     10 um     Spreads the bump current, widest the LEF allows
+M9     2.0 um     10 um     Carries the bumps
+=====  =========  ========  ==========================================
+
+The first grid had 1.6 um M8 and M9 straps every 25 um, and each bump's
+current crowded into one M9 strap. That put 28 mV of drop on the whole top,
+against 2.7 mV with the straps above.
 
 The static IR drop of 2.5% per rail is shared out between the levels, because
 their drops add. The table gives the split.
@@ -766,8 +779,10 @@ Top         1.8%    Its own cells, 2.8 mW per ``fakeram_256x128``, and each
                     pins
 ==========  ======  ============================================================
 
-The partition's power at the top is taken from its own measured total power.
-That figure does not yet exist.
+The partition's power at the top is its own measured total power, 72.5 mW
+at TT on the workload. The top's analysis draws that current from the middle
+of each of the partition's M6 supply pins, so its drop peaks at the
+partition's centre (runs/top_signoff.rst).
 
 10 Threshold voltages
 =====================
