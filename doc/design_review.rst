@@ -196,7 +196,9 @@ holding:
 * the SRAM read cycle and the bank crossbar at 1.176 ns
 * the port budgets against the wire lengths of the L
 * the top-logic square with five macros
-* the split of the IR-drop budget
+* the split of the IR-drop budget between the levels, 0.7% in a partition
+  and 1.8% at the top in the plan, moved to 0.5% and 2.0% with the same sum
+  once the frozen partition measured 0.34% (Specification, section 9)
 
 3 Faults found later
 ====================

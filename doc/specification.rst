@@ -741,8 +741,128 @@ section 8.2: H = 6 um + 2S + 2 x 12 um, rounded up to 1.08 um, is 317.52 um,
 and W = 1.5 H = 476.28 um, with the notch from (317.52, 158.76). Partition 2's
 east edge then lies at 304.74 um, 12.78 um from the notch. The floorplan
 scripts set these outlines, and the floorplan check holds every placed and
-routed database to them. From this freeze on, an RTL change needs a reason
-from a report, a review finding or a failing test.
+routed database to them. The sign-off limits also hold them as goals on the
+die area: at most 20,556 um² for the partition (143.37 um square, 20,555 um²)
+and at most 151,229 um² for the top's bounding box (476.28 x 317.52 um,
+151,228 um²). From this freeze on, an RTL change needs a reason from a
+report, a review finding or a failing test.
+
+8.5 Size
+--------
+
+The plan estimated 28,000 cells for a partition and 16,000 for the top's own
+logic, about 128,000 for the whole design. The frozen design is larger. The
+table gives the planned size that replaces the estimate, in standard cells
+without the 53 SRAM macros. Cells at synthesis are those of the flow's flat
+synthesis (``1_synth_stat.txt`` of each level, the ``synth_cells`` figure of
+its whole sign-off run), and placed cells are those of the routed database
+without taps, fill and decap (``placed_cells`` of the same run and the Vt
+report). The partition figures come from the layout of commit b4fe45c
+(runs/antenna_signoff.rst) and the top's from that of commit 4fb07de
+(runs/top_signoff.rst).
+
+=================  ========  =========  =======  ==========
+Level              Estimate  Synthesis  Placed   Placed
+                                                 against
+                                                 estimate
+=================  ========  =========  =======  ==========
+``fde_antenna``    28,000    38,338     45,659   +63%
+``fde_top``, own   16,000    17,193     23,193   +45%
+Whole design       128,000   170,545    205,829  +61%
+=================  ========  =========  =======  ==========
+
+The whole design counts four partitions and the top's own cells.
+
+The sign-off size check counts 35,199 cells in a partition and 15,919 at the
+top with buffers and ties left out, against the specification's planned
+sizes of 56,000 and 32,000.
+
+The breakdown by unit comes from a hierarchical synthesis of each level with
+the flow's settings, in which only the units keep their boundaries
+(``python3 scripts/unit_size.py LEVEL --out DIR``, one thread). Combinational
+cells lose their unit's name in the flat netlist, so the routed database is
+not counted by unit. The table gives the partition's units. Their total of
+38,335 is within 3 cells of the flat synthesis.
+
+===============  =================  ======  =====  =====
+Instance         Module             Cells   Flops  Share
+===============  =================  ======  =====  =====
+``u_engine``     ``fde_engine``     25,977  2,729  67.8%
+``u_readout``    ``fde_readout``    8,236   415    21.5%
+``u_pingpong``   ``fde_pingpong``   2,423   3      6.3%
+``u_fill``       ``fde_fill``       562     41     1.5%
+``u_slot_ctrl``  ``fde_slot_ctrl``  223     34     0.6%
+Port registers   ``fde_antenna``    914     250    2.4%
+Total                               38,335  3,472
+===============  =================  ======  =====  =====
+
+A second run that also keeps the engine's blocks (``--also fde_twiddle_mult
+fde_butterfly fde_twiddle_table fde_addr_gen``) gives the engine 28,154
+cells, of which the three twiddle multipliers take 14,547 (4,849 each), the
+butterfly 2,358, the three twiddle tables 1,473 and the two address
+generators 660. The remaining 9,116 are the engine's pipeline registers,
+bank crossbars and control.
+
+The table gives the top's units. Their total of 18,648 is 8% above the flat
+synthesis, since synthesis can't optimize across the kept boundaries, so
+each unit's share is the better figure.
+
+==========================  ===================  ======  =====  =====
+Instance                    Module               Cells   Flops  Share
+==========================  ===================  ======  =====  =====
+``u_chinv``, one lane       ``fde_chinv``        8,066   1,029  43.3%
+``u_combiner``              ``fde_combiner``     4,532   339    24.3%
+``u_eq_out``                ``fde_eq_out``       2,449   460    13.1%
+``u_regs``                  ``fde_regs``         1,030   197    5.5%
+``g_sample[*].u_skid``, 4   ``fde_sample_skid``  992     204    5.3%
+``u_sequencer``             ``fde_sequencer``    663     104    3.6%
+``u_cfg_port``              ``fde_cfg_port``     348     78     1.9%
+``u_estimates``             ``fde_estimates``    30      0      0.2%
+``u_reset_core``, ``_cfg``  ``fde_reset_sync``   10      4      0.1%
+Boundary registers          ``fde_top``          528     242    2.8%
+Total                                            18,648  2,657
+==========================  ===================  ======  =====  =====
+
+A run that also keeps the lane and the combiner's adders (``--also
+fde_chinv_lane fde_combiner_sum``) puts 5,254 cells in the one
+channel-inverse lane, in line with the 5,300 per lane of the first
+synthesis, and 1,151 in each of the combiner's two group adders.
+
+The partition's estimate was made in area, and the area held: its standard
+cells cover about 4,860 um² at synthesis (the standard-cell lines of
+``1_synth_stat.txt``) against the 4,400 um² of section 8.1, so the outline
+derived from it stands. The count did not hold, because the mapped cells are
+smaller than assumed, 0.127 um² per cell against 0.157 um². Two thirds of
+them are in the engine, and half of the engine's are in the three
+multipliers. The top came within 8% of its estimate, since its lane count
+was chosen for that (runs/first_synthesis.rst). It rose from 16,509 cells at
+the first synthesis to 17,202 on the frozen RTL (macros and partitions
+counted as one cell each), which added the west-edge sample registers
+(Design review, F5).
+
+Placement and repair add 19% to the partition's cells and 35% to the top's.
+The flow names every cell that it adds after the OpenROAD command that added
+it, which gives the count by origin on the routed database (``--database
+build/LEVEL/6_final.odb``). The table gives it. Of the synthesized cells,
+3,139 in the partition and 1,272 at the top are gone from the routed
+database, nearly all of them the buffers of synthesis (3,138 and 1,272),
+which the flow removes ahead of placement.
+
+===================================  ===========  =========
+Origin                               fde_antenna  fde_top
+===================================  ===========  =========
+Synthesis                            35,199       15,921
+Hold repair                          4,516        2,671
+Gain buffering ahead of placement    3,987        1,807
+Slew, capacitance and timing repair  705          1,703
+Clock tree                           948          756
+Port buffers                         304          335
+Placed                               45,659       23,193
+===================================  ===========  =========
+
+Hold buffers are the largest addition at both levels. The flow repairs hold
+in both modes at once, since it leaves ``scan_en`` free, so the scan
+connections between neighbouring flops take their share of them.
 
 9 Power
 =======
@@ -772,12 +892,17 @@ their drops add. The table gives the split.
 ==========  ======  ============================================================
 Level       Budget  Current sources
 ==========  ======  ============================================================
-Partition   0.7%    Its own cells, 1.6 mW per ``fakeregfile_128x64``, 1.0 mW per
+Partition   0.5%    Its own cells, 1.6 mW per ``fakeregfile_128x64``, 1.0 mW per
                     ``fakeram7_128x64``, 2.8 mW per ``fakeram_256x128``
-Top         1.8%    Its own cells, 2.8 mW per ``fakeram_256x128``, and each
+Top         2.0%    Its own cells, 2.8 mW per ``fakeram_256x128``, and each
                     ``fde_antenna``'s measured total power drawn at its supply
                     pins
 ==========  ======  ============================================================
+
+The first split gave 0.7% to the partition and 1.8% to the top. The frozen
+partition dropped 0.34% on its own grid (runs/antenna_signoff.rst), so 0.2%
+of its share was moved to the top, where the drop of the partitions' current
+through the top's grid is taken. The sum stays 2.5%.
 
 The partition's power at the top is its own measured total power, 72.5 mW
 at TT on the workload. The top's analysis draws that current from the middle

@@ -6,7 +6,7 @@ kit  = "asap7"
 cells = 56000
 
 [limits]
-ir_drop_pct = 0.7        # partition share of the 2.5% per-rail budget; the top holds 1.8
+ir_drop_pct = 0.5        # partition share of the 2.5% per-rail budget; the top holds 2.0
 
 [routing]
 top_layer        = "M6"
@@ -28,3 +28,8 @@ uncertainty_ns = [0.010, 0.035]
 fakeregfile_128x64 = 1.6
 fakeram7_128x64    = 1.0
 fakeram_256x128    = 2.8
+
+# ---------------------------------------------------------------- outline, frozen at RTL freeze
+[[goal]]
+figure = "die_area_um2"            # 143.37 x 143.37 um, from 54% utilization
+max    = 20556

@@ -6,7 +6,7 @@ kit  = "asap7"
 cells = 32000
 
 [limits]
-ir_drop_pct = 1.8        # top share of the 2.5% per-rail budget; each partition holds 0.7
+ir_drop_pct = 2.0        # top share of the 2.5% per-rail budget; each partition holds 0.5
 
 [routing]
 top_layer        = "M7"
@@ -89,3 +89,8 @@ max    = 1335
 [[goal]]
 figure = "bench_sc_block_cycles"   # mean single-carrier block period at 1,024 points
 max    = 1670
+
+# ---------------------------------------------------------------- outline, frozen at RTL freeze
+[[goal]]
+figure = "die_area_um2"            # 476.28 x 317.52 um bounding box of the L
+max    = 151229
