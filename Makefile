@@ -267,7 +267,8 @@ check-floorplan-top: $(TOP)/4_place.odb
 # levels check reads the partition's run. The project's own checks follow:
 # scan shift and the four-state reset on the final netlists, the Vt report,
 # the floorplan targets on the routed databases and timing across both levels.
-.PHONY: signoff signoff-antenna signoff-top checks-antenna checks-top flat-timing views
+.PHONY: signoff signoff-antenna signoff-top checks-antenna checks-top flat-timing views \
+        check-bump-sources
 
 SIGNOFF_OUT   := $(BUILD)/signoff
 SIGNOFF_CORES ?= 8
@@ -280,8 +281,16 @@ signoff: signoff-antenna signoff-top checks-antenna checks-top flat-timing
 signoff-antenna: final-antenna
 	$(SIGNOFF) run signoff/fde_antenna.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/fde_antenna
 
-signoff-top: final-top abstract-antenna signoff-antenna
+signoff-top: final-top abstract-antenna signoff-antenna check-bump-sources
 	$(SIGNOFF) run signoff/fde_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/fde_top
+
+# The IR analysis feeds the top at its bumps, which follow the top's grid and
+# partitions, so the configuration must hold the feed points of this grid.
+$(TOP)/bump_sources.toml: $(TOP)/3_pdn.odb scripts/bump_sources.tcl
+	BUMP_DB=$< BUMP_OUT=$@ $(OPENROAD) -exit -no_init scripts/bump_sources.tcl
+
+check-bump-sources: $(TOP)/bump_sources.toml
+	python3 scripts/check_bump_sources.py signoff/fde_top.toml $<
 
 checks-antenna: final-antenna
 	mkdir -p $(CHECKS)

@@ -90,6 +90,23 @@ proc set_parasitics {} {
   set_global_routing_layer_adjustment M2-$top_layer 0.25
 }
 
+# The extractor takes via resistance from the technology, which the kit's LEF
+# leaves out, so routed timing came out faster than sign-off's. The platform's
+# per-cut values (in kilohm) are set on the cut layers ahead of extraction.
+proc set_via_resistance {} {
+  global platform
+  set file [open $platform/setRC.tcl]
+  set count 0
+  foreach line [split [read $file] \n] {
+    if {[regexp {^set_layer_rc -via (V\d) -resistance (\S+)} $line -> via kilohm]} {
+      [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohm * 1000.0}]
+      incr count
+    }
+  }
+  close $file
+  require [expr {$count > 0}] "no via resistance found in $platform/setRC.tcl"
+}
+
 # ------------------------------------------------------------------------------
 #  Stages
 # ------------------------------------------------------------------------------
@@ -103,6 +120,32 @@ proc load_stage {name {corners {slow fast}}} {
   read_sdc $sdc_file
   set_parasitics
   set_dont_use [get_lib_cells $::env(DONT_USE)]
+}
+
+# Flat timing at the top read hold at the partition's SRAM data pins 11.4 ps
+# worse than the partition's own run, because the macros' late clock leaves
+# little pessimism to remove. In the repairs their clock pins carry 30 ps of
+# hold uncertainty, the constraints' 10 ps and 20 more, so every SRAM input
+# keeps that much more hold slack.
+proc sram_hold_uncertainty {} {
+  global level macro_masters
+  if {$level ne "fde_antenna"} {
+    return
+  }
+  set clock_pins {}
+  foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] ni $macro_masters} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
+      if {[string match *clk [get_property $pin lib_pin_name]]} {
+        lappend clock_pins $pin
+      }
+    }
+  }
+  require [expr {[llength $clock_pins] > 0}] "no SRAM clock pins found"
+  set_clock_uncertainty -hold 30 $clock_pins
+  puts "sram_hold_uncertainty: [llength $clock_pins] SRAM clock pins at 30 ps"
 }
 
 proc save_stage {name} {

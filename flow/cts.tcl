@@ -43,9 +43,13 @@ puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tre
 # At the top the register tree spans the L, and its branch points stand up to
 # 90 um from their leaves in the channels, which made some leaves 130 ps late.
 # Buffers every 50 um along the trunk keep those branches in step.
+#
+# The tree builder chose clusters of up to 30 sinks over 50 um for the top's
+# gated lane trees, which left 59.7 ps of clock slew at TT against 60. Leaves
+# of at most 16 sinks within 40 um keep it near 50.
 set trunk {}
 if {$level eq "fde_top"} {
-  set trunk {-distance_between_buffers 50}
+  set trunk {-distance_between_buffers 50 -sink_clustering_size 16 -sink_clustering_max_diameter 40}
 }
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_R \
@@ -220,6 +224,128 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement
 
 # ------------------------------------------------------------------------------
+#  Partition clock pins
+# ------------------------------------------------------------------------------
+
+# The macro tree reached each partition's clock pin over some 200 um of bare
+# wire (211 ps of slew at SS). Its fixed delay set the partitions' registers
+# 50 ps ahead of the top's boundary registers at SS while the two met at FF,
+# and cost hold at SS. Each pin now gets a chain of BUFx12 beside it: one to
+# drive the pin, and as many more as bring the two sets of registers closest
+# at SS and FF together. The partition's views give the mean clock arrival at
+# its port registers from its clock pin.
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc partition_latency {corner} {
+  global partition_master
+  set file [open $::env(PARTITION_DIR)/${partition_master}_$corner.clock]
+  set fields [read $file]
+  close $file
+  return [dict get $fields [dict get {slow clock_arrival_max_ps fast clock_arrival_min_ps} $corner]]
+}
+
+proc clock_pins_of {cells} {
+  set pins {}
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+  }
+  return [dict values $pins]
+}
+
+if {$level eq "fde_top"} {
+  set clock_buffer_cell [lindex [get_lib_cells */BUFx12_ASAP7_75t_R] 0]
+  set internal [dict create slow [partition_latency slow] fast [partition_latency fast]]
+  set index 0
+  foreach partition [get_cells -filter "ref_name == $partition_master"] {
+    set name [get_full_name $partition]
+    set clock_pin [get_pins $name/clk_core]
+
+    # Top registers on either side of the partition's data ports
+    set cells {}
+    foreach path [find_timing_paths -from $partition -path_delay max \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      foreach cell [get_cells -quiet -of_objects [get_property $path endpoint]] {
+        dict set cells [get_full_name $cell] $cell
+      }
+    }
+    set inputs [get_pins -filter "direction == input" $name/*]
+    foreach path [find_timing_paths -to $inputs -path_delay max \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      foreach cell [get_cells -quiet -of_objects [get_property $path startpoint]] {
+        dict set cells [get_full_name $cell] $cell
+      }
+    }
+    dict unset cells $name
+    set registers [clock_pins_of [dict values $cells]]
+    require [expr {[llength $registers] > 0}] "no boundary registers found for $name"
+
+    # Buffer beside the pin, just outside the partition's nearest edge
+    set inst [[ord::get_db_block] findInst $name]
+    set box [$inst getBBox]
+    lassign [[$inst findITerm clk_core] getAvgXY] found x y
+    set edges [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+                    [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+    set side [lindex [lsort -real -stride 2 -index 0 $edges] 1]
+    set gap [expr {round(2.0 * $dbu)}]
+    switch $side {
+      west  { set x [expr {[$box xMin] - 2 * $gap}] }
+      east  { set x [expr {[$box xMax] + $gap}] }
+      south { set y [expr {[$box yMin] - 2 * $gap}] }
+      north { set y [expr {[$box yMax] + $gap}] }
+    }
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    insert_buffer -buffer_cell $clock_buffer_cell -load_pins $clock_pin -location $location \
+      -buffer_name clkbuf_partition_$index -net_name clknet_partition_$index
+    estimate_parasitics -placement
+
+    # Distance between the two sets of registers, and the step of one more buffer
+    set buffer_out [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    set buffer_in  [get_pins -of_objects [get_cells -of_objects $buffer_out] -filter "direction == input"]
+    require [expr {[llength $buffer_out] == 1 && [llength $buffer_in] == 1}] "no buffer found ahead of $name/clk_core"
+    set top_arrival [dict create \
+      slow [mean [lmap pin $registers {get_property $pin arrival_max_rise}]] \
+      fast [mean [lmap pin $registers {get_property $pin arrival_min_rise}]]]
+    set partition_arrival [dict create \
+      slow [expr {[get_property $clock_pin arrival_max_rise] + [dict get $internal slow]}] \
+      fast [expr {[get_property $clock_pin arrival_min_rise] + [dict get $internal fast]}]]
+    set step [dict create \
+      slow [expr {[get_property $buffer_out arrival_max_rise] - [get_property $buffer_in arrival_max_rise]}] \
+      fast [expr {[get_property $buffer_out arrival_min_rise] - [get_property $buffer_in arrival_min_rise]}]]
+    set best_count 0
+    set best_error inf
+    for {set count 0} {$count <= 6} {incr count} {
+      set error 0
+      foreach corner {slow fast} {
+        set late [expr {[dict get $top_arrival $corner] - [dict get $partition_arrival $corner] \
+                        - $count * [dict get $step $corner]}]
+        set error [expr {max($error, abs($late))}]
+      }
+      if {$error < $best_error} {
+        set best_count $count
+        set best_error $error
+      }
+    }
+    puts [format "cts: %s, top boundary registers %.1f / %.1f ps, partition port registers %.1f / %.1f ps, buffer %.1f / %.1f ps at SS / FF, %d more buffers" \
+      $name [dict get $top_arrival slow] [dict get $top_arrival fast] \
+      [dict get $partition_arrival slow] [dict get $partition_arrival fast] \
+      [dict get $step slow] [dict get $step fast] $best_count]
+    for {set count 1} {$count <= $best_count} {incr count} {
+      insert_buffer -buffer_cell $clock_buffer_cell -load_pins $clock_pin -location $location \
+        -buffer_name clkbuf_partition_${index}_$count -net_name clknet_partition_${index}_$count
+    }
+    incr index
+  }
+  estimate_parasitics -placement
+  detailed_placement
+}
+
+# ------------------------------------------------------------------------------
 #  Port budgets on the tree
 # ------------------------------------------------------------------------------
 
@@ -245,6 +371,8 @@ report_checks -path_delay min -corner fast -format slack_only
 # Setup is judged at SS and hold at FF. The hold margin covers the few
 # picoseconds that hold inside the partition loses in flat timing at the top.
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 15}]
+
+sram_hold_uncertainty
 
 # The top's channel nets run a few hundred um to partition pins, whose views
 # carry no slew limit, so their wires are cut into buffered pieces.

@@ -25,6 +25,7 @@ proc report_stage {} {
 # drops the router's patches from the block, so it runs in a session of its
 # own (ECO_STEP = extract) and the repair session reads its SPEF.
 if {$::env(ECO_STEP) eq "extract"} {
+  set_via_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/5_eco_routed.spef
@@ -102,7 +103,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+# Hold is repaired at SS and FF together. With a 5 ps margin the first ECO
+# left -7.8 ps at SS in sign-off on paths it had timed at +5 ps or better, so
+# the margin covers that 12.8 ps difference with room.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 20}]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_connect

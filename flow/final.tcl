@@ -43,6 +43,7 @@ write_verilog -remove_cells $physical $build/6_final.v
 
 # One set of extraction rules serves every corner, so each corner's SPEF is
 # the same extraction under its own name.
+set_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final_slow.spef

@@ -20,21 +20,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # Rails on M1 and M2 and M5/M6 straps as in the partitions, M7 straps that also
-# cross the partitions' M6 supply pins, and M8/M9 straps for the bumps, whose
-# pitch is 50 um per rail. The via arrays between M6 and M7 and between M8 and
-# M9 are spread apart, because the stock cut spacing breaks the V6 and V8 rules.
-# With 1.6 um M8/M9 straps every 25 um the bump current crowded into single
-# M9 straps and the top dropped 28 mV on average. M8 and M9 are now at their
-# widest (2 um) every 10 um, and M7 every 5.4 um, which feeds each partition's
-# M6 pins at twice as many points.
+# cross the partitions' M6 supply pins, and M8/M9 straps for the bumps. The via
+# arrays between M6 and M7 and between M8 and M9 are spread apart, because the
+# stock cut spacing breaks the V6 and V8 rules. M8 and M9 are at their widest
+# (2 um) and as close as the 1 um wide-metal spacing allows, 6 um a pair, since
+# M9 carries each bump's current sideways at 0.4 ohm a square.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  2.70 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.40 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch  5.40 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 3.000 -pitch 10.00 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 3.000 -pitch 10.00 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch  6.00 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.000 -pitch  6.00 -offset 2.000
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
