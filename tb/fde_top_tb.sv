@@ -44,6 +44,7 @@ module fde_top_tb;
     string       test_name      = "";
     int unsigned seed           = 1;
     real         core_period_ns = 1.176;
+    real         core_target_ns = 1.176;
     real         cfg_phase_ns   = 3.3;
     real         watchdog_us    = 400.0;
     int          max_failures   = 4;
@@ -63,6 +64,7 @@ module fde_top_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", core_period_ns));
+        core_target_ns = core_period_ns;
         void'($value$plusargs("watchdog_us=%f", watchdog_us));
         void'($value$plusargs("max_failures=%d", max_failures));
         trace_cfg  = $test$plusargs("trace_cfg");
@@ -222,6 +224,35 @@ module fde_top_tb;
             fail("cfg_ack high while rst_cfg_n is low");
     end
 
+    // After rst_cfg_n rises the register side stays in reset for the two
+    // synchronizer stages and the distribution register, takes a request at
+    // the fourth clk_cfg edge at the earliest and sets cfg_ack three edges
+    // later, so cfg_ack is seen high at the eighth edge at the earliest. A
+    // core reset near the release completes an access early and is left out.
+    localparam int CFG_RELEASE_ACK_EDGE = 8;
+
+    int cfg_edges_released = 1000;
+
+    always @(posedge clk_cfg) begin
+        if (!rst_cfg_n)
+            cfg_edges_released = 0;
+        else if (cfg_edges_released < 1000)
+            cfg_edges_released++;
+        if (checks_armed && rst_cfg_n && cfg_ack === 1'b1 && cfg_edges_released < CFG_RELEASE_ACK_EDGE
+            && core_reset_fall < cfg_reset_rise - 3.0 * CFG_PERIOD_NS)
+            fail($sformatf("cfg_ack seen high at clk_cfg edge %0d after rst_cfg_n rose, edge %0d is the earliest",
+                           cfg_edges_released, CFG_RELEASE_ACK_EDGE));
+    end
+
+    // A release in the same time step as a clk_cfg edge has no defined order
+    // against the edge, so it is moved 50 ps later.
+    task automatic clear_of_cfg_edge();
+        real offset;
+        offset = ($realtime - cfg_phase_ns) - 5.0 * $floor(($realtime - cfg_phase_ns) / 5.0);
+        if (offset < 0.01 || offset > 4.99)
+            #0.05;
+    endtask
+
     task automatic pulse_core_reset(input real length_ns);
         checks_armed = 1'b1;
         rst_core_n = 1'b0;
@@ -233,6 +264,7 @@ module fde_top_tb;
         checks_armed = 1'b1;
         rst_cfg_n = 1'b0;
         #(length_ns);
+        clear_of_cfg_edge();
         rst_cfg_n = 1'b1;
     endtask
 
@@ -242,7 +274,7 @@ module fde_top_tb;
         rst_cfg_n  = 1'b0;
         fork
             begin #(core_ns); rst_core_n = 1'b1; end
-            begin #(cfg_ns);  rst_cfg_n  = 1'b1; end
+            begin #(cfg_ns);  clear_of_cfg_edge(); rst_cfg_n = 1'b1; end
         join
     endtask
 
@@ -265,11 +297,35 @@ module fde_top_tb;
     realtime     host_req_time   = 0;
     realtime     host_ack_time   = 0;
     int unsigned host_req_count  = 0;
+    bit          host_keeps_req  = 1'b0;
+    int          access_min      = 1000;
+    int          access_max      = 0;
+
+    // An access crosses two synchronizer stages each way and both sides
+    // register their handshake, so cfg_ack is seen at the fifth clk_cfg edge
+    // after cfg_req rose at the earliest, whatever the core clock. A core
+    // reset completes an access at once and is left out.
+    localparam int ACCESS_MIN_EDGES = 5;
+
+    task automatic check_access_cycles();
+        int cycles;
+        cycles = int'((host_ack_time - host_req_time) / CFG_PERIOD_NS);
+        if (core_reset_fall > host_req_time - 4.0 * CFG_PERIOD_NS)
+            return;
+        if (cycles < access_min)
+            access_min = cycles;
+        if (cycles > access_max)
+            access_max = cycles;
+        if (cycles < ACCESS_MIN_EDGES)
+            fail($sformatf("register port: cfg_ack for the %s of address 0x%02h seen %0d clk_cfg edges after cfg_req rose, at least %0d expected",
+                           host_op_we ? "write" : "read", host_op_addr, cycles, ACCESS_MIN_EDGES));
+    endtask
 
     // The host is an agent of the clk_cfg domain: its reset drops the request
-    // and abandons the access, which the bench then reports as aborted.
+    // and abandons the access, which the bench then reports as aborted. With
+    // host_keeps_req it stands outside that reset and holds its request.
     always @(posedge clk_cfg) begin
-        if (!rst_cfg_n) begin
+        if (!rst_cfg_n && !host_keeps_req) begin
             cfg_req <= 1'b0;
             if (host_state != HOST_IDLE) begin
                 host_op_aborted = 1'b1;
@@ -301,6 +357,7 @@ module fde_top_tb;
                     if (cfg_ack) begin
                         host_op_rdata = cfg_rdata;
                         host_ack_time = $realtime;
+                        check_access_cycles();
                         cfg_req      <= 1'b0;
                         host_wait     = 0;
                         host_state    = HOST_RELEASE;
@@ -1109,6 +1166,93 @@ module fde_top_tb;
         play_scenario(100);
         check_stall_exercised(300, "OFDM at 256 points");
         stop_run();
+
+        // estimates over the whole 16-bit range, every Booth digit code in
+        // both channel-inverse lanes
+        load_scenario("ofdm64_wide");
+        restart_traffic();
+        cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 6, 1'b0));
+        configure(1'b1);
+        start_run();
+        play_scenario(100);
+        stop_run();
+
+        twiddle_writes_in_traffic();
+    endtask
+
+    // ========================================================================
+    // Twiddle writes during transforms
+    // ========================================================================
+
+    // Entry 37 is odd, so only 1,024 points use it. It is spoiled while the
+    // engines are idle and restored during back-to-back 256-point
+    // transforms, which must not see the update. Each partition takes the
+    // entry into its own buffer at once and writes it once its engine is
+    // idle, so a second TWD_DATA write finds the port's buffer empty and is
+    // acknowledged like any other access. A 1,024-point run then shows the
+    // restored entry in every partition.
+    localparam int TWD_SPARE_ENTRY = 37;
+
+    task automatic timed_cfg_write(input logic [5:0] addr, input logic [31:0] data, output int cycles);
+        cfg_write(addr, data);
+        cycles = int'((host_ack_time - host_req_time) / CFG_PERIOD_NS);
+    endtask
+
+    task automatic twiddle_writes_in_traffic();
+        int      plain_cycles;
+        int      first_cycles;
+        int      second_cycles;
+        realtime limit;
+
+        smp_gap_permille = 0;
+        eq_low_permille  = 0;
+        wait_status(STATUS_IDLE, 1'b1, 20, "idle before the twiddle writes");
+        cfg_write(REG_TWD_ADDR, TWD_SPARE_ENTRY);
+        cfg_write(REG_TWD_DATA, ~twiddle_words[TWD_SPARE_ENTRY]);
+
+        load_scenario("ofdm256");
+        restart_traffic();
+        cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 8, 1'b0));
+        configure(1'b1);
+        start_run();
+        expect_blocks(0, scenario_blocks);
+        blocks_since_reset += scenario_blocks;
+        smp_end   = scenario_total;
+        smp_limit = scenario_total;
+
+        // block 0 leaves while block 1 is transformed, blocks 2 and 3 follow
+        limit = $realtime + 100000.0;
+        while (first_cycle.size() == 0) begin
+            @(posedge clk_core);
+            if ($realtime > limit) begin
+                fail("no output of the 256-point run before the twiddle writes");
+                break;
+            end
+        end
+        timed_cfg_write(REG_TWD_ADDR, TWD_SPARE_ENTRY, plain_cycles);
+        timed_cfg_write(REG_TWD_DATA, twiddle_words[TWD_SPARE_ENTRY], first_cycles);
+        timed_cfg_write(REG_TWD_DATA, twiddle_words[TWD_SPARE_ENTRY + 1], second_cycles);
+        note($sformatf("during transforms: TWD_ADDR write %0d, TWD_DATA writes %0d and %0d clk_cfg cycles to cfg_ack",
+                       plain_cycles, first_cycles, second_cycles));
+        if (second_cycles > plain_cycles + 2)
+            fail($sformatf("second TWD_DATA write during transforms waited %0d clk_cfg cycles for cfg_ack, a plain write %0d",
+                           second_cycles, plain_cycles));
+        if (first_cycle.size() > 2)
+            fail("twiddle writes did not complete while the transforms ran back to back");
+
+        wait_accepted(scenario_total, 100, "samples around the twiddle writes");
+        flush(100, "256 points around the twiddle writes");
+        check_block_counts("256 points around the twiddle writes");
+        stop_run();
+        expect_register(REG_TWD_ADDR, TWD_SPARE_ENTRY + 2, "TWD_ADDR after two writes during transforms");
+
+        load_scenario("bpoint");
+        restart_traffic();
+        cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 10, 1'b0));
+        configure(1'b1);
+        start_run();
+        play_scenario(200);
+        stop_run();
     endtask
 
     task automatic test_sc_stress();
@@ -1544,6 +1688,52 @@ module fde_top_tb;
         expect_register(REG_NOISE_VAR, 32'h0000_0100 + offset, {what, ", repeated write"});
     endtask
 
+    // A host outside the register-port reset raises a TWD_DATA write while
+    // rst_cfg_n is low and holds it. The port takes no request in reset, so
+    // the write is performed exactly once, after the release.
+    task automatic request_held_in_cfg_reset(input int entry);
+        logic [31:0] data;
+        bit          aborted;
+        string       what;
+
+        what = "TWD_DATA write held across a register-port reset";
+        cfg_write(REG_TWD_ADDR, entry);
+        @(posedge clk_cfg);
+        #(1.0 + $urandom_range(800) / 100.0);
+        host_keeps_req = 1'b1;
+        fork
+            pulse_cfg_reset(12.0 * CFG_PERIOD_NS);
+        join_none
+        #0.001;
+        cfg_start(1'b1, REG_TWD_DATA, twiddle_words[entry]);
+        cfg_finish(data, aborted);
+        host_keeps_req = 1'b0;
+        if (aborted)
+            fail({what, ": access aborted"});
+        if (host_ack_time < cfg_reset_rise)
+            fail({what, ": acknowledged before the reset ended"});
+        expect_register(REG_TWD_ADDR, entry + 1, {what, ", performed once"});
+    endtask
+
+    // clk_cfg is asynchronous to clk_core, so the handshake must hold with
+    // the core clock slower than clk_cfg too. There the core's acknowledge
+    // is often still high when the host starts its next access.
+    task automatic register_port_clock_ratios();
+        real periods [5] = '{23.7, 14.3, 9.9, 4.7, 2.3};
+
+        foreach (periods[i]) begin
+            core_period_ns = periods[i];
+            repeat (4) @(posedge clk_core);
+            access_min = 1000;
+            access_max = 0;
+            register_burst($sformatf("register burst, clk_core %0.1f ns", core_period_ns));
+            note($sformatf("clk_core %0.1f ns: accesses take %0d to %0d clk_cfg cycles to cfg_ack",
+                           core_period_ns, access_min, access_max));
+        end
+        core_period_ns = core_target_ns;
+        repeat (4) @(posedge clk_core);
+    endtask
+
     task automatic test_cfg_reset_sweep();
         int  length;
         real phase;
@@ -1558,6 +1748,8 @@ module fde_top_tb;
                     phase = (p == 0) ? 0.2 : (p == 1) ? 1.0 + $urandom_range(800) / 100.0 : 9.8;
                     sweep_cfg_reset(kind, offset, phase);
                 end
+        request_held_in_cfg_reset(60);
+        register_port_clock_ratios();
     endtask
 
     // ========================================================================
@@ -1648,6 +1840,26 @@ module fde_top_tb;
         play_scenario(200);
         stop_run();
     endtask
+
+    // ========================================================================
+    // Changes that no port shows
+    // ========================================================================
+
+    // These sign-off mutants survive every run, and no test at the ports can
+    // tell them from the design:
+    //   fde_clock_gate.v, reset dropped from or inverted in 'enable | reset'
+    //     (readout, engine): no flop behind a clock gate has a reset, and each
+    //     pipeline register is reloaded before its valid bit returns.
+    //   fde_engine.v, twd_valid inverted in the update accept: the idle engine
+    //     keeps rewriting the last entry taken, which the table already holds.
+    //     Only an entry cut off by a core reset still lands, and the
+    //     specification leaves that outcome open.
+    //   fde_engine.v, result_first loaded in every cycle: the two butterflies
+    //     of a pair always reach cycle 9 back to back, so it holds the same
+    //     value when the pair is written.
+    //   fde_fill.v, ready set in reset: the sample register and the sequencer
+    //     at the top are in reset over exactly the same cycles, so the stray
+    //     ready never meets a sample.
 
     // ========================================================================
     // Scenarios in a given order

@@ -140,6 +140,29 @@ def estimate_words(channels_physical, est_shift, rng):
     return words
 
 
+def wide_estimate_words(rng, size):
+    """Estimates over the whole 16-bit range at the used addresses."""
+    values = [[(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(fde.HALF_SIZE)]
+              for _ in range(4)]
+
+    # Lane l of the channel inverse takes the addresses a with a & 1 = l.
+    # Every radix-4 Booth digit (bits 2d + 1 to 2d - 1) must take all its
+    # codes in each lane, in both the I and the Q estimate: eight codes for
+    # digits 1 to 7 and four for digit 0, whose lowest bit is always 0.
+    for lane in (0, 1):
+        for part in (0, 1):
+            codes = set()
+            for antenna in range(4):
+                for address in range(lane, size, 2):
+                    padded = (values[antenna][address][part] & 0xFFFF) << 1
+                    for digit in range(8):
+                        codes.add((digit, (padded >> (2 * digit)) & 7))
+            assert len(codes) == 7 * 8 + 4, (lane, part, len(codes))
+
+    return [[fde.pack_four([fde.pack_sample(*values[a][4 * w + b]) for b in range(4)]) for w in range(256)]
+            for a in range(4)]
+
+
 def quantized_channel(words, est_shift, n):
     """Channel the datapath sees: the estimates times 2^EST_SHIFT, by natural bin."""
     size = 1 << n
@@ -167,7 +190,8 @@ def block_shift(samples, n):
 
 def scenario(name, mode, sizes, seed, noise_db=30.0, zero_noise=False, zero_bins=(),
              fade_bins=(), mismatch_bins=(), flat=False, saturating_bins=False,
-             noise_var_override=None, extra_shift=0, boost_bins=(), loud_symbols=()):
+             noise_var_override=None, extra_shift=0, boost_bins=(), loud_symbols=(),
+             wide_estimates=False, symbol_scale=1.0):
     rng = random.Random(seed)
     single_carrier = mode == 1
     top = max(sizes)
@@ -202,6 +226,8 @@ def scenario(name, mode, sizes, seed, noise_db=30.0, zero_noise=False, zero_bins
         physical[0][5] = complex(32767, 0) * 2 ** est_shift
         physical[1][6] = complex(0, -32768) * 2 ** est_shift
     words = estimate_words(physical, est_shift, rng)
+    if wide_estimates:
+        words = wide_estimate_words(rng, top)
 
     signal_power = gain ** 2 * symbol_rms ** 2
     sigma2 = 0.0 if zero_noise else signal_power / 10 ** (noise_db / 10)
@@ -222,7 +248,7 @@ def scenario(name, mode, sizes, seed, noise_db=30.0, zero_noise=False, zero_bins
         for k in mismatch_bins:
             for a in range(4):
                 response[a][k] *= 128.0
-        scale = symbol_rms * math.sqrt(size / top)
+        scale = symbol_rms * symbol_scale * math.sqrt(size / top)
         if single_carrier:
             transmit = np.array([qam16(rng, symbol_rms) for _ in range(size)])
             # A few symbols far above full scale drive the output into saturation
@@ -300,6 +326,9 @@ def main():
     scenario("ofdm1024", 0, [1024] * 8, 11, extra_shift=2)
     scenario("ofdm64", 0, [64] * 4, 12, zero_noise=True, zero_bins=(3, 17, 40),
              mismatch_bins=(9, 50))
+    # Full-range estimates are about eight times the channel gain, so the
+    # symbols are scaled down to keep the samples near their usual level.
+    scenario("ofdm64_wide", 0, [64] * 4, 20, wide_estimates=True, symbol_scale=0.125)
     scenario("ofdm256", 0, [256] * 4, 13, fade_bins=(10, 11, 12, 13), saturating_bins=True,
              noise_var_override=65535)
     scenario("ofdm_sizes", 0, [1024, 1024, 64, 64, 256, 256, 64, 1024], 14, flat=True,
