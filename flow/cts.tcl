@@ -258,6 +258,17 @@ proc clock_pins_of {cells} {
   return [dict values $pins]
 }
 
+# Mean clock arrival of the top's boundary registers less that of the
+# partition's port registers, at SS (late) and FF (early), and the larger of
+# the two.
+proc boundary_distance {clock_pin registers internal} {
+  set slow [expr {[mean [lmap pin $registers {get_property $pin arrival_max_rise}]] \
+                  - [get_property $clock_pin arrival_max_rise] - [dict get $internal slow]}]
+  set fast [expr {[mean [lmap pin $registers {get_property $pin arrival_min_rise}]] \
+                  - [get_property $clock_pin arrival_min_rise] - [dict get $internal fast]}]
+  return [list [expr {max(abs($slow), abs($fast))}] $slow $fast]
+}
+
 if {$level eq "fde_top"} {
   set clock_buffer_cell [lindex [get_lib_cells */BUFx12_ASAP7_75t_R] 0]
   set internal [dict create slow [partition_latency slow] fast [partition_latency fast]]
@@ -304,41 +315,30 @@ if {$level eq "fde_top"} {
       -buffer_name clkbuf_partition_$index -net_name clknet_partition_$index
     estimate_parasitics -placement
 
-    # Distance between the two sets of registers, and the step of one more buffer
-    set buffer_out [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
-    set buffer_in  [get_pins -of_objects [get_cells -of_objects $buffer_out] -filter "direction == input"]
-    require [expr {[llength $buffer_out] == 1 && [llength $buffer_in] == 1}] "no buffer found ahead of $name/clk_core"
-    set top_arrival [dict create \
-      slow [mean [lmap pin $registers {get_property $pin arrival_max_rise}]] \
-      fast [mean [lmap pin $registers {get_property $pin arrival_min_rise}]]]
-    set partition_arrival [dict create \
-      slow [expr {[get_property $clock_pin arrival_max_rise] + [dict get $internal slow]}] \
-      fast [expr {[get_property $clock_pin arrival_min_rise] + [dict get $internal fast]}]]
-    set step [dict create \
-      slow [expr {[get_property $buffer_out arrival_max_rise] - [get_property $buffer_in arrival_max_rise]}] \
-      fast [expr {[get_property $buffer_out arrival_min_rise] - [get_property $buffer_in arrival_min_rise]}]]
-    set best_count 0
-    set best_error inf
-    for {set count 0} {$count <= 6} {incr count} {
-      set error 0
-      foreach corner {slow fast} {
-        set late [expr {[dict get $top_arrival $corner] - [dict get $partition_arrival $corner] \
-                        - $count * [dict get $step $corner]}]
-        set error [expr {max($error, abs($late))}]
-      }
-      if {$error < $best_error} {
-        set best_count $count
-        set best_error $error
-      }
-    }
-    puts [format "cts: %s, top boundary registers %.1f / %.1f ps, partition port registers %.1f / %.1f ps, buffer %.1f / %.1f ps at SS / FF, %d more buffers" \
-      $name [dict get $top_arrival slow] [dict get $top_arrival fast] \
-      [dict get $partition_arrival slow] [dict get $partition_arrival fast] \
-      [dict get $step slow] [dict get $step fast] $best_count]
-    for {set count 1} {$count <= $best_count} {incr count} {
+    # Buffers are added one at a time while the larger of the two corners'
+    # distances between the sets of registers shrinks.
+    set error [boundary_distance $clock_pin $registers $internal]
+    set added 0
+    while {$added < 6} {
       insert_buffer -buffer_cell $clock_buffer_cell -load_pins $clock_pin -location $location \
-        -buffer_name clkbuf_partition_${index}_$count -net_name clknet_partition_${index}_$count
+        -buffer_name clkbuf_partition_${index}_[expr {$added + 1}] \
+        -net_name clknet_partition_${index}_[expr {$added + 1}]
+      estimate_parasitics -placement
+      set trial [boundary_distance $clock_pin $registers $internal]
+      if {[lindex $trial 0] >= [lindex $error 0]} {
+        set last [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+        require [expr {[llength $last] == 1 && [get_property $last ref_name] eq "BUFx12_ASAP7_75t_R"}] \
+          "no single buffer to take back ahead of $name/clk_core"
+        remove_buffers $last
+        estimate_parasitics -placement
+        break
+      }
+      set error $trial
+      incr added
     }
+    lassign $error worst slow fast
+    puts [format "cts: %s, %d buffers ahead of the clock pin, top boundary registers %+.1f / %+.1f ps from the partition's port registers at SS / FF" \
+      $name [expr {$added + 1}] $slow $fast]
     incr index
   }
   estimate_parasitics -placement
