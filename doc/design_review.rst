@@ -68,8 +68,9 @@ reason for none, and the test or run that covers it. Names such as
        to ten random bins onto ``eq_``, and a four-state simulation shows X
        behind the gate indefinitely.
      - High
-     - Every clock-gate wrapper opens its gate while its domain is in reset,
-       and the minimum reset length covers the gate's latch.
+     - Every valid bit and control register of a gated unit is on the
+       ungated clock and takes the synchronous reset there, so no register
+       behind a gate needs a reset (Specification, section 7.1).
      - ``idle_reset`` (reset with every gate closed, no ``eq_valid`` after
        it), the four-state reset simulation (Icarus) on both netlists, and
        the testbench on the netlists from random start states.
@@ -168,10 +169,11 @@ reason for none, and the test or run that covers it. Names such as
      - The IR-drop analysis of the top has no current for the four
        partitions.
      - Medium
-     - Each ``fde_antenna``'s measured total power is drawn at its supply pins
-       in the top's IR analysis. Open until the partition's power has been
-       measured.
-     - Static IR drop of the top in the full sign-off run.
+     - Each ``fde_antenna``'s measured total power, 72.5 mW at TT on the
+       workload (runs/antenna_signoff.rst), is drawn at its supply pins in
+       the top's IR analysis.
+     - Static IR drop of the top in the full sign-off run, which still misses
+       its limit (runs/top_signoff.rst).
    * - S5
      - A core reset of minimum length can fall between two ``clk_cfg`` edges
        and go unseen by the register side.

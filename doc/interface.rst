@@ -99,8 +99,9 @@ Every ready and ``eq_valid`` is low from the cycle in which ``rst_core_n``
 asserts until the core has left reset, so no transfer happens in that time.
 
 ``est_ready`` is low in every cycle in which the channel-inverse unit reads
-the estimate buffers. While it sweeps, it reads in 2 x LANES of every 8
-cycles, so ``est_ready`` is high in at least 4 of 8 cycles with two lanes.
+the estimate buffers. While it sweeps, each lane reads in 2 of every 8
+cycles, so with the one lane built ``est_ready`` is high in at least 6 of 8
+cycles.
 ``eq_valid``, ``eq_data``, ``eq_first`` and ``eq_last`` leave from registers,
 and ``eq_ready`` drives only the load of the output register.
 
@@ -250,12 +251,26 @@ reset.
 6.3 Twiddle writes
 ------------------
 
-A TWD_DATA write is acknowledged when the entry enters a buffer of one entry
-in the core. The buffer offers the entry to every partition until each has
-taken it, and a partition takes it only while its engine is idle. A further
-TWD_DATA write waits, without acknowledge, until the buffer is empty. The
-table is therefore written with RUN clear and STATUS.IDLE set. While
-transforms run back to back, a second TWD_DATA write holds the register port.
+An entry passes two buffers of one entry on its way to the tables. A
+TWD_DATA write is acknowledged when the entry enters the register side's
+buffer in the core. That buffer offers the entry to the four partitions, and
+each partition takes it at once into a buffer of its own when that buffer is
+empty (section 10.2). The partition writes the entry into its three twiddle
+banks in a cycle in which its engine is idle, with no transform running and
+none starting. A transform in progress therefore always uses the old entry.
+
+A further TWD_DATA write waits, without acknowledge, until every partition
+has taken the previous entry from the register side's buffer. With the
+engines idle this takes a few core cycles, so a table written with the
+engines idle never holds the port. While the engines transform, the first
+write fills every partition's buffer, and the second is acknowledged and
+waits in the register side's buffer. The third holds the register port until
+every engine has had an idle cycle. When slots follow each other at T(N), as
+in steady traffic, every engine takes its next start in the last cycle of its
+transform and is never idle, so the third write waits until the traffic
+pauses or a drain ends. At most two entries can therefore be written while
+blocks are inside, and the table is written with RUN clear and STATUS.IDLE
+set.
 
 7 Register port
 ===============
@@ -282,9 +297,50 @@ access runs as follows.
 4. The block drops ``cfg_ack`` after it has seen ``cfg_req`` low. The host
    starts the next access only after it has seen ``cfg_ack`` low.
 
-The host must not assume a fixed number of cycles in step 2, because the
-crossing depends on the phase of the two clocks and a twiddle write can be
-held (section 6.3).
+Edges are counted from the ``clk_cfg`` edge that raises ``cfg_req`` (edge
+0). The register side takes the request at edge 1. The core side sees it
+after two ``clk_core`` edges and acknowledges at the third, and the
+acknowledge passes two ``clk_cfg`` synchronizer stages before the register
+side raises ``cfg_ack`` at the next edge. ``cfg_ack`` is therefore seen high
+at edge 5 at the earliest, whatever the two clock periods.
+
+After ``rst_cfg_n`` rises, edges are counted from the first ``clk_cfg`` edge
+after the release (edge 1). The register side stays in reset for the two
+stages of its reset synchronizer and its distribution register, takes a
+request at edge 4 at the earliest and raises ``cfg_ack`` three edges later,
+so ``cfg_ack`` is seen high at edge 8 at the earliest. A request raised while
+``rst_cfg_n`` is low and held by the host is taken after the release and
+performed once.
+
+The table gives the edge at which ``cfg_ack`` is seen high for a request
+that is taken at once, with Tcore and Tcfg the two clock periods. For
+Tcore < Tcfg / 3, which includes the design's 1.176 ns against 10 ns, the
+typical figure is also the latest.
+
+============================  ===============================  ===============================
+Clocks                        After ``cfg_req`` rises          After ``rst_cfg_n`` rises
+============================  ===============================  ===============================
+Any, bound                    Not before edge 5                Not before edge 8
+``clk_core`` faster,          Edge 5                           Edge 8
+Tcore < Tcfg / 3, typical
+``clk_core`` slower, typical  Edge 5 + floor(2 Tcore / Tcfg)   Edge 8 + floor(2 Tcore / Tcfg)
+                              to 5 + floor(3 Tcore / Tcfg)     to 8 + floor(3 Tcore / Tcfg)
+============================  ===============================  ===============================
+
+The register side takes a new request only once it sees the core's
+acknowledge of the previous access low. It can take one from edge
+3 + floor(3 Tcore / Tcfg) after the edge at which ``cfg_ack`` rose for the
+previous access, or earlier. With the design's clocks that edge comes before
+any host can raise its next request. With a slower ``clk_core`` an access
+that follows at once can wait until that edge before it is taken. After a
+register-port reset the register side likewise waits for the core's
+acknowledge of an access that was in flight at the reset.
+
+A TWD_DATA write can be held for longer (section 6.3), and a core reset
+completes an access early (section 7.2). These are the figures of the RTL.
+In silicon a synchronizer stage that samples its input as it changes can
+resolve at either edge, so the host waits for ``cfg_ack`` and does not count
+edges.
 
 7.2 Access meeting a reset
 --------------------------
@@ -336,8 +392,8 @@ every case.
      - A weight word of four bins is written whole, and a weight write waits
        for a cycle in which the readout does not read the weight macro. The
        readout therefore uses the old or the new word, never a mix within a
-       word, and which one is free. A sweep at 1,024 points with two lanes
-       lasts longer than three symbols, so one block can use weights of two
+       word, and which one is free. A sweep lasts several symbols
+       (Specification, section 5.4), so one block can use weights of two
        sweeps.
    * - ``est_`` write against a channel-inverse read
      - A read has priority, and ``est_ready`` is low in every cycle in which
@@ -350,8 +406,10 @@ every case.
        (EST_SHIFT) is formed. Every sweep that starts after the write uses
        the new value throughout.
    * - TWD_DATA write during a transform
-     - The entry waits in the port's buffer until every engine is idle
-       (section 6.3). The transform in progress uses the old entry.
+     - Each partition takes the entry into its own buffer and writes it when
+       its engine is idle (section 6.3). The transform in progress uses the
+       old entry. A third write during back-to-back transforms holds the
+       register port.
    * - Register access against a reset of either domain
      - Section 7.2.
    * - CTRL write while blocks are inside
@@ -506,6 +564,11 @@ the engine is idle, and ``twd_ready`` stays low until then. With the engine
 idle the partition takes one entry every 3 cycles, because the engine writes
 each entry by read-modify-write. Entry m is stored in word m >> 1 of each of
 the three banks, at lane m & 1.
+
+A core reset empties the buffer, so an entry that waits there is never
+written. An entry that the engine has already taken is written into all three
+banks, or into none of them when the partition's internal reset is high in
+the cycle in which the engine reads the word for its read-modify-write.
 
 10.3 Slot protocol
 ------------------

@@ -80,7 +80,7 @@ Sequencer               ``fde_sequencer``. Slot timing, OFDM and
                         mode changes at block boundaries.
 Estimate buffers        Four ``fakeram_256x128`` (``fde_estimates``), one per
                         antenna, 1,024 complex estimates each.
-Channel-inverse unit    ``fde_chinv``, LANES lanes (1 to 3, 2 planned). Turns
+Channel-inverse unit    ``fde_chinv`` with one lane (LANES = 1). Turns
                         estimates into weights and writes them to every
                         partition's weight macro.
 Combiner and crossbar   ``fde_combiner``. Up to three streams per slot: two
@@ -93,8 +93,10 @@ Output                  ``fde_eq_out``. Output FIFO and ``eq_`` handshake,
                         with the stall to the readouts.
 ======================  =====================================================
 
-The lane count is the sizing parameter of the top. It is set after the first
-synthesis to bring the top's own cell count nearest 16,000.
+The lane count is the sizing parameter of the top, and the parameter accepts
+1 to 3 lanes. The first synthesis brought the top's own logic nearest
+16,000 cells with one lane (runs/first_synthesis.rst), so ``fde_top`` sets
+LANES = 1.
 
 3 Transform
 ===========
@@ -464,26 +466,25 @@ Each channel-inverse lane refreshes one bin per eight cycles. A sweep covers
 physical addresses 0 to N-1 in order and repeats at once, so one sweep takes
 N x 8 / LANES cycles. The unit sweeps while RUN is set or blocks are still
 inside. A bin's weights are written 30 cycles after its first estimate read,
-so the first weight word leaves 31 + 24 / LANES cycles (43 with two lanes)
-after a sweep starts.
-Every completed word of four bins is written to all four partitions' weight
-macros at the same word address. The table gives the sweep time for one lane
-and for the two lanes built.
+so the first weight word leaves 31 + 24 / LANES cycles (55 with the one lane
+built) after a sweep starts. Every completed word of four bins is written to
+all four partitions' weight macros at the same word address. The table gives
+the sweep time of the one lane built.
 
-=====  ==========  ==========
-N      LANES = 1   LANES = 2
-=====  ==========  ==========
-64     512         256
-128    1,024       512
-256    2,048       1,024
-512    4,096       2,048
-1,024  8,192       4,096
-=====  ==========  ==========
+=====  ===========
+N      Sweep
+=====  ===========
+64     512
+128    1,024
+256    2,048
+512    4,096
+1,024  8,192
+=====  ===========
 
-A sweep at 1,024 points with two lanes lasts longer than three symbols, so a
-symbol can use a mix of old and new weights. Each bin reads its estimate
-word twice, 19 cycles apart, and samples NOISE_VAR when its sum is formed
-and EST_SHIFT when its exponent is formed.
+A sweep at 1,024 points lasts longer than six symbols, so a symbol can use a
+mix of old and new weights. Each bin reads its estimate word twice, 19
+cycles apart, and samples NOISE_VAR when its sum is formed and EST_SHIFT
+when its exponent is formed.
 
 STATUS.WEIGHTS_VALID is cleared by a core reset, a rising RUN and a change of
 the sweep size, and it is set by the first sweep completed after that. A slot
@@ -549,9 +550,20 @@ and hold also at FF. In mode ``shift`` both clocks run at 10 ns.
 
 The top's ``clk_core`` tree is balanced to the partitions' internal insertion
 delay, and the SRAM clock pins hang on the register tree. Clock gates with a
-test enable (the ASAP7 ICG behind ``fde_clock_gate``) gate the engine, the
-readout and the channel-inverse lanes. Every gate is forced open while its
-domain is in reset, so the registers behind it see the synchronous reset.
+test enable (the ASAP7 ICG behind ``fde_clock_gate``) gate the engine's
+datapath with its twiddle banks, the readout pipeline and each
+channel-inverse lane. The wrapper ORs the domain's reset into the gate's
+enable, so every gate is open and its registers are clocked while the core
+is in reset.
+
+No register behind a gate has a reset. The state that a reset must clear
+(the engine's pass control and stage valid bits, the readout's valid bits and
+the lane occupancy of the channel-inverse unit) is on the ungated clock and
+takes the synchronous reset there. The gated registers hold only data and
+flags that these bits qualify, and the twiddle banks are enabled only by
+them. The open gate therefore clears nothing and adds nothing to the minimum
+reset length (section 7.4). Its only effect is that the gated registers load
+their inputs during a reset, and no function depends on it.
 
 7.2 Reset structure
 -------------------
@@ -579,11 +591,14 @@ reset value, the register fields included. Every block in flight is lost,
 and ``smp_ready``, ``est_ready`` and ``eq_valid`` are low until the reset has
 been released and the control registers have left reset. SRAM content is not
 cleared, so the twiddle table and the estimates stay as written, and the
-weights are rebuilt by a whole sweep before the first readout. A twiddle
-entry still waiting in the register port's buffer is lost or reaches only
-some partitions, so a reset during a table write requires the table to be
-written again. The register side sets STATUS.CORE_RESET and completes any
-access in flight (Interface Specification, section 7.2).
+weights are rebuilt by a whole sweep before the first readout. A core reset
+empties the register side's twiddle buffer and every partition's buffer, so
+an entry that waits in either is never written. An entry that an engine has
+already taken is written into all three of its banks or into none
+(Interface Specification, section 10.2). An entry in flight can therefore
+reach only some partitions, so a reset during a table write requires the
+table to be written again. The register side sets STATUS.CORE_RESET and
+completes any access in flight (Interface Specification, section 7.2).
 
 A register-port reset alone (``rst_cfg_n``) clears the ``clk_cfg`` side, holds
 ``cfg_ack`` low and sets STATUS.CORE_RESET, because the register side cannot
@@ -606,14 +621,12 @@ Stage                                                       clk_core     clk_cfg
 Reset synchronizer, two stages                              2            2
 Distribution register (top) or boundary register            1            1
 (partition), on parallel paths
-Clock-gate latch, opening the gate                          1            none
-One more edge, at which the registers behind the gate       1            none
-take the reset
-Total within the domain                                     5 (5.9 ns)   3 (30 ns)
+Total within the domain                                     3 (3.5 ns)   3 (30 ns)
 ==========================================================  ===========  ===========
 
-The minimum length of ``rst_cfg_n`` is therefore 3 ``clk_cfg`` periods
-(30 ns). The register side has no clock gate.
+The clock gates add no stage, because no register behind them has a reset
+(section 7.1). The minimum length of ``rst_cfg_n`` is therefore 3
+``clk_cfg`` periods (30 ns).
 
 ``rst_core_n`` must also be seen by the register side, which samples the
 synchronized core reset through a two-stage synchronizer on ``clk_cfg``.
@@ -623,7 +636,7 @@ after the assertion, the register side completes the access in flight and
 withdraws its request. The withdrawn request reaches the core side within
 about three ``clk_core`` periods (3.5 ns), inside a fourth ``clk_cfg``
 period. The minimum length of ``rst_core_n`` is therefore 4 ``clk_cfg``
-periods (40 ns), well above the 5.9 ns that the core domain needs. A shorter
+periods (40 ns), well above the 3.5 ns that the core domain needs. A shorter
 core reset could fall between two ``clk_cfg`` edges and go unseen. The core side also ignores a
 request until it has seen it low after its own reset, so a request left high
 across a core reset is never performed.
