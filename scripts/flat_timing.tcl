@@ -179,6 +179,61 @@ foreach {group arrivals} $groups {
 }
 lappend lines [format "  %-12s %5d boundary registers, clock arrival %7.1f mean" all [llength $all_arrivals] $mean]
 
+# ------------------------------------------------------------------------------
+#  Insertion delay and skew of each level
+# ------------------------------------------------------------------------------
+
+# Every clk_core register clock pin, grouped by level: the top's from its
+# clock port, a partition's from the partition's own clock pin.
+set level_arrivals {}
+set skipped 0
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    incr skipped
+    continue
+  }
+  set name [get_full_name $pin]
+  set group top
+  foreach inst $partitions {
+    if {[string match [get_full_name $inst]/* $name]} {
+      set group [get_full_name $inst]
+    }
+  }
+  dict lappend level_arrivals $group $arrival
+}
+if {$skipped} {
+  fail "$skipped clk_core register clock pins have no clock arrival"
+}
+foreach group [concat top [lmap inst $partitions {get_full_name $inst}]] {
+  if {![dict exists $level_arrivals $group]} {
+    fail "no register clock pins found in $group"
+  }
+  set origin 0.0
+  if {$group ne "top"} {
+    # The partition's clock pin is hierarchical here, so the level's origin
+    # is the clock arrival at the first leaf pin inside it.
+    set origin {}
+    foreach net [get_nets -quiet $group/clk_core] {
+      foreach pin [get_pins -of_objects $net] {
+        if {[string match $group/* [get_full_name $pin]] && ![get_property $pin is_hierarchical]
+            && [get_property $pin direction] eq "input"} {
+          set origin [get_property $pin arrival_max_rise]
+        }
+      }
+    }
+    if {![string is double -strict $origin]} {
+      fail "no clock arrival found inside $group/clk_core"
+    }
+  }
+  set arrivals [lmap arrival [dict get $level_arrivals $group] {expr {$arrival - $origin}}]
+  set low  [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  set average [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  lappend lines [format "  %-12s %5d registers, insertion %7.1f mean, %7.1f to %7.1f ps, spread %6.1f ps, clock pin at %7.1f ps" \
+    $group [llength $arrivals] $average $low $high [expr {$high - $low}] $origin]
+}
+
 set summary [format "flat_timing: %-5s %-7s setup WNS %8.1f ps TNS %10.1f ps  hold WNS %8.1f ps TNS %10.1f ps" \
   $mode $corner [expr {$setup_wns * 1e12}] [expr {$setup_tns * 1e12}] \
   [expr {$hold_wns * 1e12}] [expr {$hold_tns * 1e12}]]
