@@ -201,6 +201,7 @@ define STREAM
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(1)/klayout.lyt \
 	  --lef-files $(CELL_LEFS) $(3) --reference-dir $(1)
+	sed -i 's|<produce-placement-blockages>true|<produce-placement-blockages>false|' $(1)/klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(2) \
 	  -rd in_def=$(abspath $(1))/6_final.def -rd in_files="$(CELL_GDS) $(4)" \
 	  -rd seal_file="" -rd layer_map="" -rd out_file=$(abspath $(1))/6_final.gds \
@@ -321,26 +322,11 @@ $(FLAT)/%.log: scripts/flat_timing.tcl
 	  sta -no_init -exit -threads 4 scripts/flat_timing.tcl > $@.tmp 2>&1; \
 	  status=$$?; tail -8 $@.tmp; mv $@.tmp $@; exit $$status
 
-# Hand-off views of the top for chip integration: GDS, LEF, netlists, SPEF,
-# constraints and the partition's views.
+# Hand-off views of the top for chip integration: GDS, LEF, Liberty, netlists,
+# SPEF, constraints by mode and corner, and the Vt reports.
 HANDOFF := $(BUILD)/handoff
 
-TOP_VIEWS = $(addprefix $(TOP)/fde_top,.lef _slow.lib _typical.lib _fast.lib)
-
-$(TOP)/fde_top.lef: $(TOP)/6_final.odb flow/abstract.tcl
-	VIEW=lef $(call STAGE,fde_top,$(TOP_CORES),7_abstract_lef,abstract,TOP)
-
-$(TOP)/fde_top_%.lib: $(TOP)/6_final.odb flow/abstract.tcl constraints/fde_top.sdc
-	VIEW=$* $(call STAGE,fde_top,$(TOP_CORES),7_abstract_$*,abstract,TOP)
-
-views: final-top abstract-antenna $(TOP_VIEWS)
-	mkdir -p $(HANDOFF)
-	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.sdc $(TOP_VIEWS) $(HANDOFF)/
-	for corner in slow typical fast; do cp $(TOP)/6_final_$$corner.spef $(HANDOFF)/fde_top_$$corner.spef; done
-	cp $(ANTENNA)/6_final.gds $(HANDOFF)/fde_antenna.gds
-	cp $(ANTENNA)/6_final.v $(HANDOFF)/fde_antenna.v
-	cp $(ANTENNA_VIEWS) $(HANDOFF)/
-	cp constraints/fde_top.sdc $(HANDOFF)/fde_top_modes.sdc
+include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
 #  Housekeeping

@@ -13,6 +13,14 @@ import tempfile
 
 FLAVORS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+CLASSES = [
+    ("sequential", re.compile(r"^(S?DFF|SDF|DHL|DLL|ASYNC)")),
+    ("clock gate", re.compile(r"^ICG")),
+    ("buffer, inverter", re.compile(r"^(BUF|INV|HB|CKINV)")),
+    ("tie", re.compile(r"^TIE")),
+    ("combinational", re.compile(r".")),
+]
+VTS = ["RVT", "LVT", "SLVT"]
 CELL = re.compile(r"^\s*(\w+)_ASAP7_75t_(\w+)\s+(\\\S+|\w+)\s*\(", re.M)
 RVT_SHARE = 30.0
 
@@ -65,12 +73,16 @@ def main():
 
     # Counting
     counts = collections.Counter()
+    by_class = collections.Counter()
     physical = 0
     for base, flavor in masters:
         if PHYSICAL.match(base):
             physical += 1
             continue
-        counts[FLAVORS.get(flavor, "unknown")] += 1
+        vt = FLAVORS.get(flavor, "unknown")
+        counts[vt] += 1
+        kind = next(name for name, pattern in CLASSES if pattern.match(base))
+        by_class[kind, vt if vt in VTS else "other"] += 1
     total = sum(counts.values())
 
     # Verdict
@@ -94,6 +106,13 @@ def main():
             lines.append(f"{flavor:<8} {counts[flavor]:>9} {part:>7.1f}%")
     lines.append(f"{'total':<8} {total:>9}")
     lines.append(f"{'physical':<8} {physical:>9}   (not counted)")
+
+    # Cell classes
+    lines += ["", f"{'class':<18}" + "".join(f"{vt:>9}" for vt in VTS + ["other"]) + f"{'total':>9}"]
+    for kind, _ in CLASSES:
+        row = [by_class[kind, vt] for vt in VTS + ["other"]]
+        lines.append(f"{kind:<18}" + "".join(f"{count:>9}" for count in row) + f"{sum(row):>9}")
+
     verdict = "PASS" if not failures else "FAIL " + ", ".join(failures)
     summary = (f"vt_report: {level} {verdict}: {total} cells, RVT {share:.1f}%, "
                f"SLVT {counts['SLVT']}")
