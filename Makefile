@@ -309,6 +309,7 @@ checks-top: final-top final-antenna
 	  --scratch $(CHECKS)/top_reset
 	python3 scripts/vt_report.py $(TOP)/6_final.odb --level fde_top --out $(CHECKS)/fde_top_vt.txt
 	CHECK_LEVEL=fde_top CHECK_DB=$(TOP)/6_final.odb CHECK_CHAINS=1 $(CI_CHECK)
+	python3 scripts/ir_levels.py $(SIGNOFF_OUT)/fde_top $(SIGNOFF_OUT)/fde_antenna
 
 # Timing across the hierarchy, from the netlists and parasitics of both
 # levels' sign-off runs, one mode and corner a session.

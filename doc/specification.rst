@@ -883,21 +883,67 @@ connections between neighbouring flops take their share of them.
 Partitions route signals on M1 to M6 and carry their grid to M6, with M5
 straps over the macros and supply pins on M6. The top routes signals on M1 to
 M7, joins the partitions' M6 pins with M7 straps, and uses M8 and M9 for power
-only. The top is fed from flip-chip bumps on M9, 50 um apart for each rail,
-each modeled as feed points on the straps under a 16 um pad. The table gives
-the top's straps above M6.
+only. The table gives the top's straps above M6.
 
 =====  =========  ========  ==========================================
 Layer  Width      Pitch     Purpose
 =====  =========  ========  ==========================================
 M7     0.544 um   5.4 um    Joins the partitions' M6 supply pins
-M8     2.0 um     10 um     Spreads the bump current, widest the LEF allows
-M9     2.0 um     10 um     Carries the bumps
+M8     2.0 um     6 um      Spreads the bump current
+M9     2.0 um     6 um      Carries the bumps
 =====  =========  ========  ==========================================
 
-The first grid had 1.6 um M8 and M9 straps every 25 um, and each bump's
-current crowded into one M9 strap. That put 28 mV of drop on the whole top,
-against 2.7 mV with the straps above.
+The pitch is that of one VDD and one VSS strap. M8 and M9 are as wide as the
+LEF allows (2.0 um) and as close as its wide-metal spacing allows (1.0 um),
+because at 0.4 ohm a square they carry the bump current sideways.
+
+9.1 Bumps
+---------
+
+The top is fed from flip-chip bumps with 16 um pads on M9, 50 um apart for
+each rail. Each partition draws about 104 mA of the rail's 464 mA (72.5 mW
+at 0.7 V over 143 x 143 um, 3.5 W/mm²), so the bump map is tied to the
+partitions. Every partition has the same 3 x 3 bumps of each rail, on its
+centre lines and 50 um to either side, and gaps over 60 um between them are
+filled evenly. The VSS bumps share the VDD bumps' columns and sit 25 um
+higher, so that pads of the two rails stay more than a pad apart. A pad joins
+every strap of its rail that lies wholly under it (two or three M9 straps),
+and a pad that would overhang the end of a strap at the notch is moved back
+onto it. The IR analysis models each pad as three feed points on each of
+those straps, 4 um apart. ``scripts/bump_sources.tcl`` writes them from the
+top's power grid, and ``make check-bump-sources`` holds the sign-off
+configuration to them.
+
+The table gives the currents and the drop of each part of the worst path of
+the grid above, from a trial on the routed top of commit 4fb07de with this
+grid and bump map built in its place, and split by ``scripts/ir_path.py``
+(runs/closure.rst).
+
+===========================  ==============  ==============
+Quantity                     VDD             VSS
+===========================  ==============  ==============
+Bumps, feed points           51, 441         51, 450
+Current per bump             9.1 mean,       9.1 mean,
+                             33.6 max mA     35.4 max mA
+Current per feed point       1.05 mean,      1.03 mean,
+                             8.9 max mA      7.7 max mA
+M7 strap on the worst path   1.0 mA          0.75 mA
+Drop in M9, V8, M8           0.40 mV         0.81 mV
+Drop in V7, M7               0.45 mV         0.34 mV
+Drop in V6                   0.99 mV         0.85 mV
+Drop in the M6 pin segment   7.50 mV         9.26 mV
+Worst drop                   9.35 mV, 1.34%  11.26 mV, 1.61%
+===========================  ==============  ==============
+
+The analysis draws each partition's current at the middle of each of its M6
+supply pins, so four fifths of the worst drop fall in the 1.6 to 2.3 um of M6
+between that point and the nearest M7 strap. Everything above M6 adds under
+1.2 mV. The first grid had M8 and M9 straps every 10 um and one fed strap
+under each pad, and dropped 21.8 mV (3.11%) on VDD, half of it in M8 where
+the bump current ran up to 74 um sideways to the partition's centre.
+
+9.2 IR-drop budget
+------------------
 
 The static IR drop of 2.5% per rail is shared out between the levels, because
 their drops add. The table gives the split.
@@ -918,9 +964,7 @@ of its share was moved to the top, where the drop of the partitions' current
 through the top's grid is taken. The sum stays 2.5%.
 
 The partition's power at the top is its own measured total power, 72.5 mW
-at TT on the workload. The top's analysis draws that current from the middle
-of each of the partition's M6 supply pins, so its drop peaks at the
-partition's centre (runs/top_signoff.rst).
+at TT on the workload.
 
 10 Threshold voltages
 =====================

@@ -67,8 +67,8 @@ def main():
     parser.add_argument("partition", help="sign-off run folder of the partition")
     parser.add_argument("--master", default="fde_antenna")
     parser.add_argument("--supply", type=float, default=0.7)
-    parser.add_argument("--top-share", type=float, default=1.8)
-    parser.add_argument("--partition-share", type=float, default=0.7)
+    parser.add_argument("--top-share", type=float, default=2.0)
+    parser.add_argument("--partition-share", type=float, default=0.5)
     parser.add_argument("--budget", type=float, default=2.5)
     args = parser.parse_args()
 
