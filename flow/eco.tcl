@@ -107,7 +107,11 @@ foreach inst [$block getInsts] {
 # left -7.8 ps at SS in sign-off on paths it had timed at +5 ps or better, so
 # the margin covers that 12.8 ps difference with room.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 20}]
+# Setup is repaired first, on the extracted wires, because the input port
+# paths into the top's SRAMs read up to 28 ps short at global route on the
+# tree with the partitions' clock-pin buffers.
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_connect
 
