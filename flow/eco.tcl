@@ -151,10 +151,36 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-detailed_route \
-  -output_drc $build/5_eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+
+# The router can stop with DRT-1231 on a pin next to a new cell that lost its
+# access point, on a net that was not touched. That pin's nets are cleared
+# too, and the route starts again; the log names the pins.
+set attempts 0
+while {[catch {detailed_route -output_drc $build/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  incr attempts
+  require [expr {$attempts <= 3 && [string match *DRT-1231* $message]}] "the ECO route stopped: $message"
+  set file [open $build/5_eco.log]
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+  close $file
+  set cleared 0
+  foreach {line pin} $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    require [expr {$inst ne "NULL"}] "no instance $name for DRT-1231"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  require [expr {$cleared > 0}] "DRT-1231 named no net with wires to clear"
+  puts "eco: route stopped on [expr {[llength $pins] / 2}] pins without access, $cleared nets cleared, attempt [expr {$attempts + 1}]"
+}
 
 set markers 0
 if {[file exists $build/5_eco_drc.rpt]} {
