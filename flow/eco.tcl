@@ -120,7 +120,11 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 }
+# A hold buffer that abutted a flop took the access point of its D pin, and
+# the router stopped there (DRT-1231). New cells keep a site free on each side.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
