@@ -250,8 +250,14 @@ $(TOP)/5_eco.odb: $(TOP)/5_route.odb flow/eco.tcl
 	ECO_STEP=extract $(call STAGE,fde_top,$(TOP_CORES),5_eco_extract,eco,TOP)
 	ECO_STEP=repair $(call STAGE,fde_top,$(TOP_CORES),5_eco,eco,TOP)
 
-$(TOP)/6_final.odb: $(TOP)/5_eco.odb flow/final.tcl
-	$(call STAGE,fde_top,$(TOP_CORES),6_final,final,TOP)
+# TOP_ECO = 0 finishes the top from its routed database. On the tree with the
+# partitions' clock-pin buffers the ECO's route stopped on a pin without
+# access (DRT-1231), so the top is finished without it.
+TOP_ECO         ?= 0
+TOP_FINAL_SOURCE = $(if $(filter 1,$(TOP_ECO)),5_eco,5_route)
+
+$(TOP)/6_final.odb: $(TOP)/$(TOP_FINAL_SOURCE).odb flow/final.tcl
+	FINAL_SOURCE=$(TOP_FINAL_SOURCE) $(call STAGE,fde_top,$(TOP_CORES),6_final,final,TOP)
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(ANTENNA)/6_final.gds
 	$(call STREAM,$(TOP),fde_top,$(TOP_MACRO_LEFS),$(abspath $(ANTENNA))/6_final.gds)

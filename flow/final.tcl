@@ -6,7 +6,13 @@ source $::env(PROJECT_DIR)/flow/common.tcl
 
 # The top's routed database passes an ECO stage first.
 set ::clock_tree_built 1
-load_stage [expr {$level eq "fde_top" ? "5_eco" : "5_route"}]
+# The top is finished from its ECO stage, or from its routed database when
+# FINAL_SOURCE says so.
+set source [expr {$level eq "fde_top" ? "5_eco" : "5_route"}]
+if {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne ""} {
+  set source $::env(FINAL_SOURCE)
+}
+load_stage $source
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
