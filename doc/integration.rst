@@ -14,8 +14,8 @@ and M8 and M9 carry power only. The ports and their protocol are specified in
 the Interface Specification, and the function in the Specification.
 
 The block is not signed off. The whole sign-off run on the layout of commit
-4fb07de passed 27 checks and failed on hold and static IR drop
-(runs/top_signoff.rst, section 4). Figures in these notes come from that run
+e2e6fed passed 27 checks, with clock slew and one port buffer open
+(runs/closure.rst, section 5). Figures in these notes come from that run
 unless another run is named, and section 9 lists what is still open. Paths
 into the SRAMs rest on their typical-only views, so their timing, power and
 IR drop are estimates.
@@ -146,24 +146,25 @@ insertion delay, with the spread of the port registers about that mean.
 Clock         Period       Period       Arrival, SS  Arrival, FF  Port skew,  Port skew,  Skew limit
               (func)       (shift)                                SS          FF
 ============  ===========  ===========  ===========  ===========  ==========  ==========  ==========
-``clk_core``  1.176 ns     10 ns        681 ps       360 ps       32.6 ps     25.7 ps     58.8 ps
-``clk_cfg``   10 ns        10 ns        89 ps        47 ps        1.1 ps      1.1 ps      500 ps
+``clk_core``  1.176 ns     10 ns        693 ps       370 ps       51.8 ps     35.0 ps     58.8 ps
+``clk_cfg``   10 ns        10 ns        91 ps        48 ps        1.8 ps      1.5 ps      500 ps
 ============  ===========  ===========  ===========  ===========  ==========  ==========  ==========
 
-Setup uncertainty is 35 ps and hold uncertainty 10 ps, with 5% OCV derates
-and 10% on the SRAM macros. The worst slew on the block's clock tree is
-59.7 ps at TT against 60 ps.
+The figures come from the top's whole run on the layout finished on commit
+e2e6fed. Setup uncertainty is 35 ps and hold uncertainty 10 ps, with 5% OCV
+derates and 10% on the SRAM macros. The worst slew on the block's clock tree
+is 64.2 ps at TT against 60 ps, on one clock pin (section 9).
 
 The port budgets of section 3 count from the mean arrival, not from the clock
 pin. The latency to declare for each clock pin of the block is therefore its
-mean arrival at the corner, 681 ps for ``clk_core`` at SS and 360 ps at FF,
-and 89 ps and 47 ps for ``clk_cfg``. The chip's tree must treat the pin as a
+mean arrival at the corner, 693 ps for ``clk_core`` at SS and 370 ps at FF,
+and 91 ps and 48 ps for ``clk_cfg``. The chip's tree must treat the pin as a
 sink with that insertion delay, so that the registers on the other side of
 each interface are clocked with the block's registers. The Liberty views
 also carry the block's own clock-tree paths as arcs of each clock pin.
-Inside, the top's tree is balanced to the partitions' insertion delay of
-396 ps at SS (runs/antenna_signoff.rst). These figures will change with the
-closure of the top's tree (section 9).
+Inside, each partition's clock pin is driven by a chain of buffers that sets
+its registers level with the top's boundary registers at SS and FF
+(Specification, section 7.1).
 
 5 Resets
 ========
@@ -196,7 +197,7 @@ into nine chains. Chain c (0 to 7) runs from ``scan_in[c]`` through chain c
 of ``u_antenna0`` to ``u_antenna3`` in turn and the top's own chain c to
 ``scan_out[c]``, all on ``clk_core``. The register port's ``clk_cfg`` flops
 form a chain of their own. The table gives the lengths, from the chain lists
-of both levels' layouts (``scan_chains.txt`` of commits b4fe45c and 4fb07de).
+of both levels' layouts (``scan_chains.txt`` of the layouts finished on commit e2e6fed).
 
 ===========  ================  =================  ========  ============================
 Chains       Input             Output             Clock     Flops
@@ -220,36 +221,40 @@ by 310 ps at SS, and hold is open as in mode ``func`` (section 9).
 7.1 Power at the workload
 -------------------------
 
-The whole run gives 324.4 mW at TT on the testbench's workload run (OFDM and
-then single carrier at 1,024 points), with each partition at the 72.5 mW of
-its own run (runs/antenna_signoff.rst). The four partitions draw 290.0 mW and
-the top's own cells and macros 34.5 mW. At 0.70 V (TT) this is 463 mA on each
-rail. The activity comes from a simulation without cell delays, so glitch
-power is left out, and the SRAM power rests on the specification's
+The whole run gives 323.6 mW at TT on the testbench's workload run (OFDM and
+then single carrier at 1,024 points), with each partition at the 72.6 mW of
+its own run (runs/closure.rst, section 1). The four partitions draw 290.2 mW
+and the top's own cells and macros 33.4 mW. At 0.70 V (TT) this is 462 mA on
+each rail. The activity comes from a simulation without cell delays, so
+glitch power is left out, and the SRAM power rests on the specification's
 per-macro figures, so these figures are estimates.
 
 7.2 Bumps
 ---------
 
 The block is fed from flip-chip bumps on its M9 straps, which are 2 um wide
-every 10 um (47 VDD and 48 VSS straps, the supply pins of the LEF). The IR
-analysis places bumps 50 um apart on each rail, each a 16 um pad with three
-feed points on the M9 strap under it, with the ground bumps half a pitch
-north of the supply bumps and none over the notch. The map is written by
-``scripts/bump_sources.tcl`` into signoff/fde_top.toml and is the one that
-the whole run used. The table gives it.
+with a VDD and a VSS strap every 6 um (the supply pins of the LEF). The IR
+analysis places bumps 50 um apart on each rail, tied to the partitions: each
+partition has 3 x 3 bumps of each rail on its centre lines and 50 um to
+either side, and gaps over 60 um are filled evenly. Each bump is a 16 um pad
+that joins every strap of its rail wholly under it, modeled as three feed
+points on each of those straps. The ground bumps share the supply bumps'
+columns 25 um further north, and none is over the notch. The map is written
+by ``scripts/bump_sources.tcl`` into signoff/fde_top.toml, ``make
+check-bump-sources`` holds it to the grid, and it is the one that the whole
+run used. The table gives it (Specification, section 9.1).
 
-=====  =========================  ===================  =====  ============
-Rail   Columns, x (um)            Rows, y (um)         Bumps  Mean current
-                                                              per bump
-=====  =========================  ===================  =====  ============
-VDD    8.08 to 308.08, step 50    25 to 275, step 50   42
-VDD    358.08 to 458.08, step 50  25 to 125, step 50   9
-VDD    Total                                           51     9.1 mA
-VSS    3.08 to 303.08, step 50    50 to 300, step 50   42
-VSS    353.08 to 453.08, step 50  50 and 100           6
-VSS    Total                                           48     9.7 mA
-=====  =========================  ===================  =====  ============
+=====  ==========================================  ====================  =====  ============
+Rail   Columns, x (um)                             Rows, y (um)          Bumps  Mean current
+                                                                                per bump
+=====  ==========================================  ====================  =====  ============
+VDD    28, 78, 128, 184, 234, 284, 316, 349, 399,  28, 78, 128, 183,     51     9.1 mA
+       448, each on the nearest VDD strap          233, 283 (none over
+                                                   the notch)
+VSS    the same, on the nearest VSS strap          53, 103, 153 (150     51     9.1 mA
+                                                   beside the notch),
+                                                   208, 258, 308
+=====  ==========================================  ====================  =====  ============
 
 7.3 IR budget
 -------------
@@ -257,18 +262,18 @@ VSS    Total                                           48     9.7 mA
 The static drop of 2.5% per rail (17.5 mV at 0.70 V) is counted from ideal
 supplies at the bump feed points, so the package and the bumps belong to the
 chip's own budget. Inside the block it is shared as 0.5% in a partition and
-2.0% at the top, because the drops add (Specification, section 9). The
+2.0% at the top, because the drops add (Specification, section 9.2). The
 table gives the measured drops.
 
 =====================================  ======  ===================  ============================
 Level                                  Budget  Measured             Run
 =====================================  ======  ===================  ============================
 Partition, own grid                    0.5%    0.34% on each rail   Partition whole run, commit
-                                                                    b4fe45c
-Top, own cells                         2.0%    VDD 2.04%, VSS       ``scripts/ir_levels.py`` on
-                                               2.37%                the top's whole run
-Top, at the partitions' supply pins    2.0%    VDD 3.12%, VSS       Top whole run, commit
-                                               3.24%                4fb07de
+                                                                    3c349ca and later
+Top, at the partitions' supply pins    2.0%    VDD 1.34%, VSS       Top whole run, layout of
+                                               1.61%                commit e2e6fed
+Top, own cells                         2.0%    VDD 0.40%, VSS       ``scripts/ir_levels.py`` on
+                                               0.81%                that run
 =====================================  ======  ===================  ============================
 
 8 Views
@@ -335,8 +340,9 @@ copy of its input. The table gives each view and how it is built.
 9 Open items
 ============
 
-The table gives the open items with their current figures, which the
-closure runs will replace. The first three also stand in signoff/pending.
+The block is not signed off. The table gives the open items with their
+figures, from the whole runs of the layouts finished on commit e2e6fed. Each
+also stands in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -345,29 +351,21 @@ closure runs will replace. The first three also stand in signoff/pending.
    * - Item
      - Figure
      - Run
-   * - Hold at the top
-     - -7.8 ps at SS, -5.1 ps at TT and -2.3 ps at FF on at most 10 of 7,008
-       endpoints, all from ``u_antenna0/bin_data`` to the top's
-       ``bin_data_q``, as timed through the partition's Liberty view. Flat
-       timing reads +2.2 ps at SS on the same boundary.
-     - Top whole run, commit 4fb07de, and ``make flat-timing``
-   * - Static IR drop at the top
-     - VDD 3.12% and VSS 3.24% at the partitions' centres, where the
-       analysis draws each partition's current. The top's own cells drop
-       2.04% and 2.37% against 2.0%, so with the partition's 0.34% the sums
-       are 2.38% and 2.70% against 2.5%.
-     - Top whole run and ``scripts/ir_levels.py``
+   * - Output port buffer
+     - ``scan_cfg_out`` is driven by the register port's last scan flop with
+       no buffer between. The ECO stage adds that buffer, and the block is
+       finished without the ECO, whose route stopped on a pin without access.
+     - Top whole run
+   * - Clock slew
+     - 64.2 ps at TT on one of 2,653 clock pins
+       (``u_chinv.g_lane[0].u_lane.load_stage``), against 60 ps
+     - Top whole run
    * - Hold across both levels
-     - -2.5 ps at FF in mode ``func`` inside ``u_antenna1``, from the
-       engine's write data to the data pins of bank 4
+     - -0.8 ps at FF in mode ``func`` on one boundary path, from
+       ``u_antenna1``'s readout to the top's ``bin_data_q[85]``. Every other
+       mode and corner passes.
      - ``make flat-timing`` on both levels' whole runs
-       (runs/top_signoff.rst, section 5)
-   * - Top clock insertion
-     - Mean arrival 681 ps at SS and 360 ps at FF. At SS the top's boundary
-       registers are clocked at 699 to 777 ps and the partitions' at 658 to
-       701 ps, so the top's tree runs behind the partitions.
-     - Top whole run and ``make flat-timing``
-   * - Bump map
-     - 51 VDD and 48 VSS bumps, modeled as feed points for the IR analysis
-       only
-     - signoff/fde_top.toml, top whole run
+   * - Release
+     - ``make signoff`` has not yet run as one command from a clean checkout,
+       and the views of section 8 have not been built on these layouts.
+     - runs/closure.rst, section 7

@@ -549,7 +549,29 @@ and 10% on the macros, which have typical views only. Setup is checked at SS
 and hold also at FF. In mode ``shift`` both clocks run at 10 ns.
 
 The top's ``clk_core`` tree is balanced to the partitions' internal insertion
-delay, and the SRAM clock pins hang on the register tree. Clock gates with a
+delay, and the SRAM clock pins hang on the register tree. Each partition's
+clock pin is driven by a chain of BUFx12 beside it, as long as brings the
+top's boundary registers and the partition's port registers closest at SS
+and FF together. The table gives the insertion delay and its spread over the
+``clk_core`` registers and SRAMs of each level, from flat timing of the
+layouts of commit e2e6fed (``make flat-timing``, mode ``func``). The
+partition's figures count from its own clock pin, and the clock pin's
+arrival is that of the top's tree.
+
+=======================  ===============  ===============
+Figure                   SS               FF
+=======================  ===============  ===============
+Top, insertion           738 ps mean,     394 ps mean,
+                         703 to 797 ps    362 to 435 ps
+Top, spread              95 ps            73 ps
+Partition, insertion     352 ps mean,     191 ps mean,
+                         334 to 430 ps    179 to 245 ps
+Partition, spread        97 ps            67 ps
+Partition clock pins     333 to 414 ps    187 to 238 ps
+=======================  ===============  ===============
+
+The spreads include the SRAM clock pins, which arrive up to 90 ps after the
+flops that drive their inputs. Clock gates with a
 test enable (the ASAP7 ICG behind ``fde_clock_gate``) gate the engine's
 datapath with its twiddle banks, the readout pipeline and each
 channel-inverse lane. The wrapper ORs the domain's reset into the gate's

@@ -27,6 +27,9 @@ area with macros. Overflow and DRC count are empty until routing.
    fde_top      b4fe45c     6_final        +4.1       0           +7.8       0         0      92,668
    fde_top      2803e91     6_final        +18.5      0           -9.0       0         0      92,670
    fde_top      4fb07de     6_final        +10.8      0           -7.8       0         0      92,664
+   fde_antenna  3c349ca     6_final        +34.0      0           +13.3      0         0      10,661
+   fde_top      5139e46     5_grt          -1.6       -1.6        +7.1       0                92,590
+   fde_top      e2e6fed     6_final        +6.1       0           +7.7       0         0      92,295
    ===========  ==========  =============  =========  ==========  =========  ========  =====  ==========
 
 The 6_final rows are the whole sign-off runs of the routed partition (slack
@@ -39,7 +42,9 @@ the same build with the frozen outline on commit b4fe45c, which passed too
 placement. The top's area counts each partition as a macro of its full outline. Earlier
 runs on uncommitted RTL are described in ``placement.rst`` and have no row.
 
-The fde_top rows are taken from the flow at global route and from the whole
+The last three rows are the closure round (``closure.rst``): the partition's
+recorded whole run, and the top at global route and in its recorded whole
+run, finished from its routed database. The fde_top rows are taken from the flow at global route and from the whole
 sign-off run on the final layout, where the top is timed through the
 partition's Liberty views. The 2803e91 layout (new floorplan, old grid) was
 timed by the command without drc and ir. Its area and the next one's count
@@ -52,3 +57,6 @@ The records below explain the runs that decided something.
 - ``antenna_first_signoff.rst``: the first two whole runs of the partition.
 - ``antenna_signoff.rst``: the passing whole runs of the stitched partition.
 - ``top_signoff.rst``: routing, ECO and whole runs of the top, and flat timing.
+- ``closure.rst``: the closure round of both levels: SRAM hold margin, the
+  IR decomposition and the new grid and bump map, the partitions' clock-pin
+  buffers, the ECO stage left out, and both levels' whole runs.

@@ -15,16 +15,16 @@ fde_antenna,timed_endpoints,16986
 fde_antenna,wire_length_um,289585
 fde_top,bench_sc_block_cycles,1668.75
 fde_top,bench_symbol_cycles,1335
-fde_top,cell_area_um2,3126.55
+fde_top,cell_area_um2,3052.61
 fde_top,core_area_um2,149518
 fde_top,die_area_um2,151228
 fde_top,excepted_endpoints,668
 fde_top,exceptions,7
-fde_top,hold_slack_ns,-0.00775
+fde_top,hold_slack_ns,0.007663
 fde_top,max_delays_ns,1.176
 fde_top,period_ns,1.176
-fde_top,power_mw,324.446
-fde_top,setup_slack_ns,0.010804
+fde_top,power_mw,323.626
+fde_top,setup_slack_ns,0.006128
 fde_top,synth_cells,17193
 fde_top,timed_endpoints,14194
-fde_top,wire_length_um,303466
+fde_top,wire_length_um,301283

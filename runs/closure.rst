@@ -1,0 +1,244 @@
+.. ============================================================================
+.. closure.rst : closure of both levels after the first full pass
+.. ============================================================================
+
+Closure runs
+============
+
+The first full pass left the top with hold misses through the partition's
+view, a static IR drop of 3.1% and 3.2% against 2.0%, a clock slew 0.3 ps
+under its limit, and flat timing 2.5 ps short of hold inside a partition.
+Each was traced to its cause and fixed in the flow. The partition was rebuilt
+from its clock tree and the top from its floorplan, both with ``make`` on the
+commits named below, and each level was judged by a whole run of the
+sign-off command.
+
+1 Partition: hold at the SRAM inputs
+------------------------------------
+
+Flat timing read 2.5 ps of hold at FF inside ``u_antenna1``, from the
+engine's write data to bank 4's ``wdata_in``, where the partition's own run
+read +8.9 ps. The SRAMs are clocked about 90 ps after the flops that drive
+them, so little pessimism is removed on those paths, and the top's tree in
+front of the partition took 11.4 ps of the slack.
+
+The repairs at the clock tree and at global route now give every SRAM clock
+pin 30 ps of hold uncertainty, the constraints' 10 ps and 20 more, which
+covers the 11.4 ps with room (``sram_hold_uncertainty`` in
+``flow/common.tcl``). The sign-off constraints are unchanged. Extraction in
+the final stage now also carries the kit's via resistance (17.2 ohm a cut on
+V1 to V3), which the LEF leaves out and the sign-off extraction sets, so that
+the partition's timing views see the same wires as sign-off.
+
+The table compares the partition's whole runs before and after.
+
+.. table:: Partition, whole sign-off runs
+
+   ===========================  ====================  ====================
+   figure                       commit b4fe45c        commit 3c349ca
+   ===========================  ====================  ====================
+   verdict                      SIGNOFF PASS, 27      SIGNOFF PASS, 28
+   setup slack, func, SS        +49.7 ps              +34.0 ps
+   hold slack, func, FF         +8.9 ps               +13.3 ps
+   hold slack, func, SS         n/a                   +35.3 ps
+   static IR drop               0.34%                 0.34% (limit 0.5%)
+   power, workload at TT        72.5 mW               72.6 mW
+   clock slew at TT             24.0 ps               22.6 ps
+   clock insertion at SS        396 ps                393 ps
+   placed cells                 45,659                46,734
+   mutants, all / control       27 of 30, 17 of 20    28 of 30, 18 of 20
+   ===========================  ====================  ====================
+
+The second run is ``signoff run signoff/fde_antenna.toml --record`` on the
+layout that ``make final-antenna`` built on commit 8032d24 and rebuilt,
+identical to the netlist, on commit 5139e46. It took 17 minutes. Its own
+checks pass too (``make checks-antenna``): 8 of 8 scan chains shift in 529
+cycles, 6 of 6 control outputs are known after reset, RVT is 93.6% with no
+SLVT, and the floorplan targets hold with the frozen outline at 54.0%
+utilization.
+
+2 Top: static IR drop
+---------------------
+
+The sign-off command read 3.11% on VDD and 3.24% on VSS at the partitions'
+centres. ``scripts/ir_path.py`` splits the worst drop along the current's
+path, from the command's own ``ir/NET.current.csv`` and a SPICE deck of the
+same analysis (OpenROAD's ``write_pg_spice`` on the same database, feed points
+and powers). On every run the traced path adds up to the worst drop within
+0.01%, and the potentials it rebuilds give all 914,973 instance voltages
+within 5.2 uV. The table gives the split, in mV.
+
+.. table:: Worst drop by part of its path, in mV
+
+   ================  ========  ========  ========  ========  ========  ========
+   part              old VDD   old VSS   new VDD   new VSS   mixed     mixed
+                                                             VDD       VSS
+   ================  ========  ========  ========  ========  ========  ========
+   M9                0.82      4.69      0         0         0.46      0
+   V8                0.02      0.18      0.40      0.06      0.17      0.16
+   M8                11.71     11.14     0         0.75      5.15      8.65
+   V7                0.50      1.00      0.18      0.12      0.09      1.00
+   M7                0         0         0.27      0.22      2.11      0.23
+   V6                0.94      1.16      0.99      0.85      0.89      0.63
+   M6 pin segment    7.82      4.52      7.50      9.26      5.39      8.01
+   total             21.81     22.69     9.35      11.26     14.29     18.69
+   total, %          3.11      3.24      1.34      1.61      2.04      2.67
+   ================  ========  ========  ========  ========  ========  ========
+
+"Old" is the command's run on the layout of commit 4fb07de: M8 and M9 every
+10 um, bumps 50 um apart with three feed points on one strap under each pad.
+"New" is the same layout with the grid rebuilt (M8 and M9 2 um every 6 um)
+and the bump map tied to the partitions, with feed points on every strap
+under each pad, solved by the same analysis before any routing of the new
+grid. "Mixed" has the new straps and the old bump map. The feed points
+themselves drop nothing, because the solver holds every node inside a feed
+box at the supply.
+
+On the old grid half of the drop was in M8, where a bump's current ran up to
+74 um sideways from the one fed M9 strap to the partition's centre column.
+The new straps alone cut that to 2.0% and 2.7%. Bumps over each partition's
+centre lines and feed points on every strap under a pad leave under 1.2 mV
+above M6. Four fifths of what remains lies in the 1.6 to 2.3 um of the
+partition's M6 pin between its middle, where the analysis draws the
+partition's current, and the nearest M7 strap. More straps or bumps do not
+reduce that part. The specification (section 9) gives the grid and the bump
+currents.
+
+3 Top: clock tree, hold and clock slew
+--------------------------------------
+
+At SS the top's boundary registers were clocked 17 to 60 ps after the
+partitions' port registers, while the two met at FF, and ten
+``bin_data_q`` endpoints missed hold at SS by up to 7.8 ps. The macro tree
+reached each partition's clock pin over some 200 um of bare wire (211 ps of
+slew at SS). That wire's fixed delay does not scale from FF to SS as the
+register tree's buffers do, so a tree balanced at one corner is out of step
+at the other.
+
+The clock-tree stage now puts a chain of BUFx12 beside each partition's clock
+pin: one to drive the pin, then one more at a time while the larger of the SS
+and FF distances between the top's boundary registers and the partition's
+port registers shrinks. The partition's views carry the mean clock arrival
+of its port registers at each corner (``fde_antenna_CORNER.clock``), so the
+top can measure both sides. The trial on the new placement chose 2, 3, 4 and
+4 buffers and left the two sets of registers within +12 and -26 ps at SS and
+FF, against +42 to +104 ps at SS with a single buffer.
+
+The leaves of the top's tree now hold at most 16 sinks within 40 um, where
+the builder had chosen 30 sinks over 50 um for the gated lane trees, to
+bring the clock slew at TT from 59.7 ps near 50 ps.
+
+The ECO stage was to repair setup and then hold at SS and FF with a 20 ps
+margin, since the first ECO left -7.8 ps at SS in sign-off on paths that it
+had timed at +5 ps or better. On the new layout its extracted timing read
++6.7 ps of setup and +7.7 ps of hold, and it added 235 hold buffers and a
+port buffer. Its route then stopped twice. The first time the router found
+no access point on the D pin of ``u_chinv.g_lane[0].u_lane.square[11]``
+beside a new hold buffer (DRT-1231), in its second optimization pass, and
+that pin's nets had no wires left to clear. The second time the new cells
+were placed with a free site on each side, and the first pass ended with
+14,547 violations against 740 before, so the run was stopped. The top is
+therefore finished from its routed database (``TOP_ECO = 0``, the default),
+where the final stage's own timing on the extracted wires reads +6.7 ps of
+setup and +7.7 ps of hold at both corners. The ECO stage stays in the flow
+(``TOP_ECO = 1``) and is open.
+
+4 Bench and mutants
+-------------------
+
+The survivors of the mutant draws got directed checks, each shown to fail
+with its mutant applied to a copy of the RTL and to pass on the design:
+
+* register-port handshake: ``cfg_ack`` not before the 5th ``clk_cfg`` edge
+  after ``cfg_req`` rises, with ``clk_core`` faster and slower than
+  ``clk_cfg`` (run cfg_reset_sweep)
+* register-port reset: ``cfg_ack`` not before the 8th ``clk_cfg`` edge after
+  ``rst_cfg_n`` rises, and a request held across a register-port reset is
+  performed once (run cfg_reset)
+* full-range channel estimates that use every Booth digit code in the
+  channel-inverse lane, bit-exact against the model (run ofdm_stress,
+  scenario ofdm64_wide)
+* twiddle writes during back-to-back transforms, with the outputs around
+  them checked (run ofdm_stress)
+
+Four survivors show at no port, and are listed in the bench with the reason:
+the clock gate's enable under reset at both levels (no register behind a
+gate has a reset), the engine's twiddle update handshake (it rewrites an
+entry the table already holds), and two partition control mutants whose
+cycles coincide with the sequencer's reset. The bench also fails on two seeds
+that CI does not use (``both_reset`` seed 15 and ``core_reset_sweep`` seed
+22), where ``rst_core_n`` falls exactly on a ``clk_core`` edge. That race is
+in the bench and is not fixed.
+
+5 Top whole run
+---------------
+
+The top was rebuilt from its floorplan by ``make final-top`` on commit
+5139e46, on the partition's views from the same build, and finished from its
+routed database on commit e2e6fed.
+Global route had no overflow on any layer. The table compares its whole run
+with the last one of the first pass.
+
+.. table:: Top, whole sign-off runs
+
+   ===========================  ======================  ======================
+   figure                       commit 4fb07de          commit e2e6fed
+   ===========================  ======================  ======================
+   verdict                      FAIL, 27 passed         OPEN, 27 passed
+   setup slack, func, SS        +10.8 ps                +6.1 ps
+   hold slack, func, SS         -7.8 ps                 +26.6 ps
+   hold slack, func, TT         -5.1 ps                 +16.3 ps
+   hold slack, func, FF         -2.3 ps                 +7.7 ps
+   static IR drop, VDD / VSS    3.12% / 3.24%           1.34% / 1.61%
+   power, workload at TT        324.4 mW                323.6 mW
+   clock slew at TT             59.7 ps                 64.2 ps (limit 60)
+   output ports with a buffer   all                     all but scan_cfg_out
+   router violations            0                       0
+   ===========================  ======================  ======================
+
+The run is ``signoff run signoff/fde_top.toml --record -j 14``, 22 minutes,
+of which drc took most. A first run of the same layout read the partitions
+at 0 mW, and its static drop of 0.23% was void, because the partition's GDS
+had been streamed again after the partition's run (the netlist was the same,
+the file was not) and the top counts a partition's power only from a
+passing run on the same GDS. The partition's run was repeated on that GDS
+(SIGNOFF PASS, figures unchanged), and then the top's. The levels check
+passes in the second.
+
+The clock slew rose to 64.2 ps on one of 2,653 clock pins,
+``u_chinv.g_lane[0].u_lane.load_stage``, although the leaves are now smaller.
+That leaf was not looked at in this round. The port buffer on
+``scan_cfg_out`` is the one that the ECO stage adds, and so is missing with
+the ECO left out. Both are ECO-sized repairs on the routed database for the
+next round.
+
+Flat timing of both levels (``make flat-timing``) passes in mode ``shift`` at every corner and in mode ``func`` at SS (setup +24.7 ps, hold +11.7 ps) and TT (hold +10.1 ps). Hold
+inside every partition is now +14.7 ps at FF (-2.5 ps before). The one miss
+at FF, -0.8 ps, is a boundary path from ``u_antenna1``'s readout to the
+top's ``bin_data_q[85]``, whose clock arrives 95 ps after the launching
+flop's there. The ECO stage's hold repair would have covered it.
+
+6 Lower-insertion top tree
+--------------------------
+
+The top's registers are clocked 738 ps after its clock port at SS, 63% of the
+period, and the partitions' registers about as late, since the top's
+boundary registers must meet them. The paths between the two sides diverge at
+the root, so the 5% derates act on nearly all of it, about 70 ps of pessimism
+between a late launch and an early capture. A trunk on M7 from the clock pin
+to the centre of each partition's square and of the top-logic square, with
+the balancing delay placed on it ahead of the split to the partition and the
+registers around it, would make most of that latency common to both sides
+and give most of those 70 ps back to the boundary paths. Closure did not need
+it in this round, so it was not built.
+
+7 Not done
+----------
+
+* The ECO stage on the new layout (route stopped on DRT-1231), with the top's
+  clock slew and the ``scan_cfg_out`` port buffer that depend on it.
+* ``make signoff`` as one command from a clean checkout: every stage ran
+  through ``make``, but as separate commands on the build folder of the
+  earlier runs, with stages that only the top's scripts changed marked up to
+  date by hand (``make -t``) where the partition's content did not change.
+* Hand-off views (``make views``) on these layouts.

@@ -11,53 +11,55 @@ the four partitions in an L-shaped outline. The design has 53 SRAM macros.
 
 ![fde_top after routing](runs/fde_top_routed.png)
 
-The routed top (`make final-top` on commit 4fb07de): the four partitions
-(orange squares), the five estimate and staging macros in the top-logic
-square, the top's own cells (blue) and the demapper's notch (grey).
+The routed top (`make final-top`, finished on commit e2e6fed): the four
+partitions (orange squares), the five estimate and staging macros in the
+top-logic square, the top's own cells (blue) and the demapper's notch (grey).
 
 ## Status
 
 The RTL is frozen, and so are the outlines: 143.37 um for the partition and
 476.28 x 317.52 um for the top (doc/specification.rst, section 8.4). The
-partition passes the whole sign-off command on its frozen layout (SIGNOFF
-PASS, 27 checks). The top is routed on the frozen outline with no overflow
-and no router violation, through a scripted ECO stage, and its whole run
-passes 27 checks. It is **not signed off**. Hold misses by up to 7.8 ps on
-ten partition-to-top endpoints as timed through the partition's Liberty view
-(flat timing passes them), and the static IR check reads 3.1% and 3.2%
-against 1.8% at the partitions' centres, where the analysis draws each
-partition's current (a `tool:` row). Flat timing of both levels misses hold
-by 2.5 ps at FF inside one partition. The table gives the targets against the
-measured figures, each with the run that made it. `signoff/pending` lists
-every open item with its figure.
+partition passes the whole sign-off command (SIGNOFF PASS, 28 checks). The
+top is rebuilt on a new power grid and bump map and a clock tree that buffers
+each partition's clock pin, and its whole run reads SIGNOFF OPEN: 27 checks pass and two are open. It is
+**not signed off**: its ECO stage stopped in routing (DRT-1231), so the top
+is finished from its routed database, which leaves one output port without a
+buffer and one clock pin at 64.2 ps of slew against 60 ps, and flat timing
+misses hold by 0.8 ps at FF on one boundary path. Setup, hold, static IR
+drop, DRC, LVS and the levels check pass at the top. `make signoff` has not
+yet run as one command from a clean checkout, and release 1.0 is not made.
+The table gives the targets against the measured figures, each with the run
+that made it. `signoff/pending` lists every open item with its figure, and
+runs/closure.rst gives the causes and fixes of this round.
 
 | target | required | measured | run |
 |---|---|---|---|
-| OFDM symbol period at 1,024 points | at most 1,335 cycles | 1,335 | whole `signoff run` of each level, commit b4fe45c and later |
+| OFDM symbol period at 1,024 points | at most 1,335 cycles | 1,335 | whole `signoff run` of each level, commit 3c349ca and later |
 | single-carrier block period at 1,024 points | at most 1,670 cycles | 1,668.8 | same runs |
 | bench runs passing, top and partition | all | 16 of 16 at the top, 15 of 15 for the partition (tested in place) | same runs |
 | coverage of the bench | 90% of lines and branches | top 98.8% and 96.9%, partition 97.9% and 95.2% | same runs, and in CI |
-| mutants caught | 26 of 30, 14 of 20 control | top 26 of 30 and 18 of 20, partition 27 of 30 and 17 of 20 | same runs |
-| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/fde_antenna.toml --record` on the layout of commit b4fe45c (runs/antenna_signoff.rst) |
-| partition setup / hold, every mode and corner | not negative | +49.7 ps at SS / +8.9 ps at FF | same run |
-| partition static IR drop | at most 0.7% | 0.34% on each rail | same run |
-| partition utilization (routed) | 54% | 53.6% | same run, and `make checks-antenna` |
-| partition Vt | no SLVT, RVT at least 30% | no SLVT, RVT 93.5% | `make checks-antenna` on that layout |
+| mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 20 of 20, partition 28 of 30 and 18 of 20 | same runs |
+| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/fde_antenna.toml --record` on the layout of commit 8032d24, rebuilt identically on 5139e46 (runs/closure.rst) |
+| partition setup / hold, every mode and corner | not negative | +34.0 ps at SS / +13.3 ps at FF | same run |
+| partition static IR drop | at most 0.5% | 0.34% on each rail | same run |
+| partition utilization (routed) | at most 54% | 54.0% | `make checks-antenna` on that layout |
+| partition Vt | no SLVT, RVT at least 30% | no SLVT, RVT 93.6% | same |
 | partition scan shift, four-state reset | pass | 8 of 8 chains; 6 of 6 outputs known after reset | same |
-| top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, slack (hold) and ir open | `signoff run signoff/fde_top.toml --record` on the layout of commit 4fb07de (runs/top_signoff.rst) |
-| top setup, every mode and corner | not negative | +10.8 ps at SS | same run |
-| top hold, every mode and corner | not negative | -7.8 ps at SS on 10 of 7,008 endpoints (partition view) | same run |
-| top static IR drop | at most 1.8% | VDD 3.12%, VSS 3.24% (partition centres); top cells 2.04% and 2.37% | same run, and `scripts/ir_levels.py` |
-| top global route | no overflow | 0 on every layer, at most 14.4% used | `make final-top`, commit b4fe45c and later |
-| top DRC, LVS, routing | clean | 0 judged drc markers (308 of 1,536 windows), LVS clean by tracing, 0 router violations | same whole run |
-| top clock slew at TT | at most 60 ps | 59.7 ps | same run |
-| top utilization (partitions as macros) | reported | 74.5% | `make checks-top` (floorplan check), commit 4fb07de |
-| plain channels between partitions, notch channel | at most 12 um; 12 um | 11.96 and 11.99 um; 12.04 um to the notch | same |
-| top Vt | no SLVT, RVT at least 30% | no SLVT, RVT 94.6% | `scripts/vt_report.py` on the final top |
-| scan shift through both levels | every chain | 9 of 9 (8 of 2,049 to 2,053 flops, and the clk_cfg chain of 75) | `scripts/scan_shift_sim.py` on the final top (and on the first routed one) |
-| four-state reset, top | no control output unknown | 7 of 7 known | `scripts/four_state_reset.py` on the final netlists |
-| flat timing, both levels | not negative | setup +30.0 ps at SS; hold +2.2 ps at SS, -2.5 ps at FF inside u_antenna1 | `make flat-timing` on both levels' whole runs |
-| power, workload at TT | reported | 324.4 mW (each partition at its own 72.5 mW) | top's whole run |
+| top, whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed, clocks and electrical open (pending) | `signoff run signoff/fde_top.toml --record` on the layout finished on commit e2e6fed (runs/closure.rst) |
+| top setup, every mode and corner | not negative | +6.1 ps at SS | same run |
+| top hold, every mode and corner | not negative | +7.7 ps at FF, +26.6 ps at SS | same run |
+| top static IR drop | at most 2.0% | VDD 1.34%, VSS 1.61% (at the partitions' M6 pins) | same run |
+| top global route | no overflow | 0 on every layer | `make final-top`, commit 5139e46 |
+| top DRC, LVS, routing | clean | 0 judged drc markers, LVS clean by tracing, 0 router violations, levels pass | same whole run |
+| top output ports buffered | every switching port | all but `scan_cfg_out` | same run |
+| top clock slew at TT | at most 60 ps | 64.2 ps on one of 2,653 pins | same run |
+| plain channels between partitions, notch channel | at most 12 um; 12 um | 11.96 and 11.99 um; 12.04 um to the notch | `make checks-top` on that layout |
+| top Vt | no SLVT, RVT at least 30% | no SLVT, RVT 95.9% | same |
+| scan shift through both levels | every chain | 9 of 9 (8 of 2,049 to 2,053 flops, and the clk_cfg chain of 75) | same |
+| four-state reset, top | no control output unknown | 7 of 7 known | same |
+| IR budget across levels | top cells within 2.0%, sum within 2.5% | top cells 0.40% and 0.81%, sums with the partition's 0.34% 0.74% and 1.15% | `scripts/ir_levels.py` in `make checks-top` |
+| flat timing, both levels | not negative | setup +24.7 ps at SS; hold +11.7 ps at SS, -0.8 ps at FF on one boundary path (u_antenna1 to bin_data_q[85]); shift passes; hold inside each partition +14.7 ps at FF | `make flat-timing` on both levels' whole runs |
+| power, workload at TT | reported | 323.6 mW (each partition at its own 72.6 mW) | top's whole run |
 
 ## Using the repository
 
@@ -70,10 +72,14 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `.ci/run` | the test command: runs `make ci` |
 | `make ci` | function checks of both levels with mutants, the partition's flow through placement with its setup, macro and supply checks, early sign-off of both levels, and the floorplan and scan target check |
 | `make place-antenna`, `make place-top` | synthesis, floorplan, power grid, scan-flop swap and placement of a level, a database per stage under `build/` |
-| `make final-antenna`, `make final-top` | the same through clock tree, global and detailed routing (the top also through its ECO stage), fill, extraction and GDS |
+| `make final-antenna`, `make final-top` | the same through clock tree, global and detailed routing, fill, extraction and GDS; `TOP_ECO=1` adds the top's ECO stage on its routed database (open: its route stops on a pin without access) |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off command on each, and the project's own checks: scan shift, four-state reset, Vt report and floorplan targets on the final databases (`checks-antenna`, `checks-top`), and flat timing across both levels in every mode and corner (`flat-timing`) |
-| `make` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty per corner, netlists, SPEF and constraints of the top, and the partition's views |
-| `python3 scripts/ir_levels.py build/signoff/fde_top build/signoff/fde_antenna` | the static drop of the top's cells and the partition's own run against their shares of the budget |
+| `make` or `make views` | the hand-off views in `build/handoff/` from the final databases and both levels' sign-off runs: merged GDS, LEF abstract that follows the L, Liberty per corner, netlists (one hierarchical), SPEF per corner and instance, plain SDC by mode and corner, Vt reports (doc/integration.rst, section 8) |
+| `make check-views`, `make check-views-faults` | checks of the hand-off views (GDS, LEF read back into OpenROAD, Liberty, slack of the hand-off SDC in a fresh `sta` within 1 ps of sign-off), and each check's failure on a damaged input |
+| `make check-bump-sources` | the IR analysis's bump feed points in `signoff/fde_top.toml` against those that `scripts/bump_sources.tcl` writes from the top's grid |
+| `python3 scripts/ir_levels.py build/signoff/fde_top build/signoff/fde_antenna` | the static drop of the top's cells and the partition's own run against their shares of the budget (part of `make checks-top`) |
+| `python3 scripts/ir_path.py` | the worst static IR drop split by layer along the current's path, from the analysis's current file and a SPICE deck of it |
+| `python3 scripts/unit_size.py LEVEL --out DIR` | cells by unit from a hierarchical synthesis, and placed cells by origin (specification, section 8.5) |
 | `python3 model/test_model.py` | self-tests of the bit-accurate reference model |
 | `python3 tests/cases/gen_vectors.py` | regenerates the committed vectors in `tests/cases/` |
 
@@ -81,7 +87,7 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface specification, design review |
+| `doc/` | specification, interface specification, design review, integration notes |
 | `model/` | bit-accurate reference model and slot-schedule model |
 | `rtl/` | hand-written Verilog, one module per file; `rtl/models/` holds the SRAM behavioral models |
 | `tb/` | self-checking top-level testbench |
