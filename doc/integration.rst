@@ -366,6 +366,8 @@ also stands in signoff/pending.
        mode and corner passes.
      - ``make flat-timing`` on both levels' whole runs
    * - Release
-     - ``make signoff`` has not yet run as one command from a clean checkout,
-       and the views of section 8 have not been built on these layouts.
+     - ``make signoff`` has not yet run as one command from a clean checkout.
+       The views of section 8 were built on these layouts by ``make views``
+       and pass ``make check-views`` (the hand-off SDC gives every signed-off
+       worst slack, 12 of 12, within 1 ps).
      - runs/closure.rst, section 7

@@ -241,4 +241,9 @@ it in this round, so it was not built.
   through ``make``, but as separate commands on the build folder of the
   earlier runs, with stages that only the top's scripts changed marked up to
   date by hand (``make -t``) where the partition's content did not change.
-* Hand-off views (``make views``) on these layouts.
+* Release 1.0. The hand-off views were built on these layouts (``make
+  views``) and pass ``make check-views``: the merged GDS holds the partition
+  four times and nothing in the notch, the LEF reads back with the notch free
+  on every layer, the Liberty of each corner links, and the hand-off SDC in
+  a fresh ``sta`` gives all 12 signed-off worst slacks (two modes, three
+  corners, setup and hold) within 0.01 ps.

@@ -28,6 +28,8 @@ buffer and one clock pin at 64.2 ps of slew against 60 ps, and flat timing
 misses hold by 0.8 ps at FF on one boundary path. Setup, hold, static IR
 drop, DRC, LVS and the levels check pass at the top. `make signoff` has not
 yet run as one command from a clean checkout, and release 1.0 is not made.
+The hand-off views are built on these layouts by `make views` and pass
+`make check-views`.
 The table gives the targets against the measured figures, each with the run
 that made it. `signoff/pending` lists every open item with its figure, and
 runs/closure.rst gives the causes and fixes of this round.
