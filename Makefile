@@ -279,6 +279,9 @@ check-floorplan-top: $(TOP)/4_place.odb
 
 SIGNOFF_OUT   := $(BUILD)/signoff
 SIGNOFF_CORES ?= 8
+# The release runs both levels with the release bars and records their
+# figures: make signoff SIGNOFF_FLAGS='--release --record'
+SIGNOFF_FLAGS ?=
 CHECKS        := $(BUILD)/checks
 FLAT          := $(BUILD)/flat
 FLAT_RUNS      = $(foreach mode,func shift,$(foreach corner,slow typical fast,$(FLAT)/$(mode)_$(corner).log))
@@ -286,10 +289,10 @@ FLAT_RUNS      = $(foreach mode,func shift,$(foreach corner,slow typical fast,$(
 signoff: signoff-antenna signoff-top checks-antenna checks-top flat-timing
 
 signoff-antenna: final-antenna
-	$(SIGNOFF) run signoff/fde_antenna.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/fde_antenna
+	$(SIGNOFF) run signoff/fde_antenna.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/fde_antenna
 
 signoff-top: final-top abstract-antenna signoff-antenna check-bump-sources
-	$(SIGNOFF) run signoff/fde_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/fde_top
+	$(SIGNOFF) run signoff/fde_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/fde_top
 
 # The IR analysis feeds the top at its bumps, which follow the top's grid and
 # partitions, so the configuration must hold the feed points of this grid.

@@ -148,6 +148,84 @@ proc sram_hold_uncertainty {} {
   puts "sram_hold_uncertainty: [llength $clock_pins] SRAM clock pins at 30 ps"
 }
 
+# Flat timing at the top read hold at the top's registers behind a
+# partition's outputs up to 14.3 ps worse than the top's own run on the
+# partition's view (bin_data_q[85] at FF: +13.5 ps on the view, -0.8 ps flat),
+# since the view's clock-to-output arc holds no pessimism to remove for the
+# partition's own clock path. In the repairs those registers' clock pins carry
+# 30 ps of hold uncertainty, the constraints' 10 ps and 20 more, which covers
+# the 14.3 ps with 5.7 ps to spare.
+proc boundary_hold_uncertainty {} {
+  global level partition_master
+  if {$level ne "fde_top"} {
+    return
+  }
+  set partitions [get_cells -filter "ref_name == $partition_master"]
+  require [expr {[llength $partitions] > 0}] "no partitions found"
+  set clock_pins {}
+  foreach path [find_timing_paths -from $partitions -path_delay min \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {[llength $cell] != 1 || [get_property $cell ref_name] eq $partition_master} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        dict set clock_pins [get_full_name $pin] $pin
+      }
+    }
+  }
+  require [expr {[dict size $clock_pins] > 0}] "no top registers found behind the partition outputs"
+  set_clock_uncertainty -hold 30 [dict values $clock_pins]
+  puts "boundary_hold_uncertainty: [dict size $clock_pins] register clock pins at 30 ps"
+}
+
+# Every output port that switches needs a buffer of its own. A scan chain can
+# end on a flop right beside its port, with no wire long enough to be buffered,
+# and the chain's last flop is joined to its port after placement. The buffer
+# is set at the port and a later detailed placement legalizes it. The repairs
+# may take such a buffer out again, so the stages that repair call this once
+# more afterwards; a port already driven by a buffer is left alone.
+proc buffer_output_ports {} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || [regexp {^(BUF|TIE)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$added"]
+    set inner [odb::dbNet_create $block "port_buffer_net_$added"]
+    $driver disconnect
+    $driver connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    foreach iterm [$net getITerms] {
+      if {$iterm ne [$buffer findITerm Y] && [$iterm getIoType] eq "INPUT"} {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "buffer_output_ports: buffer on port [$bterm getName] after [[$driver getInst] getName]"
+    incr added
+  }
+  global_connect
+  return $added
+}
+
 proc save_stage {name} {
   global build
   write_db $build/$name.odb

@@ -67,6 +67,13 @@ set_propagated_clock [all_clocks]
 # where it sees the trunk's whole wire. At the top two such clock pins reached
 # 190 ps of slew at TT, against 60 ps. Each is moved to the nearest leaf buffer
 # of the same net, which also puts it at a leaf's depth.
+#
+# A leaf can still reach a register far from its buffer: one 31 um away,
+# u_chinv.g_lane[0].u_lane.load_stage, read 64.2 ps of routed slew at TT on a
+# leaf of three registers and a dummy load. A register more than 25 um from its
+# leaf buffer gets a leaf buffer of its own beside it, driven from the same
+# net as its old leaf buffer, so that it stays at a leaf's depth and the long
+# wire ends at a buffer's input instead of a clock pin.
 if {$level eq "fde_top"} {
   set moved 0
   foreach net [$block getNets] {
@@ -106,6 +113,42 @@ if {$level eq "fde_top"} {
     }
   }
   puts "cts: $moved register clock pins moved from trunk nets to leaf nets"
+
+  set own 0
+  set dbu [$block getDbUnitsPerMicron]
+  set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  foreach leaf [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$leaf getName]]} {
+      continue
+    }
+    lassign [$leaf getLocation] lx ly
+    set parent [[$leaf findITerm A] getNet]
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "CLK"
+          || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {(abs($lx - $x) + abs($ly - $y)) / double($dbu)}]
+      if {$distance <= 25.0} {
+        continue
+      }
+      set buffer [odb::dbInst_create $block $leaf_master clkbuf_own_$own]
+      set net [odb::dbNet_create $block clknet_own_$own]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $net
+      $iterm disconnect
+      $iterm connect $net
+      $buffer setLocation [expr {$x - [$leaf_master getWidth]}] $y
+      $buffer setPlacementStatus PLACED
+      puts [format "cts: %s on a leaf buffer of its own, %.1f um from %s" \
+        [$inst getName] $distance [$leaf getName]]
+      incr own
+    }
+  }
+  puts "cts: $own registers on leaf buffers of their own"
 }
 
 # ------------------------------------------------------------------------------
@@ -373,6 +416,13 @@ report_checks -path_delay min -corner fast -format slack_only
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 15}]
 
 sram_hold_uncertainty
+boundary_hold_uncertainty
+
+# The chain's last flop reaches scan_cfg_out with no buffer between.
+if {$level eq "fde_top"} {
+  puts "cts: [buffer_output_ports] output ports buffered"
+  estimate_parasitics -placement
+}
 
 # The top's channel nets run a few hundred um to partition pins, whose views
 # carry no slew limit, so their wires are cut into buffered pieces.
@@ -384,6 +434,9 @@ repair_design {*}$wire_limit
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_timing -setup -repair_tns 100 -verbose
+if {$level eq "fde_top"} {
+  puts "cts: [buffer_output_ports] output ports buffered again"
+}
 global_connect
 
 detailed_placement

@@ -51,44 +51,8 @@ foreach inst [$block getInsts] {
 #  Port buffers
 # ------------------------------------------------------------------------------
 
-# Every output port that switches needs a buffer of its own. A scan chain can
-# end on a flop right beside its port, with no wire long enough to be buffered.
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set added 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set net [$bterm getNet]
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "NULL" || [regexp {^(BUF|TIE)} [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$added"]
-  set inner [odb::dbNet_create $block "port_buffer_net_$added"]
-  $driver disconnect
-  $driver connect $inner
-  [$buffer findITerm A] connect $inner
-  [$buffer findITerm Y] connect $net
-  foreach iterm [$net getITerms] {
-    if {$iterm ne [$buffer findITerm Y] && [$iterm getIoType] eq "INPUT"} {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-  }
-  set box [lindex [$bterm getBPins] 0]
-  set pin_box [$box getBBox]
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  puts "eco: buffer on port [$bterm getName] after [[$driver getInst] getName]"
-  incr added
-}
-global_connect
+# Every output port that switches needs a buffer of its own.
+puts "eco: [buffer_output_ports] port buffers added"
 
 # ------------------------------------------------------------------------------
 #  Repair

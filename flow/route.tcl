@@ -67,8 +67,12 @@ if {$step eq "global"} {
   set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 20}]
   estimate_parasitics -global_routing
   sram_hold_uncertainty
+  boundary_hold_uncertainty
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
+  if {$level eq "fde_top"} {
+    puts "route: [buffer_output_ports] output ports buffered again"
+  }
   global_connect
   global_route -start_incremental
   detailed_placement
