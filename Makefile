@@ -275,24 +275,57 @@ check-floorplan-top: $(TOP)/4_place.odb
 # scan shift and the four-state reset on the final netlists, the Vt report,
 # the floorplan targets on the routed databases and timing across both levels.
 .PHONY: signoff signoff-antenna signoff-top checks-antenna checks-top flat-timing views \
-        check-bump-sources
+        check-bump-sources release
 
 SIGNOFF_OUT   := $(BUILD)/signoff
 SIGNOFF_CORES ?= 8
-# The release runs both levels with the release bars and records their
-# figures: make signoff SIGNOFF_FLAGS='--release --record'
+ANTENNA_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
+TOP_SIGNOFF_CORES     ?= $(SIGNOFF_CORES)
+# --record writes each run's figures to runs/signoff.csv (make release).
 SIGNOFF_FLAGS ?=
 CHECKS        := $(BUILD)/checks
 FLAT          := $(BUILD)/flat
 FLAT_RUNS      = $(foreach mode,func shift,$(foreach corner,slow typical fast,$(FLAT)/$(mode)_$(corner).log))
 
+# A level's run that fails still lets the project's checks and flat timing
+# run on its outputs; its exit status is kept and judged at the end.
 signoff: signoff-antenna signoff-top checks-antenna checks-top flat-timing
+	@fail=0; for name in fde_antenna fde_top; do \
+	  status=$$(cat $(SIGNOFF_OUT)/$$name.status 2>/dev/null || echo missing); \
+	  echo "signoff run of $$name: exit status $$status"; \
+	  test "$$status" = 0 || fail=1; \
+	done; exit $$fail
 
 signoff-antenna: final-antenna
-	$(SIGNOFF) run signoff/fde_antenna.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/fde_antenna
+	mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/fde_antenna.toml $(SIGNOFF_FLAGS) -j $(ANTENNA_SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/fde_antenna; echo $$? > $(SIGNOFF_OUT)/fde_antenna.status
 
 signoff-top: final-top abstract-antenna signoff-antenna check-bump-sources
-	$(SIGNOFF) run signoff/fde_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/fde_top
+	mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/fde_top.toml $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/fde_top; echo $$? > $(SIGNOFF_OUT)/fde_top.status
+
+# Release: the whole flow from an empty build folder with both levels' runs
+# recorded, then both levels again with the release bars, which compare the
+# figures with that record. The partition's run goes alongside the top's
+# flow, and the two release runs side by side.
+RELEASE_OUT := $(BUILD)/release
+
+release:
+	rm -rf $(RELEASE_OUT) && mkdir -p $(RELEASE_OUT)
+	-$(MAKE) -k -j 2 signoff SIGNOFF_FLAGS=--record ANTENNA_SIGNOFF_CORES=6 TOP_SIGNOFF_CORES=13; \
+	  echo $$? > $(RELEASE_OUT)/signoff.status
+	$(SIGNOFF) run signoff/fde_antenna.toml --release -j 5 --out $(RELEASE_OUT)/fde_antenna \
+	  > $(RELEASE_OUT)/fde_antenna.log 2>&1 & \
+	$(SIGNOFF) run signoff/fde_top.toml --release -j 9 --out $(RELEASE_OUT)/fde_top \
+	  > $(RELEASE_OUT)/fde_top.log 2>&1 & \
+	wait
+	@fail=$$(cat $(RELEASE_OUT)/signoff.status); echo "make signoff: exit status $$fail"; \
+	for name in fde_antenna fde_top; do \
+	  echo "release run of $$name: $$(tail -n 1 $(RELEASE_OUT)/$$name.log)"; \
+	  tail -n 1 $(RELEASE_OUT)/$$name.log | grep -q '^SIGNOFF PASS' || fail=1; \
+	done; exit $$fail
 
 # The IR analysis feeds the top at its bumps, which follow the top's grid and
 # partitions, so the configuration must hold the feed points of this grid.
@@ -310,7 +343,7 @@ checks-antenna: final-antenna
 	python3 scripts/vt_report.py $(ANTENNA)/6_final.odb --level fde_antenna --out $(CHECKS)/fde_antenna_vt.txt
 	CHECK_LEVEL=fde_antenna CHECK_DB=$(ANTENNA)/6_final.odb CHECK_CHAINS=1 $(CI_CHECK)
 
-checks-top: final-top final-antenna
+checks-top: final-top final-antenna | signoff-top
 	mkdir -p $(CHECKS)
 	python3 scripts/scan_shift_sim.py $(TOP)/6_final.odb $(TOP)/scan_chains.txt \
 	  --partition $(ANTENNA)/6_final.odb $(ANTENNA)/scan_chains.txt --scratch $(CHECKS)/top_shift
@@ -324,7 +357,7 @@ checks-top: final-top final-antenna
 # levels' sign-off runs, one mode and corner a session.
 flat-timing: $(FLAT_RUNS)
 
-$(FLAT)/%.log: scripts/flat_timing.tcl
+$(FLAT)/%.log: scripts/flat_timing.tcl | signoff-top
 	mkdir -p $(FLAT)
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_OUT=$(FLAT) \
 	  TOP_DIR=$(SIGNOFF_OUT)/fde_top PARTITION_DIR=$(SIGNOFF_OUT)/fde_antenna \
