@@ -74,7 +74,11 @@ set_propagated_clock [all_clocks]
 # leaf buffer gets a leaf buffer of its own beside it, driven from the same
 # net as its old leaf buffer, so that it stays at a leaf's depth and the long
 # wire ends at a buffer's input instead of a clock pin.
-if {$level eq "fde_top"} {
+#
+# Both apply to both levels: a rebuild of the partition from an empty build
+# folder left u_pingpong.out_select[1] on a trunk net, which then also took
+# six SRAM clock buffers over 130 um, and it read 64.3 ps at TT.
+if {1} {
   set moved 0
   foreach net [$block getNets] {
     if {![string match clknet_* [$net getName]]} {

@@ -106,8 +106,14 @@ require [grt::have_routes] "5_grt.odb holds no global routes"
 # Detailed routing starts only on a placement that nearly meets setup, since
 # routing adds little slack and repairs after it cost another route. Set
 # ROUTE_ANYWAY to route a design that misses by more.
+# The port budgets count from the registers' mean clock arrival, so the
+# constraints are read again on the routed estimate, as at global route.
+# Read once at loading, with ideal clocks, they left the top's gate 36 ps
+# below the global route stage's own figure for the same database.
 set limit -30.0
 estimate_parasitics -global_routing
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 set slack [worst_setup]
 puts [format "route: setup slack %.1f ps before detailed route, limit %.1f ps" $slack $limit]
 require [expr {$slack >= $limit || [info exists ::env(ROUTE_ANYWAY)]}] \
