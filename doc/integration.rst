@@ -341,8 +341,9 @@ copy of its input. The table gives each view and how it is built.
 ============
 
 The block is not signed off. The table gives the open items with their
-figures, from the whole runs of the layouts finished on commit e2e6fed. Each
-also stands in signoff/pending.
+figures, from the whole runs of the layouts finished on commit e2e6fed, and
+from the trial top and the release builds that followed. Those still open
+with the current flow stand in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -353,21 +354,28 @@ also stands in signoff/pending.
      - Run
    * - Output port buffer
      - ``scan_cfg_out`` is driven by the register port's last scan flop with
-       no buffer between. The ECO stage adds that buffer, and the block is
-       finished without the ECO, whose route stopped on a pin without access.
-     - Top whole run
+       no buffer between. The clock-tree stage now buffers every such port
+       (commit 7b46689), which a trial top confirms; the delivered layout
+       predates it.
+     - Top whole run; trial top (runs/closure.rst, section 7)
    * - Clock slew
      - 64.2 ps at TT on one of 2,653 clock pins
-       (``u_chinv.g_lane[0].u_lane.load_stage``), against 60 ps
-     - Top whole run
+       (``u_chinv.g_lane[0].u_lane.load_stage``), against 60 ps; 41.9 ps in
+       the trial top with the leaf-buffer stage
+     - Top whole run; trial top
+   * - Clock port skew
+     - 51.8 ps at SS here; 61.8 ps in the trial top, against 58.8 ps, on the
+       channel-inverse lane's weights (gated tree)
+     - Top whole run; trial top
    * - Hold across both levels
      - -0.8 ps at FF in mode ``func`` on one boundary path, from
        ``u_antenna1``'s readout to the top's ``bin_data_q[85]``. Every other
-       mode and corner passes.
+       mode and corner passes. The trial top passes every mode and corner
+       (+10.1 ps at FF).
      - ``make flat-timing`` on both levels' whole runs
    * - Release
-     - ``make signoff`` has not yet run as one command from a clean checkout.
-       The views of section 8 were built on these layouts by ``make views``
-       and pass ``make check-views`` (the hand-off SDC gives every signed-off
-       worst slack, 12 of 12, within 1 ps).
-     - runs/closure.rst, section 7
+     - ``make release`` from an empty build folder has not yet finished
+       (runs/release.rst). The views of section 8 were built on these
+       layouts by ``make views`` and pass ``make check-views`` (the hand-off
+       SDC gives every signed-off worst slack, 12 of 12, within 1 ps).
+     - runs/release.rst

@@ -232,18 +232,88 @@ registers around it, would make most of that latency common to both sides
 and give most of those 70 ps back to the boundary paths. Closure did not need
 it in this round, so it was not built.
 
-7 Not done
+7 The last three items of the top
+---------------------------------
+
+The top's whole run of section 5 left a port without a buffer and one clock
+pin at 64.2 ps, and flat timing missed hold by 0.8 ps. The ECO stage meant
+to mend them had stopped in routing, so each was moved to the stage where it
+arises, ahead of routing (commits 7b46689 and bf535c1):
+
+* Output ports. ``scan_cfg_out`` is joined to the last flop of the clk_cfg
+  chain after placement, with no wire long enough for the repairs to buffer.
+  The clock-tree stage now puts a BUFx2 on every switching output port that
+  is not driven by a buffer, before its repairs, and both repairing stages
+  look again afterwards (``buffer_output_ports`` in ``flow/common.tcl``).
+  It found ``scan_cfg_out`` and ``scan_out[3]``.
+* Clock slew. ``u_chinv.g_lane[0].u_lane.load_stage`` sat 31 um from its leaf
+  buffer, on a leaf of three registers and a dummy load, and its routed wire
+  held 17.1 fF against 7.1 fF estimated at placement: 38 ps at the near pins
+  and 64.2 ps at the far one at TT. A register more than 25 um from its leaf
+  buffer now gets a BUFx4 of its own beside it, driven from the same net as
+  the old leaf buffer, so it stays at a leaf's depth and the long wire ends
+  at a buffer's input. Seven registers were moved so (26 to 34 um).
+* Flat-timing hold. On ``bin_data_q[85]`` at FF the top's own run read
+  +13.5 ps through the partition's view and flat timing -0.8 ps: 14.3 ps
+  lost, because the view's clock-to-output arc keeps no pessimism to remove
+  along the partition's own clock path. The top's 522 registers behind
+  partition outputs now carry 30 ps of hold uncertainty in the repairs at
+  the tree and at global route (10 ps of the constraints and 20 more), which
+  covers the 14.3 ps with 5.7 ps to spare (``boundary_hold_uncertainty``).
+
+A trial rebuilt the top from its placement with these stages on the
+partition of section 1 (build folder of the earlier runs, ``make
+final-top`` with ``TOP`` set to a folder of its own), and was judged by a
+whole run of the sign-off command on a copy of the configuration that names
+that folder, and by flat timing:
+
+.. table:: Top, before and after the three fixes
+
+   ===========================  ======================  ======================
+   figure                       section 5 (e2e6fed)     trial (7b46689 flow)
+   ===========================  ======================  ======================
+   setup slack at global route  -1.6 ps                 +14.5 ps
+   setup slack, func, SS        +6.1 ps                 +15.2 ps
+   hold slack, func, FF         +7.7 ps                 +10.1 ps
+   output ports with no buffer  scan_cfg_out            none
+   clock slew at TT             64.2 ps                 41.9 ps
+   port skew, clk_core, SS      51.8 ps                 61.8 ps (limit 58.8)
+   flat timing, hold, func FF   -0.8 ps                 +10.1 ps
+   flat timing, setup, func SS  +24.7 ps                +26.1 ps
+   router violations            0                       0
+   verdict                      OPEN, 27 passed         FAIL, 28 passed
+   ===========================  ======================  ======================
+
+The trial failed on two items: the record (its cell area is 2.3% above the
+recorded figure, which a recorded run renews) and the port skew of clk_core
+at SS, 61.8 ps against 58.8 ps, on ``u_chinv.g_lane[0].u_lane.weights[65]``.
+The latest port registers are the channel-inverse lane's weights, on leaves 3
+to 5 of the lane's gated tree, about 30 ps behind the lane's other leaves at
+SS in the trial (flow timing on its extracted wires). They sit some 150 um
+from the lane's logic and are reached through a long branch that the tree
+builder buffered (a BUFx24 on a long wire, in both layouts) inside the gated
+tree, whose latency is balanced to
+the register tree only as a whole (ten delay buffers ahead of the clock
+gate). The weights' leaf buffer took 109.2 ps at SS in section 5's layout and
+117.8 ps in the trial, on a steep input slew, which moved the skew from
+51.8 ps to 61.8 ps; the new stages did not touch that branch. A fix belongs
+in the gated tree: balance its leaves among themselves, or split the weights
+onto a branch of their own.
+
+8 Not done
 ----------
 
-* The ECO stage on the new layout (route stopped on DRT-1231), with the top's
-  clock slew and the ``scan_cfg_out`` port buffer that depend on it.
-* ``make signoff`` as one command from a clean checkout: every stage ran
-  through ``make``, but as separate commands on the build folder of the
-  earlier runs, with stages that only the top's scripts changed marked up to
-  date by hand (``make -t``) where the partition's content did not change.
-* Release 1.0. The hand-off views were built on these layouts (``make
-  views``) and pass ``make check-views``: the merged GDS holds the partition
-  four times and nothing in the notch, the LEF reads back with the notch free
-  on every layer, the Liberty of each corner links, and the hand-off SDC in
-  a fresh ``sta`` gives all 12 signed-off worst slacks (two modes, three
-  corners, setup and hold) within 0.01 ps.
+* The ECO stage on the routed top (its route stopped on DRT-1231). The
+  repairs it was to make are now built before routing (section 7), so the
+  top is finished from its routed database.
+* The port skew of clk_core at SS on the lane's gated tree (61.8 ps against
+  58.8 ps in the trial of section 7).
+* ``make release`` from an empty build folder to the end: two attempts
+  stopped (runs/release.rst), the second at the top's detailed-route gate,
+  now fixed. Its partition read 54.2% utilization against the 54% target.
+* Release 1.0. The hand-off views were built on the layouts of section 5
+  (``make views``) and pass ``make check-views``: the merged GDS holds the
+  partition four times and nothing in the notch, the LEF reads back with the
+  notch free on every layer, the Liberty of each corner links, and the
+  hand-off SDC in a fresh ``sta`` gives all 12 signed-off worst slacks (two
+  modes, three corners, setup and hold) within 0.01 ps.

@@ -30,6 +30,10 @@ area with macros. Overflow and DRC count are empty until routing.
    fde_antenna  3c349ca     6_final        +34.0      0           +13.3      0         0      10,661
    fde_top      5139e46     5_grt          -1.6       -1.6        +7.1       0                92,590
    fde_top      e2e6fed     6_final        +6.1       0           +7.7       0         0      92,295
+   fde_top      7b46689     5_grt          +14.5      0           +8.4       0                92,658
+   fde_top      7b46689     6_final        +15.2      0           +10.1      0         0      92,658
+   fde_antenna  bf535c1     6_final        +50.7      0           +13.9      0         0      10,803
+   fde_top      bf535c1     5_grt          -3.1       -3.1        +18.9      0                92,665
    ===========  ==========  =============  =========  ==========  =========  ========  =====  ==========
 
 The 6_final rows are the whole sign-off runs of the routed partition (slack
@@ -42,7 +46,14 @@ the same build with the frozen outline on commit b4fe45c, which passed too
 placement. The top's area counts each partition as a macro of its full outline. Earlier
 runs on uncommitted RTL are described in ``placement.rst`` and have no row.
 
-The last three rows are the closure round (``closure.rst``): the partition's
+The 7b46689 rows are the trial top with the port-buffer, leaf and boundary
+hold stages, rebuilt from its placement on the partition of 3c349ca and
+judged by a whole run on a copy of the configuration that names its folder
+(``closure.rst``, section 7). The bf535c1 rows come from ``make release`` in
+a fresh clone (``release.rst``): the partition's recorded whole run, and the
+top at global route, where the build stopped at the detailed-route gate.
+
+The three rows before them are the closure round (``closure.rst``): the partition's
 recorded whole run, and the top at global route and in its recorded whole
 run, finished from its routed database. The fde_top rows are taken from the flow at global route and from the whole
 sign-off run on the final layout, where the top is timed through the
@@ -59,4 +70,6 @@ The records below explain the runs that decided something.
 - ``top_signoff.rst``: routing, ECO and whole runs of the top, and flat timing.
 - ``closure.rst``: the closure round of both levels: SRAM hold margin, the
   IR decomposition and the new grid and bump map, the partitions' clock-pin
-  buffers, the ECO stage left out, and both levels' whole runs.
+  buffers, the ECO stage left out, and both levels' whole runs; the last
+  three items of the top and their trial.
+- ``release.rst``: the release builds from an empty build folder.

@@ -1,0 +1,107 @@
+.. ============================================================================
+.. release.rst : release builds from an empty build folder
+.. ============================================================================
+
+Release builds
+==============
+
+Release 1.0 is to be built and judged by one command, ``make release``, in a
+fresh clone with no build folder: both levels from RTL to GDS, the whole
+sign-off command on each level with its figures written to
+``runs/signoff.csv`` (``--record``), the project's own checks and flat
+timing, and then ``signoff run --release`` on both levels, which compares the
+figures with that record. ``make views`` then builds the hand-off views in
+the same checkout. Release 1.0 has not been made: the attempts are recorded
+here.
+
+1 First attempt, commit 1ded423
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS='--release --record'`` in a fresh clone, started
+02:00 UTC. The partition's flow ran to GDS and views (setup +50.7 ps, hold
++13.9 ps in its final stage), and its sign-off run stopped at once::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The record and the release bars need two runs. ``make release`` (commit
+bf535c1) runs the recorded whole runs first and the release runs after them.
+
+2 Second attempt, commit bf535c1
+--------------------------------
+
+.. code-block:: sh
+
+   git clone <repository> luangwa && cd luangwa      # no build/
+   make release                                      # 03:11:47 to 05:06 UTC
+
+The build was stopped by the top's detailed-route stage, which refuses to
+route a database more than 30 ps short of setup::
+
+   route: setup slack -39.1 ps before detailed route, limit -30.0 ps
+   ERROR: setup misses by more than 30.0 ps at global route
+
+.. table:: Stages of the second attempt (UTC, end of each stage's log)
+
+   ================================  ===========  ==============================
+   stage                             ended        notes
+   ================================  ===========  ==============================
+   partition synthesis               03:13:35     start 03:11:47; 38,338 cells
+   partition placement               03:31:21     floorplan, grid, scan, place
+   partition clock tree              03:34:03
+   partition global route, repairs   03:48:05
+   partition detailed route          04:15:46     0 router violations
+   partition final, GDS, views       04:18:46
+   top placement                     04:32:16     on the partition's views
+   top clock tree                    04:35:39
+   top global route, repairs         04:48:01     setup -3.1 ps at its end
+   partition whole run (record)      04:35:12     SIGNOFF FAIL, 26 passed
+   top detailed route                04:48        stopped at its setup gate
+   release runs, both levels         05:06        FAIL (top: no layout)
+   ================================  ===========  ==============================
+
+Findings, each traced to its cause:
+
+* **Top, detailed-route gate.** The global-route stage read -3.1 ps at its
+  end, and the detailed-route stage -39.1 ps on the same database. The port
+  budgets of the constraints count from the registers' mean clock arrival;
+  the global-route stage reads the constraints again on the routed estimate,
+  while the detailed-route stage had read them once at loading, with ideal
+  clocks. Read again on the routed estimate, the same database gives
+  -4.8 ps (a session of the stage's own commands on the attempt's
+  ``5_grt.odb``). The gate now reads them again (commit aa748f8). The earlier
+  top layout had passed the gate at -27.6 ps for the same reason.
+* **Partition, clock slew.** The whole run failed one item:
+  ``u_pingpong.out_select[1]`` at 64.3 ps of clock slew at TT (limit 60 ps,
+  1 of 3,460 pins). The register was left on a trunk net of the register
+  tree, which then also took six SRAM clock buffers over 130 um. The step
+  that moves such registers to a leaf ran at the top only; it now runs at
+  both levels (commit aa748f8). The earlier partition layout had no such
+  register: synthesis from this checkout gives a netlist that differs from
+  the earlier build's in a few cells (38,338 cells either way), since the
+  partition's file list grew after that build, and the tree differs with it.
+* **Partition, utilization.** ``make checks-antenna`` read 54.2% of the core
+  (10,803 um² of 19,940 um²) against the 54% target, with scan shift,
+  four-state reset and Vt passing. The clock-tree stage's hold repair adds
+  5,469 buffers (+3.9% of area), most on scan paths, and global route 723
+  more; the first pass read 54.3% and the last layout 54.0%. Open.
+* The partition's release run gave the same verdict as its recorded run
+  (SIGNOFF FAIL on clocks, 27 passed, the record check passing), and the
+  top's failed for want of a layout.
+
+.. table:: Partition, recorded whole run of the second attempt
+
+   ===========================  ======================
+   figure                       value
+   ===========================  ======================
+   verdict                      FAIL, 26 passed (clocks)
+   setup slack, func, SS        +50.7 ps
+   hold slack, func, FF         +13.9 ps
+   hold slack, func, SS / TT    +44.3 / +27.7 ps
+   static IR drop               0.34%
+   power, workload at TT        72.6 mW
+   port skew, clk_core, SS      29.2 ps (limit 58.8)
+   clock slew at TT             64.3 ps (limit 60), 1 of 3,460 pins
+   placed cells                 47,268
+   utilization (own check)      54.2% (target 54%)
+   router violations, DRC       0, 0
+   ===========================  ======================

@@ -18,21 +18,31 @@ top-logic square, the top's own cells (blue) and the demapper's notch (grey).
 ## Status
 
 The RTL is frozen, and so are the outlines: 143.37 um for the partition and
-476.28 x 317.52 um for the top (doc/specification.rst, section 8.4). The
-partition passes the whole sign-off command (SIGNOFF PASS, 28 checks). The
-top is rebuilt on a new power grid and bump map and a clock tree that buffers
-each partition's clock pin, and its whole run reads SIGNOFF OPEN: 27 checks pass and two are open. It is
-**not signed off**: its ECO stage stopped in routing (DRT-1231), so the top
-is finished from its routed database, which leaves one output port without a
-buffer and one clock pin at 64.2 ps of slew against 60 ps, and flat timing
-misses hold by 0.8 ps at FF on one boundary path. Setup, hold, static IR
-drop, DRC, LVS and the levels check pass at the top. `make signoff` has not
-yet run as one command from a clean checkout, and release 1.0 is not made.
-The hand-off views are built on these layouts by `make views` and pass
-`make check-views`.
+476.28 x 317.52 um for the top (doc/specification.rst, section 8.4).
+**Neither level is signed off, and release 1.0 is not made.**
+
+- The last layouts of both levels built in the working build folder pass
+  every check but one each: the partition (layout of commit 8032d24) reads
+  SIGNOFF PASS, and the top (finished on commit e2e6fed) SIGNOFF OPEN with
+  one clock pin at 64.2 ps of slew and `scan_cfg_out` without a buffer, and
+  flat timing missed hold by 0.8 ps (runs/closure.rst, section 5).
+- The clock-tree stage now buffers unbuffered output ports, gives a register
+  far from its leaf buffer a leaf of its own, and repairs the top's registers
+  behind partition outputs with 30 ps of hold uncertainty. A trial top built
+  with these stages on the partition of commit 8032d24 passes all of those
+  items (clock slew 41.9 ps, every port buffered, flat timing hold +10.1 ps
+  at FF) and 28 checks, and fails the port skew of clk_core at SS (61.8 ps
+  against 58.8 ps) on the lane's gated tree (runs/closure.rst, section 7).
+- `make release` from an empty build folder (runs/release.rst) has run twice
+  without finishing: once stopped by the flags, once by the top's
+  detailed-route gate, whose setup figure was read on constraints loaded
+  with ideal clocks (fixed). Its partition, synthesized from that checkout,
+  failed one clock pin's slew (fixed in the tree stage) and reads 54.2%
+  utilization against the 54% target (open).
+
 The table gives the targets against the measured figures, each with the run
-that made it. `signoff/pending` lists every open item with its figure, and
-runs/closure.rst gives the causes and fixes of this round.
+that made it. `signoff/pending` lists the open items with their figures, and
+runs/closure.rst and runs/release.rst give the causes and fixes.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -44,7 +54,8 @@ runs/closure.rst gives the causes and fixes of this round.
 | partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/fde_antenna.toml --record` on the layout of commit 8032d24, rebuilt identically on 5139e46 (runs/closure.rst) |
 | partition setup / hold, every mode and corner | not negative | +34.0 ps at SS / +13.3 ps at FF | same run |
 | partition static IR drop | at most 0.5% | 0.34% on each rail | same run |
-| partition utilization (routed) | at most 54% | 54.0% | `make checks-antenna` on that layout |
+| partition utilization (routed) | 54% | 54.0%; 54.2% in the release build (open) | `make checks-antenna` on that layout; `make release` on commit bf535c1 (runs/release.rst) |
+| partition clock slew at TT | at most 60 ps | 22.6 ps; 64.3 ps on one pin in the release build (tree stage fixed since, commit aa748f8) | partition whole run; recorded run of `make release` on commit bf535c1 |
 | partition Vt | no SLVT, RVT at least 30% | no SLVT, RVT 93.6% | same |
 | partition scan shift, four-state reset | pass | 8 of 8 chains; 6 of 6 outputs known after reset | same |
 | top, whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed, clocks and electrical open (pending) | `signoff run signoff/fde_top.toml --record` on the layout finished on commit e2e6fed (runs/closure.rst) |
@@ -53,14 +64,15 @@ runs/closure.rst gives the causes and fixes of this round.
 | top static IR drop | at most 2.0% | VDD 1.34%, VSS 1.61% (at the partitions' M6 pins) | same run |
 | top global route | no overflow | 0 on every layer | `make final-top`, commit 5139e46 |
 | top DRC, LVS, routing | clean | 0 judged drc markers, LVS clean by tracing, 0 router violations, levels pass | same whole run |
-| top output ports buffered | every switching port | all but `scan_cfg_out` | same run |
-| top clock slew at TT | at most 60 ps | 64.2 ps on one of 2,653 pins | same run |
+| top output ports buffered | every switching port | all but `scan_cfg_out`; all in the trial | same run; trial top (flow of commit 7b46689, whole run on a copy of the configuration naming its folder, runs/closure.rst section 7) |
+| top clock slew at TT | at most 60 ps | 64.2 ps on one of 2,653 pins; 41.9 ps in the trial | same runs |
+| top port skew of clk_core at SS | at most 58.8 ps | 51.8 ps; 61.8 ps in the trial (open) | same runs |
 | plain channels between partitions, notch channel | at most 12 um; 12 um | 11.96 and 11.99 um; 12.04 um to the notch | `make checks-top` on that layout |
 | top Vt | no SLVT, RVT at least 30% | no SLVT, RVT 95.9% | same |
 | scan shift through both levels | every chain | 9 of 9 (8 of 2,049 to 2,053 flops, and the clk_cfg chain of 75) | same |
 | four-state reset, top | no control output unknown | 7 of 7 known | same |
 | IR budget across levels | top cells within 2.0%, sum within 2.5% | top cells 0.40% and 0.81%, sums with the partition's 0.34% 0.74% and 1.15% | `scripts/ir_levels.py` in `make checks-top` |
-| flat timing, both levels | not negative | setup +24.7 ps at SS; hold +11.7 ps at SS, -0.8 ps at FF on one boundary path (u_antenna1 to bin_data_q[85]); shift passes; hold inside each partition +14.7 ps at FF | `make flat-timing` on both levels' whole runs |
+| flat timing, both levels | not negative | setup +24.7 ps at SS; hold +11.7 ps at SS, -0.8 ps at FF on one boundary path (u_antenna1 to bin_data_q[85]); shift passes; hold inside each partition +14.7 ps at FF; trial top: every mode and corner passes, hold +10.1 ps at FF | `make flat-timing` on both levels' whole runs; the trial's by `scripts/flat_timing.tcl` on its run |
 | power, workload at TT | reported | 323.6 mW (each partition at its own 72.6 mW) | top's whole run |
 
 ## Using the repository
@@ -74,8 +86,9 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `.ci/run` | the test command: runs `make ci` |
 | `make ci` | function checks of both levels with mutants, the partition's flow through placement with its setup, macro and supply checks, early sign-off of both levels, and the floorplan and scan target check |
 | `make place-antenna`, `make place-top` | synthesis, floorplan, power grid, scan-flop swap and placement of a level, a database per stage under `build/` |
-| `make final-antenna`, `make final-top` | the same through clock tree, global and detailed routing, fill, extraction and GDS; `TOP_ECO=1` adds the top's ECO stage on its routed database (open: its route stops on a pin without access) |
+| `make final-antenna`, `make final-top` | the same through clock tree, global and detailed routing, fill, extraction and GDS; `TOP_ECO=1` adds the top's ECO stage on its routed database (open: its route stopped on a pin without access; the port buffers, clock leaves and boundary hold margin it was to mend are now built before routing) |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off command on each, and the project's own checks: scan shift, four-state reset, Vt report and floorplan targets on the final databases (`checks-antenna`, `checks-top`), and flat timing across both levels in every mode and corner (`flat-timing`) |
+| `make release` | the release build: `make -k -j 2 signoff SIGNOFF_FLAGS=--record` (both levels' whole runs written to `runs/signoff.csv`), then `signoff run --release` on both levels, which compares the figures with that record; from an empty build folder about three hours (runs/release.rst) |
 | `make` or `make views` | the hand-off views in `build/handoff/` from the final databases and both levels' sign-off runs: merged GDS, LEF abstract that follows the L, Liberty per corner, netlists (one hierarchical), SPEF per corner and instance, plain SDC by mode and corner, Vt reports (doc/integration.rst, section 8) |
 | `make check-views`, `make check-views-faults` | checks of the hand-off views (GDS, LEF read back into OpenROAD, Liberty, slack of the hand-off SDC in a fresh `sta` within 1 ps of sign-off), and each check's failure on a damaged input |
 | `make check-bump-sources` | the IR analysis's bump feed points in `signoff/fde_top.toml` against those that `scripts/bump_sources.tcl` writes from the top's grid |
