@@ -105,3 +105,56 @@ Findings, each traced to its cause:
    utilization (own check)      54.2% (target 54%)
    router violations, DRC       0, 0
    ===========================  ======================
+
+3 Third attempt, commit aa748f8
+-------------------------------
+
+.. code-block:: sh
+
+   git clone <repository> luangwa && cd luangwa      # no build/
+   make release                                      # from 05:09:54 UTC
+
+The commit adds the tree stage's trunk-register move at both levels and the
+detailed-route gate on constraints read again (section 2).
+
+.. table:: Stages of the third attempt (UTC, end of each stage's log)
+
+   ================================  ===========  ==============================
+   stage                             ended        notes
+   ================================  ===========  ==============================
+   partition synthesis               05:11:43     38,338 cells, as in section 2
+   partition placement               05:31:05
+   partition clock tree              05:33:30     2 registers moved to leaves
+   partition global route, repairs   05:47:22     setup +28.0 ps at its end
+   partition detailed route          06:13:37     gate +21.1 ps; 0 violations
+   partition final, GDS, views       06:15:58
+   partition whole run (record)      06:31:24     SIGNOFF PASS, 27 checks
+   top placement                     06:28:05     on the partition's views
+   top clock tree                    06:31:22     9 registers on own leaves
+   top global route, repairs         06:46        setup +5.7 ps at its end
+   top detailed route                started      gate +3.7 ps
+   ================================  ===========  ==============================
+
+.. table:: Partition, recorded whole run of the third attempt
+
+   ===========================  ======================
+   figure                       value
+   ===========================  ======================
+   verdict                      SIGNOFF PASS, 27 checks
+   setup slack, func, SS        +2.1 ps
+   hold slack, func, FF         +14.3 ps
+   hold slack, func, SS / TT    +36.5 / +24.0 ps
+   static IR drop, VDD / VSS    0.34% / 0.34% (limit 0.5%)
+   power, workload at TT        72.6 mW
+   port skew, clk_core, SS      30.7 ps (limit 58.8)
+   clock slew at TT             22.5 ps (limit 60)
+   placed cells                 46,874
+   router violations, DRC       0, 0
+   scan shift, four-state       8 of 8 chains; 6 of 6 outputs known
+   Vt                           no SLVT, RVT 93.4%
+   utilization (own check)      54.02% of 19,940 um² (target 54%): FAIL
+   ===========================  ======================
+
+The partition passes the whole command. Its own floorplan check fails on
+utilization by 0.02% of the core, about 5 um² of 10,773 um²; the item stays
+open in signoff/pending.
