@@ -33,12 +33,12 @@ The RTL is frozen, and so are the outlines: 143.37 um for the partition and
   items (clock slew 41.9 ps, every port buffered, flat timing hold +10.1 ps
   at FF) and 28 checks, and fails the port skew of clk_core at SS (61.8 ps
   against 58.8 ps) on the lane's gated tree (runs/closure.rst, section 7).
-- `make release` from an empty build folder (runs/release.rst) has run twice
-  without finishing: once stopped by the flags, once by the top's
-  detailed-route gate, whose setup figure was read on constraints loaded
-  with ideal clocks (fixed). Its partition, synthesized from that checkout,
-  failed one clock pin's slew (fixed in the tree stage) and reads 54.2%
-  utilization against the 54% target (open).
+- `make release` from an empty build folder (runs/release.rst): the first
+  two attempts stopped (the flags; the top's detailed-route gate, whose setup
+  figure was read on constraints loaded with ideal clocks, fixed). In the
+  third, on commit aa748f8, the partition passes the whole command (SIGNOFF
+  PASS, 27 checks, setup +2.1 ps at SS, hold +14.3 ps at FF) and misses its
+  54% utilization target by 0.02% of the core (54.02%).
 
 The table gives the targets against the measured figures, each with the run
 that made it. `signoff/pending` lists the open items with their figures, and
