@@ -340,10 +340,12 @@ copy of its input. The table gives each view and how it is built.
 9 Open items
 ============
 
-The block is not signed off. The table gives the open items with their
-figures, from the whole runs of the layouts finished on commit e2e6fed, and
-from the trial top and the release builds that followed. Those still open
-with the current flow stand in signoff/pending.
+The block is not signed off. The figures in sections 1 to 8 are those of the
+layouts finished on commit e2e6fed. The release build of commit aa748f8
+(runs/release.rst, section 3) rebuilt both levels from an empty build
+folder with the tree stages of commits 7b46689 and aa748f8; the table gives
+its open items and the items that changed. Those still open stand in
+signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -352,30 +354,23 @@ with the current flow stand in signoff/pending.
    * - Item
      - Figure
      - Run
-   * - Output port buffer
-     - ``scan_cfg_out`` is driven by the register port's last scan flop with
-       no buffer between. The clock-tree stage now buffers every such port
-       (commit 7b46689), which a trial top confirms; the delivered layout
-       predates it.
-     - Top whole run; trial top (runs/closure.rst, section 7)
    * - Clock slew
-     - 64.2 ps at TT on one of 2,653 clock pins
-       (``u_chinv.g_lane[0].u_lane.load_stage``), against 60 ps; 41.9 ps in
-       the trial top with the leaf-buffer stage
-     - Top whole run; trial top
-   * - Clock port skew
-     - 51.8 ps at SS here; 61.8 ps in the trial top, against 58.8 ps, on the
-       channel-inverse lane's weights (gated tree)
-     - Top whole run; trial top
+     - 71.3 ps at TT on 3 of 2,653 clock pins (``u_combiner.write_word[102]``,
+       ``[110]``, ``[119]``), against 60 ps; 64.2 ps on one pin in the
+       layout of commit e2e6fed
+     - Release build, top's recorded whole run
+   * - Partition utilization
+     - 54.02% of the core against the 54% target
+     - Release build, ``make checks-antenna``
+   * - Output port buffer
+     - Every switching output has a buffer in the release build
+       (``scan_cfg_out`` had none in the layout of commit e2e6fed).
+     - Release build, top's run
    * - Hold across both levels
-     - -0.8 ps at FF in mode ``func`` on one boundary path, from
-       ``u_antenna1``'s readout to the top's ``bin_data_q[85]``. Every other
-       mode and corner passes. The trial top passes every mode and corner
-       (+10.1 ps at FF).
-     - ``make flat-timing`` on both levels' whole runs
+     - Flat timing passes in every mode and corner: hold +8.2 ps at FF and
+       +18.4 ps at SS in mode ``func``, setup +2.1 ps at SS (-0.8 ps of hold
+       at FF in the layout of commit e2e6fed).
+     - ``make flat-timing`` in the release build
    * - Release
-     - ``make release`` from an empty build folder has not yet finished
-       (runs/release.rst). The views of section 8 were built on these
-       layouts by ``make views`` and pass ``make check-views`` (the hand-off
-       SDC gives every signed-off worst slack, 12 of 12, within 1 ps).
+     - Release 1.0 is not made: the top's whole run fails on clock slew.
      - runs/release.rst

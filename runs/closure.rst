@@ -303,17 +303,15 @@ onto a branch of their own.
 8 Not done
 ----------
 
+* The top's clock slew at TT: the release build of commit aa748f8 reads
+  71.3 ps on three registers 24 to 26 um from their leaf buffer
+  (runs/release.rst, section 3), after the leaf rule of section 7 took
+  ``load_stage``'s 64.2 ps away. Three attempts so far: leaves of at most 16
+  sinks within 40 um (section 3), registers moved off trunk nets at both
+  levels, and a leaf of its own from 25 um (section 7). The next step is a
+  rule that reads the leaf's far-end slew rather than a distance.
+* The partition's utilization: 54.02% against the 54% target in the release
+  build.
 * The ECO stage on the routed top (its route stopped on DRT-1231). The
-  repairs it was to make are now built before routing (section 7), so the
-  top is finished from its routed database.
-* The port skew of clk_core at SS on the lane's gated tree (61.8 ps against
-  58.8 ps in the trial of section 7).
-* ``make release`` from an empty build folder to the end: two attempts
-  stopped (runs/release.rst), the second at the top's detailed-route gate,
-  now fixed. Its partition read 54.2% utilization against the 54% target.
-* Release 1.0. The hand-off views were built on the layouts of section 5
-  (``make views``) and pass ``make check-views``: the merged GDS holds the
-  partition four times and nothing in the notch, the LEF reads back with the
-  notch free on every layer, the Liberty of each corner links, and the
-  hand-off SDC in a fresh ``sta`` gives all 12 signed-off worst slacks (two
-  modes, three corners, setup and hold) within 0.01 ps.
+  repairs it was to make are built before routing now (section 7).
+* Release 1.0 (runs/release.rst).

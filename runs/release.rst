@@ -113,6 +113,7 @@ Findings, each traced to its cause:
 
    git clone <repository> luangwa && cd luangwa      # no build/
    make release                                      # from 05:09:54 UTC
+   make views check-views                            # after the top's run
 
 The commit adds the tree stage's trunk-register move at both levels and the
 detailed-route gate on constraints read again (section 2).
@@ -131,8 +132,11 @@ detailed-route gate on constraints read again (section 2).
    partition whole run (record)      06:31:24     SIGNOFF PASS, 27 checks
    top placement                     06:28:05     on the partition's views
    top clock tree                    06:31:22     9 registers on own leaves
-   top global route, repairs         06:46        setup +5.7 ps at its end
-   top detailed route                started      gate +3.7 ps
+   top global route, repairs         06:47:26     setup +5.7 ps at its end
+   top detailed route                07:14:25     gate +3.7 ps; 0 violations
+   top final and GDS                 07:15:43
+   top whole run (record)            07:44:03     SIGNOFF FAIL, 27 passed
+   flat timing, six runs             07:58        every mode and corner passes
    ================================  ===========  ==============================
 
 .. table:: Partition, recorded whole run of the third attempt
@@ -158,3 +162,60 @@ detailed-route gate on constraints read again (section 2).
 The partition passes the whole command. Its own floorplan check fails on
 utilization by 0.02% of the core, about 5 um² of 10,773 um²; the item stays
 open in signoff/pending.
+
+.. table:: Top, recorded whole run of the third attempt
+
+   ===========================  ======================
+   figure                       value
+   ===========================  ======================
+   verdict                      SIGNOFF FAIL, 27 passed (clocks)
+   setup slack, func, SS        +12.0 ps
+   hold slack, func, SS/TT/FF   +24.6 / +16.0 / +8.2 ps
+   static IR drop, VDD / VSS    1.34% / 1.61% (limit 2.0%)
+   power, workload at TT        323.8 mW
+   port skew, clk_core, SS/FF   33.9 / 30.3 ps (limit 58.8)
+   clock slew at TT             71.3 ps (limit 60), 3 of 2,653 pins
+   output ports with a buffer   all (scan_cfg_out buffered at the tree)
+   clock arrival, clk_core      653 ps at SS, 347 ps at FF (port mean)
+   placed cells                 23,586
+   router violations, DRC, LVS  0, 0, pass
+   levels (partition's run)     pass
+   ===========================  ======================
+
+The three clock pins over the limit are ``u_combiner.write_word[102]``,
+``[110]`` and ``[119]``, on a leaf of fifteen registers and a dummy load
+(BUFx8 at 222.6, 86.4 um); the three stand 24 to 26 um east of the buffer,
+the rest within 10 um. That is the case of ``load_stage`` in the earlier
+layout (runs/closure.rst, section 7): a few registers at the far end of a
+leaf whose routed wire is longer than the placement estimate. The tree stage
+gives a register a leaf of its own from 25 um, measured before legalization;
+these three stood just inside it. The port skew, which the trial top failed
+at 61.8 ps, reads 33.9 ps on this tree.
+
+Flat timing of both levels (``make flat-timing``, on the netlists and SPEF
+of both recorded runs) passes in every mode and corner:
+
+.. table:: Flat timing, release build of commit aa748f8
+
+   ======  ======  ============  ===========
+   mode    corner  setup WNS     hold WNS
+   ======  ======  ============  ===========
+   func    SS      +2.1 ps       +18.4 ps
+   func    TT      +160.3 ps     +16.0 ps
+   func    FF      +213.7 ps     +8.2 ps
+   shift   SS      +341.6 ps     +15.0 ps
+   shift   TT      +615.5 ps     +16.3 ps
+   shift   FF      +763.1 ps     +8.2 ps
+   ======  ======  ============  ===========
+
+``make views check-views`` in the same checkout, after the top's run, built
+every hand-off view in ``build/handoff/`` (merged GDS, LEF, Liberty per
+corner, netlists with one hierarchical, SPEF per corner and instance, plain
+SDC by mode and corner, Vt tables) and passed its checks: the GDS holds the
+partition four times and nothing in the notch, the LEF reads back with the
+outline, notch and obstructions, the Liberty of each corner has its 378
+pins, and the hand-off SDC in a fresh ``sta`` gives all 12 signed-off worst
+slacks within 0.01 ps.
+
+Run in a clone with no ``../shared``, the lock check reads N/A in every run
+of this build; ``signoff lock`` in the working checkout passes.

@@ -34,6 +34,9 @@ area with macros. Overflow and DRC count are empty until routing.
    fde_top      7b46689     6_final        +15.2      0           +10.1      0         0      92,658
    fde_antenna  bf535c1     6_final        +50.7      0           +13.9      0         0      10,803
    fde_top      bf535c1     5_grt          -3.1       -3.1        +18.9      0                92,665
+   fde_antenna  aa748f8     6_final        +2.1       0           +14.3      0         0      10,773
+   fde_top      aa748f8     5_grt          +5.7       0           +11.6      0                92,667
+   fde_top      aa748f8     6_final        +12.0      0           +8.2       0         0      92,667
    ===========  ==========  =============  =========  ==========  =========  ========  =====  ==========
 
 The 6_final rows are the whole sign-off runs of the routed partition (slack
@@ -52,6 +55,8 @@ judged by a whole run on a copy of the configuration that names its folder
 (``closure.rst``, section 7). The bf535c1 rows come from ``make release`` in
 a fresh clone (``release.rst``): the partition's recorded whole run, and the
 top at global route, where the build stopped at the detailed-route gate.
+The aa748f8 rows are the third release build: both levels' recorded whole
+runs and the top at global route.
 
 The three rows before them are the closure round (``closure.rst``): the partition's
 recorded whole run, and the top at global route and in its recorded whole

@@ -11,69 +11,62 @@ the four partitions in an L-shaped outline. The design has 53 SRAM macros.
 
 ![fde_top after routing](runs/fde_top_routed.png)
 
-The routed top (`make final-top`, finished on commit e2e6fed): the four
-partitions (orange squares), the five estimate and staging macros in the
-top-logic square, the top's own cells (blue) and the demapper's notch (grey).
+The routed top of the release build of commit aa748f8 (`make release` from
+an empty build folder, runs/release.rst section 3): the four partitions
+(orange squares), the five estimate and staging macros in the top-logic
+square, the top's own cells (blue) and the demapper's notch (grey).
 
 ## Status
 
 The RTL is frozen, and so are the outlines: 143.37 um for the partition and
 476.28 x 317.52 um for the top (doc/specification.rst, section 8.4).
-**Neither level is signed off, and release 1.0 is not made.**
+**Release 1.0 is not made, and the top is not signed off.**
 
-- The last layouts of both levels built in the working build folder pass
-  every check but one each: the partition (layout of commit 8032d24) reads
-  SIGNOFF PASS, and the top (finished on commit e2e6fed) SIGNOFF OPEN with
-  one clock pin at 64.2 ps of slew and `scan_cfg_out` without a buffer, and
-  flat timing missed hold by 0.8 ps (runs/closure.rst, section 5).
-- The clock-tree stage now buffers unbuffered output ports, gives a register
-  far from its leaf buffer a leaf of its own, and repairs the top's registers
-  behind partition outputs with 30 ps of hold uncertainty. A trial top built
-  with these stages on the partition of commit 8032d24 passes all of those
-  items (clock slew 41.9 ps, every port buffered, flat timing hold +10.1 ps
-  at FF) and 28 checks, and fails the port skew of clk_core at SS (61.8 ps
-  against 58.8 ps) on the lane's gated tree (runs/closure.rst, section 7).
-- `make release` from an empty build folder (runs/release.rst): the first
-  two attempts stopped (the flags; the top's detailed-route gate, whose setup
-  figure was read on constraints loaded with ideal clocks, fixed). In the
-  third, on commit aa748f8, the partition passes the whole command (SIGNOFF
-  PASS, 27 checks, setup +2.1 ps at SS, hold +14.3 ps at FF) and misses its
-  54% utilization target by 0.02% of the core (54.02%).
+The release build, `make release` in a fresh clone of commit aa748f8 with no
+build folder (runs/release.rst, section 3), built both levels from RTL to
+GDS and judged each by the whole sign-off command with its figures recorded:
 
-The table gives the targets against the measured figures, each with the run
-that made it. `signoff/pending` lists the open items with their figures, and
-runs/closure.rst and runs/release.rst give the causes and fixes.
+- `fde_antenna`: **SIGNOFF PASS**, 27 checks. Its own floorplan check misses
+  the 54% utilization target by 0.02% of the core (54.02%).
+- `fde_top`: **SIGNOFF FAIL**, 27 checks passed, one failed: clock slew at TT
+  reads 71.3 ps on 3 of 2,653 clock pins (`u_combiner.write_word[102]` and
+  two neighbours, 24 to 26 um from their leaf buffer, just inside the 25 um
+  at which the tree stage gives a register a leaf of its own), limit 60 ps.
+  Setup, hold, IR drop, DRC, LVS, port buffers, port skew and the levels
+  check pass.
+- The release runs (`signoff run --release`) on both levels had not ended
+  when this status was written (runs/release.rst).
+
+The items still open stand in `signoff/pending` with their figures;
+runs/closure.rst and runs/release.rst give their causes and the fixes so far.
+Every figure below comes from the release build unless the run column says
+otherwise.
 
 | target | required | measured | run |
 |---|---|---|---|
-| OFDM symbol period at 1,024 points | at most 1,335 cycles | 1,335 | whole `signoff run` of each level, commit 3c349ca and later |
+| OFDM symbol period at 1,024 points | at most 1,335 cycles | 1,335 | whole `signoff run --record` of each level in the release build, commit aa748f8 |
 | single-carrier block period at 1,024 points | at most 1,670 cycles | 1,668.8 | same runs |
 | bench runs passing, top and partition | all | 16 of 16 at the top, 15 of 15 for the partition (tested in place) | same runs |
 | coverage of the bench | 90% of lines and branches | top 98.8% and 96.9%, partition 97.9% and 95.2% | same runs, and in CI |
 | mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 20 of 20, partition 28 of 30 and 18 of 20 | same runs |
-| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/fde_antenna.toml --record` on the layout of commit 8032d24, rebuilt identically on 5139e46 (runs/closure.rst) |
-| partition setup / hold, every mode and corner | not negative | +34.0 ps at SS / +13.3 ps at FF | same run |
+| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | partition's recorded run |
+| partition setup / hold, every mode and corner | not negative | +2.1 ps at SS / +14.3 ps at FF | same run |
 | partition static IR drop | at most 0.5% | 0.34% on each rail | same run |
-| partition utilization (routed) | 54% | 54.0%; 54.2% in the release build (open) | `make checks-antenna` on that layout; `make release` on commit bf535c1 (runs/release.rst) |
-| partition clock slew at TT | at most 60 ps | 22.6 ps; 64.3 ps on one pin in the release build (tree stage fixed since, commit aa748f8) | partition whole run; recorded run of `make release` on commit bf535c1 |
-| partition Vt | no SLVT, RVT at least 30% | no SLVT, RVT 93.6% | same |
+| partition clock slew at TT | at most 60 ps | 22.5 ps | same run |
+| partition utilization (routed) | 54% | 54.02% (open) | `make checks-antenna` in the release build |
+| partition Vt | no SLVT, RVT at least 30% | no SLVT, RVT 93.4% | same |
 | partition scan shift, four-state reset | pass | 8 of 8 chains; 6 of 6 outputs known after reset | same |
-| top, whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed, clocks and electrical open (pending) | `signoff run signoff/fde_top.toml --record` on the layout finished on commit e2e6fed (runs/closure.rst) |
-| top setup, every mode and corner | not negative | +6.1 ps at SS | same run |
-| top hold, every mode and corner | not negative | +7.7 ps at FF, +26.6 ps at SS | same run |
+| top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, clocks failed | top's recorded run |
+| top setup, every mode and corner | not negative | +12.0 ps at SS | same run |
+| top hold, every mode and corner | not negative | +8.2 ps at FF, +24.6 ps at SS, +16.0 ps at TT | same run |
 | top static IR drop | at most 2.0% | VDD 1.34%, VSS 1.61% (at the partitions' M6 pins) | same run |
-| top global route | no overflow | 0 on every layer | `make final-top`, commit 5139e46 |
-| top DRC, LVS, routing | clean | 0 judged drc markers, LVS clean by tracing, 0 router violations, levels pass | same whole run |
-| top output ports buffered | every switching port | all but `scan_cfg_out`; all in the trial | same run; trial top (flow of commit 7b46689, whole run on a copy of the configuration naming its folder, runs/closure.rst section 7) |
-| top clock slew at TT | at most 60 ps | 64.2 ps on one of 2,653 pins; 41.9 ps in the trial | same runs |
-| top port skew of clk_core at SS | at most 58.8 ps | 51.8 ps; 61.8 ps in the trial (open) | same runs |
-| plain channels between partitions, notch channel | at most 12 um; 12 um | 11.96 and 11.99 um; 12.04 um to the notch | `make checks-top` on that layout |
-| top Vt | no SLVT, RVT at least 30% | no SLVT, RVT 95.9% | same |
-| scan shift through both levels | every chain | 9 of 9 (8 of 2,049 to 2,053 flops, and the clk_cfg chain of 75) | same |
-| four-state reset, top | no control output unknown | 7 of 7 known | same |
-| IR budget across levels | top cells within 2.0%, sum within 2.5% | top cells 0.40% and 0.81%, sums with the partition's 0.34% 0.74% and 1.15% | `scripts/ir_levels.py` in `make checks-top` |
-| flat timing, both levels | not negative | setup +24.7 ps at SS; hold +11.7 ps at SS, -0.8 ps at FF on one boundary path (u_antenna1 to bin_data_q[85]); shift passes; hold inside each partition +14.7 ps at FF; trial top: every mode and corner passes, hold +10.1 ps at FF | `make flat-timing` on both levels' whole runs; the trial's by `scripts/flat_timing.tcl` on its run |
-| power, workload at TT | reported | 323.6 mW (each partition at its own 72.6 mW) | top's whole run |
+| top clock slew at TT | at most 60 ps | 71.3 ps on 3 of 2,653 pins (open) | same run |
+| top port skew of clk_core at SS | at most 58.8 ps | 33.9 ps | same run |
+| top output ports buffered | every switching port | all | same run |
+| top DRC, LVS, routing | clean | 0 judged drc markers, LVS clean by tracing, 0 router violations, levels pass | same run |
+| top global route | no overflow | 0 on every layer; setup +5.7 ps at its end | `make release`, top global-route stage |
+| flat timing, both levels | not negative | every mode and corner passes: func setup +2.1 ps at SS, hold +8.2 ps at FF and +18.4 ps at SS; shift hold +8.2 ps at FF | `make flat-timing` in the release build, on both levels' recorded runs |
+| power, workload at TT | reported | 323.8 mW (each partition at its own 72.6 mW) | top's recorded run |
 
 ## Using the repository
 
