@@ -136,7 +136,7 @@ detailed-route gate on constraints read again (section 2).
    top detailed route                07:14:25     gate +3.7 ps; 0 violations
    top final and GDS                 07:15:43
    top whole run (record)            07:44:03     SIGNOFF FAIL, 27 passed
-   flat timing, six runs             07:58        every mode and corner passes
+   flat timing, six runs             07:53:27     every mode and corner passes
    ================================  ===========  ==============================
 
 .. table:: Partition, recorded whole run of the third attempt

@@ -66,6 +66,12 @@ otherwise.
 | top DRC, LVS, routing | clean | 0 judged drc markers, LVS clean by tracing, 0 router violations, levels pass | same run |
 | top global route | no overflow | 0 on every layer; setup +5.7 ps at its end | `make release`, top global-route stage |
 | flat timing, both levels | not negative | every mode and corner passes: func setup +2.1 ps at SS, hold +8.2 ps at FF and +18.4 ps at SS; shift hold +8.2 ps at FF | `make flat-timing` in the release build, on both levels' recorded runs |
+| plain channels between partitions, notch channel | at most 12 um; 12 um | 11.96 and 11.99 um; 12.04 um to the notch | `make checks-top` in the release build |
+| top Vt | no SLVT, RVT at least 30% | no SLVT, RVT 95.0% | same |
+| scan shift through both levels | every chain | 9 of 9: 8 chains of 2,049 to 2,053 flops (321 at the top, one chain of each partition), and the clk_cfg chain of 75 | same |
+| four-state reset, top | no control output unknown | 7 of 7 known | same |
+| IR budget across levels | top cells within 2.0%, sum within 2.5% | top cells 0.40% and 0.81%, sums with the partition's 0.34% 0.74% and 1.15% | `scripts/ir_levels.py` in `make checks-top` |
+| hand-off views | built and checked | every view of doc/integration.rst section 8; GDS, LEF, Liberty checks pass; hand-off SDC gives 12 of 12 signed-off worst slacks within 0.01 ps | `make views check-views` in the release build's checkout |
 | power, workload at TT | reported | 323.8 mW (each partition at its own 72.6 mW) | top's recorded run |
 
 ## Using the repository
