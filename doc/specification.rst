@@ -554,20 +554,20 @@ clock pin is driven by a chain of BUFx12 beside it, as long as brings the
 top's boundary registers and the partition's port registers closest at SS
 and FF together. The table gives the insertion delay and its spread over the
 ``clk_core`` registers and SRAMs of each level, from flat timing of the
-layouts of commit e2e6fed (``make flat-timing``, mode ``func``). The
-partition's figures count from its own clock pin, and the clock pin's
-arrival is that of the top's tree.
+release build of commit aa748f8 (``make release``, flat timing in mode
+``func``; runs/release.rst). The partition's figures count from its own
+clock pin, and the clock pin's arrival is that of the top's tree.
 
 =======================  ===============  ===============
 Figure                   SS               FF
 =======================  ===============  ===============
-Top, insertion           738 ps mean,     394 ps mean,
-                         703 to 797 ps    362 to 435 ps
-Top, spread              95 ps            73 ps
-Partition, insertion     352 ps mean,     191 ps mean,
-                         334 to 430 ps    179 to 245 ps
-Partition, spread        97 ps            67 ps
-Partition clock pins     333 to 414 ps    187 to 238 ps
+Top, insertion           696 ps mean,     369 ps mean,
+                         666 to 768 ps    344 to 422 ps
+Top, spread              103 ps           78 ps
+Partition, insertion     346 ps mean,     189 ps mean,
+                         308 to 415 ps    167 to 232 ps
+Partition, spread        106 ps           65 ps
+Partition clock pins     303 to 382 ps    170 to 211 ps
 =======================  ===============  ===============
 
 The spreads include the SRAM clock pins, which arrive up to 90 ps after the
