@@ -112,7 +112,7 @@ Findings, each traced to its cause:
 .. code-block:: sh
 
    git clone <repository> luangwa && cd luangwa      # no build/
-   make release                                      # from 05:09:54 UTC
+   make release                                      # 05:09:54 to 08:39:04 UTC
    make views check-views                            # after the top's run
 
 The commit adds the tree stage's trunk-register move at both levels and the
@@ -137,6 +137,8 @@ detailed-route gate on constraints read again (section 2).
    top final and GDS                 07:15:43
    top whole run (record)            07:44:03     SIGNOFF FAIL, 27 passed
    flat timing, six runs             07:53:27     every mode and corner passes
+   project checks of the top         08:04        all pass
+   release runs, both levels         08:39:04     partition PASS, top FAIL
    ================================  ===========  ==============================
 
 .. table:: Partition, recorded whole run of the third attempt
@@ -219,3 +221,12 @@ slacks within 0.01 ps.
 
 Run in a clone with no ``../shared``, the lock check reads N/A in every run
 of this build; ``signoff lock`` in the working checkout passes.
+
+The release runs that end ``make release`` gave SIGNOFF PASS for
+``fde_antenna`` (28 checks, its figures matching the record) and SIGNOFF
+FAIL for ``fde_top`` (28 passed, failed: clocks), on the same clock slew as
+its recorded run. The inner ``make -k signoff`` exited with status 2 (the
+top's recorded run and ``checks-antenna`` failed; every other target was
+made), and ``make release`` with status 1, after 209 minutes. Release 1.0 is not made: the top's clock slew at TT is the one item that
+stops it, with the partition's utilization, a project check, 0.02% over its
+target.

@@ -34,8 +34,8 @@ GDS and judged each by the whole sign-off command with its figures recorded:
   at which the tree stage gives a register a leaf of its own), limit 60 ps.
   Setup, hold, IR drop, DRC, LVS, port buffers, port skew and the levels
   check pass.
-- The release runs (`signoff run --release`) on both levels had not ended
-  when this status was written (runs/release.rst).
+- The release runs (`signoff run --release`) that end `make release`:
+  partition SIGNOFF PASS (28 checks, the record compared); top SIGNOFF FAIL (28 passed, failed: clocks). The top's clock slew is the one item that stops release 1.0.
 
 The items still open stand in `signoff/pending` with their figures;
 runs/closure.rst and runs/release.rst give their causes and the fixes so far.
