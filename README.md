@@ -35,7 +35,7 @@ GDS and judged each by the whole sign-off command with its figures recorded:
   Setup, hold, IR drop, DRC, LVS, port buffers, port skew and the levels
   check pass.
 - The release runs (`signoff run --release`) that end `make release`:
-  partition SIGNOFF PASS (28 checks, the record compared); top SIGNOFF FAIL (28 passed, failed: clocks). The top's clock slew is the one item that stops release 1.0.
+  partition SIGNOFF PASS (28 checks, the record compared); top SIGNOFF FAIL (28 passed, failed: clocks). The top's clock slew is the one sign-off item that stops release 1.0; the partition's utilization is open in the project's own check.
 
 The items still open stand in `signoff/pending` with their figures;
 runs/closure.rst and runs/release.rst give their causes and the fixes so far.
@@ -87,7 +87,7 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make place-antenna`, `make place-top` | synthesis, floorplan, power grid, scan-flop swap and placement of a level, a database per stage under `build/` |
 | `make final-antenna`, `make final-top` | the same through clock tree, global and detailed routing, fill, extraction and GDS; `TOP_ECO=1` adds the top's ECO stage on its routed database (open: its route stopped on a pin without access; the port buffers, clock leaves and boundary hold margin it was to mend are now built before routing) |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off command on each, and the project's own checks: scan shift, four-state reset, Vt report and floorplan targets on the final databases (`checks-antenna`, `checks-top`), and flat timing across both levels in every mode and corner (`flat-timing`) |
-| `make release` | the release build: `make -k -j 2 signoff SIGNOFF_FLAGS=--record` (both levels' whole runs written to `runs/signoff.csv`), then `signoff run --release` on both levels, which compares the figures with that record; from an empty build folder about three hours (runs/release.rst) |
+| `make release` | the release build: `make -k -j 2 signoff SIGNOFF_FLAGS=--record` (both levels' whole runs written to `runs/signoff.csv`), then `signoff run --release` on both levels, which compares the figures with that record; from an empty build folder about three and a half hours (209 minutes for commit aa748f8, runs/release.rst) |
 | `make` or `make views` | the hand-off views in `build/handoff/` from the final databases and both levels' sign-off runs: merged GDS, LEF abstract that follows the L, Liberty per corner, netlists (one hierarchical), SPEF per corner and instance, plain SDC by mode and corner, Vt reports (doc/integration.rst, section 8) |
 | `make check-views`, `make check-views-faults` | checks of the hand-off views (GDS, LEF read back into OpenROAD, Liberty, slack of the hand-off SDC in a fresh `sta` within 1 ps of sign-off), and each check's failure on a damaged input |
 | `make check-bump-sources` | the IR analysis's bump feed points in `signoff/fde_top.toml` against those that `scripts/bump_sources.tcl` writes from the top's grid |
