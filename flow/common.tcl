@@ -226,6 +226,24 @@ proc buffer_output_ports {} {
   return $added
 }
 
+# The partition's hold repair may use the kit's delay cells (HB1xp67 and up),
+# which the platform's *xp* pattern bars. With BUFx2 alone its 5,800 hold
+# buffers left the routed partition at 54.02% against the 54% target; a delay
+# cell gives more delay in less area. Setup repair never gets them.
+proc hold_delay_cells {free} {
+  global level
+  if {$level ne "fde_antenna"} {
+    return
+  }
+  set cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+  require [expr {[llength $cells] > 0}] "no delay cells found"
+  if {$free} {
+    unset_dont_use $cells
+  } else {
+    set_dont_use $cells
+  }
+}
+
 proc save_stage {name} {
   global build
   write_db $build/$name.odb

@@ -75,6 +75,11 @@ set_propagated_clock [all_clocks]
 # net as its old leaf buffer, so that it stays at a leaf's depth and the long
 # wire ends at a buffer's input instead of a clock pin.
 #
+# At the top that distance is 15 um. In the release build of the top three
+# registers 24 to 26 um from their leaf buffer read 71.3 ps at TT, 36 ps more
+# than the buffer's output, on a leaf routed on M2 and M3; every other sink
+# from 15 to 25 um lost at most 3 ps. The partition's worst pin read 22.5 ps.
+#
 # Both apply to both levels: a rebuild of the partition from an empty build
 # folder left u_pingpong.out_select[1] on a trunk net, which then also took
 # six SRAM clock buffers over 130 um, and it read 64.3 ps at TT.
@@ -119,6 +124,7 @@ if {1} {
   puts "cts: $moved register clock pins moved from trunk nets to leaf nets"
 
   set own 0
+  set own_distance [dict get {fde_antenna 25.0 fde_top 15.0} $level]
   set dbu [$block getDbUnitsPerMicron]
   set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   foreach leaf [$block getInsts] {
@@ -135,7 +141,7 @@ if {1} {
       }
       lassign [$inst getLocation] x y
       set distance [expr {(abs($lx - $x) + abs($ly - $y)) / double($dbu)}]
-      if {$distance <= 25.0} {
+      if {$distance <= $own_distance} {
         continue
       }
       set buffer [odb::dbInst_create $block $leaf_master clkbuf_own_$own]
@@ -436,7 +442,9 @@ if {$level eq "fde_top"} {
 }
 repair_design {*}$wire_limit
 repair_timing -setup -repair_tns 100 -verbose
+hold_delay_cells true
 repair_timing -hold -hold_margin $hold_margin -verbose
+hold_delay_cells false
 repair_timing -setup -repair_tns 100 -verbose
 if {$level eq "fde_top"} {
   puts "cts: [buffer_output_ports] output ports buffered again"

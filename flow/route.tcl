@@ -69,7 +69,9 @@ if {$step eq "global"} {
   sram_hold_uncertainty
   boundary_hold_uncertainty
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  hold_delay_cells true
   repair_timing -hold -hold_margin $hold_margin -verbose
+  hold_delay_cells false
   if {$level eq "fde_top"} {
     puts "route: [buffer_output_ports] output ports buffered again"
   }
