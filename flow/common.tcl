@@ -226,16 +226,18 @@ proc buffer_output_ports {} {
   return $added
 }
 
-# The partition's hold repair may use the kit's delay cells (HB1xp67 and up),
-# which the platform's *xp* pattern bars. With BUFx2 alone its 5,800 hold
-# buffers left the routed partition at 54.02% against the 54% target; a delay
-# cell gives more delay in less area. Setup repair never gets them.
+# The partition's hold repair may use the kit's smallest delay cell, HB1xp67,
+# which the platform's *xp* pattern bars. It gives the delay of a BUFx2 in 80%
+# of its area: with BUFx2 alone the routed partition stood at 54.02% against
+# the 54% target. HB4xp67, chosen when every delay cell was free, took 160 ps
+# at SS into an SRAM data pin and cost 10 ps of setup there. Setup repair
+# never gets the delay cell.
 proc hold_delay_cells {free} {
   global level
   if {$level ne "fde_antenna"} {
     return
   }
-  set cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+  set cells [get_lib_cells HB1xp67_ASAP7_75t_*]
   require [expr {[llength $cells] > 0}] "no delay cells found"
   if {$free} {
     unset_dont_use $cells
