@@ -300,7 +300,76 @@ gate). The weights' leaf buffer took 109.2 ps at SS in section 5's layout and
 in the gated tree: balance its leaves among themselves, or split the weights
 onto a branch of their own.
 
-8 Not done
+8 The top's clock slew and the partition's utilization
+------------------------------------------------------
+
+The release build of commit aa748f8 left two items (runs/release.rst,
+section 3): clock slew at the top, 71.3 ps at TT on three clock pins, and the
+partition's utilization, 54.02% against the 54% target. Both were traced on
+that build's routed databases and fixed in the tree stage and the hold
+repairs (commits b6a9635 and 8cb3f18).
+
+*Clock slew.* Every register clock pin of the release top was read at TT on
+its final database and extracted wires (flow timing, ``openroad`` session
+with the typical SPEF), with its distance from the leaf buffer measured
+before routing, as the tree stage measures it. The slew that a pin adds to
+its leaf buffer's output is small everywhere except on one leaf:
+
+.. table:: Release top, clock pins by distance from their leaf buffer
+
+   ==============  ======  ===========================
+   distance (um)   pins    slew added to the buffer's
+   ==============  ======  ===========================
+   0 to 5          2,035   at most 3.0 ps
+   5 to 10         447     at most 11.7 ps
+   10 to 15        97      at most 4.1 ps
+   15 to 20        53      at most 3.1 ps
+   20 to 25        19      36.0 ps on three pins, else small
+   25 to 30        2       36.2 ps
+   ==============  ======  ===========================
+
+The four far pins all hang on ``clkbuf_leaf_123_clk_core_regs``. Its routed
+wire runs 50 um on M3, 20 um on M2 and 15 um on M4 with 56 vias, against a
+bounding box of 54 um, and holds 14.0 fF against 6.8 fF on a leaf of the same
+fanout. The buffer's output reads 35.1 ps and the pins 23 to 26 um east of it
+70.9 to 71.3 ps. Since a branch of that length is enough to double the slew
+once it is routed on the lower layers, the top now gives a register a leaf
+buffer of its own from 15 um instead of 25 um; the partition keeps 25 um,
+where its worst pin read 22.5 ps. At 15 um a branch routed as badly would add
+about (15/24)^2 of the 36 ps.
+
+*Utilization.* The partition's hold repairs inserted 5,121 BUFx2 at the tree
+stage and 682 at global route; the routed partition held 9,013 BUFx2 in all,
+about 660 um2 of its 10,773 um2. The kit's delay cells give more delay per
+area, but the platform's ``*xp*`` pattern bars them. With all four freed for
+the hold repair alone (commit b6a9635), the repair chose HB4xp67, and a trial
+from the release build's placement reached 53.1%; its whole run failed
+setup by 8.1 ps at SS, on ``engine_half`` into bank 3's ``wdata_in[0]``,
+where the HB4xp67 took 159.6 ps with a 111 ps output slew. HB1xp67 has the
+delay of a BUFx2 (22.5 against 24.4 ps at SS, 11.6 against 12.8 ps at FF,
+smallest load) in 80% of its area, so commit 8cb3f18 frees that cell only.
+
+.. table:: Partition, hold repair by delay cell (placement of the release build of aa748f8)
+
+   ===========================  ==============  ==============  ==============
+   figure                       BUFx2 (aa748f8) HB4xp67 trial   HB1xp67
+   ===========================  ==============  ==============  ==============
+   hold cells, tree stage       5,145 BUFx2     1,813           3,816
+   area after the tree stage    10,663 um2      10,476 um2      10,516 um2
+   routed area                  10,773 um2      10,592 um2      see release
+   utilization (own check)      54.02%          53.1%           see release
+   setup, func, SS (whole run)  +2.1 ps         -8.1 ps         see release
+   hold, func, FF (whole run)   +14.3 ps        +13.3 ps        see release
+   ===========================  ==============  ==============  ==============
+
+The HB4xp67 trial is the partition built from the release build's
+placement with the stages of commit b6a9635 and judged by a whole run of the
+command pointed at its folder (``-D build=``); apart from setup it failed only
+the record, whose cell area it changed. The hold cells of the tree stage are
+counted on its database (BUFx2 beyond the placement's 2,985, or delay cells);
+the repair's own message reported 78 for the HB4xp67 run.
+
+9 Not done
 ----------
 
 * The top's clock slew at TT: the release build of commit aa748f8 reads
