@@ -338,6 +338,26 @@ buffer of its own from 15 um instead of 25 um; the partition keeps 25 um,
 where its worst pin read 22.5 ps. At 15 um a branch routed as badly would add
 about (15/24)^2 of the 36 ps.
 
+A trial rebuilt the top from the release build's placement with the tree
+stage of commit b6a9635, on that build's partition views, and its routed
+layout was judged by the command's clocks check (a copy of the configuration
+that names the trial's folder, ``--only clocks``):
+
+.. table:: Top, before and after the 15 um leaf rule
+
+   ==============================  ====================  ====================
+   figure                          release build         trial (b6a9635)
+   ==============================  ====================  ====================
+   registers on own leaf buffers   9                     78
+   setup at global route, SS       +5.7 ps               +25.7 ps
+   clock slew at TT                71.3 ps               28.7 ps
+   port skew, clk_core, SS / FF    33.9 / 30.3 ps        32.0 / 27.6 ps
+   router violations               0                     0
+   ==============================  ====================  ====================
+
+Every item of the clocks check passed but the pending row, which had nothing
+left to cover; the row was taken out.
+
 *Utilization.* The partition's hold repairs inserted 5,121 BUFx2 at the tree
 stage and 682 at global route; the routed partition held 9,013 BUFx2 in all,
 about 660 um2 of its 10,773 um2. The kit's delay cells give more delay per

@@ -37,6 +37,8 @@ area with macros. Overflow and DRC count are empty until routing.
    fde_antenna  aa748f8     6_final        +2.1       0           +14.3      0         0      10,773
    fde_top      aa748f8     5_grt          +5.7       0           +11.6      0                92,667
    fde_top      aa748f8     6_final        +12.0      0           +8.2       0         0      92,667
+   fde_antenna  b6a9635     6_final        -8.1       -8.1        +13.3      0         0      10,592
+   fde_top      b6a9635     5_grt          +25.7      0           +16.6      0                92,678
    ===========  ==========  =============  =========  ==========  =========  ========  =====  ==========
 
 The 6_final rows are the whole sign-off runs of the routed partition (slack
@@ -56,7 +58,12 @@ judged by a whole run on a copy of the configuration that names its folder
 a fresh clone (``release.rst``): the partition's recorded whole run, and the
 top at global route, where the build stopped at the detailed-route gate.
 The aa748f8 rows are the third release build: both levels' recorded whole
-runs and the top at global route.
+runs and the top at global route. The b6a9635 rows are trials rebuilt from
+the placement of that release build with the stages of commit b6a9635
+(``closure.rst``, section 8): the partition with every delay cell free for
+its hold repair, judged by a whole run pointed at its folder, and the top
+with the 15 um leaf rule on the release build's partition views, whose
+routed layout was judged by the command's clocks check alone.
 
 The three rows before them are the closure round (``closure.rst``): the partition's
 recorded whole run, and the top at global route and in its recorded whole
