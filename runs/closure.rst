@@ -371,16 +371,16 @@ smallest load) in 80% of its area, so commit 8cb3f18 frees that cell only.
 
 .. table:: Partition, hold repair by delay cell (placement of the release build of aa748f8)
 
-   ===========================  ==============  ==============  ==============
-   figure                       BUFx2 (aa748f8) HB4xp67 trial   HB1xp67
-   ===========================  ==============  ==============  ==============
-   hold cells, tree stage       5,145 BUFx2     1,813           3,816
-   area after the tree stage    10,663 um2      10,476 um2      10,516 um2
-   routed area                  10,773 um2      10,592 um2      see release
-   utilization (own check)      54.02%          53.1%           see release
-   setup, func, SS (whole run)  +2.1 ps         -8.1 ps         see release
-   hold, func, FF (whole run)   +14.3 ps        +13.3 ps        see release
-   ===========================  ==============  ==============  ==============
+   ===========================  ===============  ==============  ==============
+   figure                       BUFx2 (aa748f8)  HB4xp67 trial   HB1xp67
+   ===========================  ===============  ==============  ==============
+   hold cells, tree stage       5,145 BUFx2      1,813           3,816
+   area after the tree stage    10,663 um2       10,476 um2      10,516 um2
+   routed area                  10,773 um2       10,592 um2      see release
+   utilization (own check)      54.02%           53.1%           see release
+   setup, func, SS (whole run)  +2.1 ps          -8.1 ps         see release
+   hold, func, FF (whole run)   +14.3 ps         +13.3 ps        see release
+   ===========================  ===============  ==============  ==============
 
 The HB4xp67 trial is the partition built from the release build's
 placement with the stages of commit b6a9635 and judged by a whole run of the
