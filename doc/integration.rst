@@ -13,12 +13,12 @@ register port clock ``clk_cfg`` at 100 MHz. Signals are routed on M1 to M7,
 and M8 and M9 carry power only. The ports and their protocol are specified in
 the Interface Specification, and the function in the Specification.
 
-The block is not signed off. The whole sign-off run on the layout of commit
-e2e6fed passed 27 checks, with clock slew and one port buffer open
-(runs/closure.rst, section 5). Figures in these notes come from that run
-unless another run is named, and section 9 lists what is still open. Paths
-into the SRAMs rest on their typical-only views, so their timing, power and
-IR drop are estimates.
+The block is signed off. The release build of commit da5d2f3 (``make
+release`` from an empty build folder, runs/release.rst, section 4) gave
+SIGNOFF PASS for the partition and for the top in their recorded whole runs.
+Figures in these notes come from that build unless another run is named,
+and section 9 lists the items that remain open. Paths into the SRAMs rest on
+their typical-only views, so their timing, power and IR drop are estimates.
 
 2 Outline
 =========
@@ -146,19 +146,19 @@ insertion delay, with the spread of the port registers about that mean.
 Clock         Period       Period       Arrival, SS  Arrival, FF  Port skew,  Port skew,  Skew limit
               (func)       (shift)                                SS          FF
 ============  ===========  ===========  ===========  ===========  ==========  ==========  ==========
-``clk_core``  1.176 ns     10 ns        693 ps       370 ps       51.8 ps     35.0 ps     58.8 ps
-``clk_cfg``   10 ns        10 ns        91 ps        48 ps        1.8 ps      1.5 ps      500 ps
+``clk_core``  1.176 ns     10 ns        663 ps       354 ps       29.9 ps     26.9 ps     58.8 ps
+``clk_cfg``   10 ns        10 ns        91 ps        47 ps        1.4 ps      1.2 ps      500 ps
 ============  ===========  ===========  ===========  ===========  ==========  ==========  ==========
 
-The figures come from the top's whole run on the layout finished on commit
-e2e6fed. Setup uncertainty is 35 ps and hold uncertainty 10 ps, with 5% OCV
-derates and 10% on the SRAM macros. The worst slew on the block's clock tree
-is 64.2 ps at TT against 60 ps, on one clock pin (section 9).
+The figures come from the top's recorded whole run in the release build.
+Setup uncertainty is 35 ps and hold uncertainty 10 ps, with 5% OCV derates
+and 10% on the SRAM macros. The worst slew at the block's clock pins is
+29.9 ps at TT against 60 ps.
 
 The port budgets of section 3 count from the mean arrival, not from the clock
 pin. The latency to declare for each clock pin of the block is therefore its
-mean arrival at the corner, 693 ps for ``clk_core`` at SS and 370 ps at FF,
-and 91 ps and 48 ps for ``clk_cfg``. The chip's tree must treat the pin as a
+mean arrival at the corner, 663 ps for ``clk_core`` at SS and 354 ps at FF,
+and 91 ps and 47 ps for ``clk_cfg``. The chip's tree must treat the pin as a
 sink with that insertion delay, so that the registers on the other side of
 each interface are clocked with the block's registers. The Liberty views
 also carry the block's own clock-tree paths as arcs of each clock pin.
@@ -221,11 +221,11 @@ by 310 ps at SS, and hold is open as in mode ``func`` (section 9).
 7.1 Power at the workload
 -------------------------
 
-The whole run gives 323.6 mW at TT on the testbench's workload run (OFDM and
-then single carrier at 1,024 points), with each partition at the 72.6 mW of
-its own run (runs/closure.rst, section 1). The four partitions draw 290.2 mW
-and the top's own cells and macros 33.4 mW. At 0.70 V (TT) this is 462 mA on
-each rail. The activity comes from a simulation without cell delays, so
+The top's recorded run gives 322.9 mW at TT on the testbench's workload run
+(OFDM and then single carrier at 1,024 points), with each partition at the
+72.3 mW of its own recorded run. The four partitions draw 289.4 mW and the
+top's own cells and macros 33.5 mW. At 0.70 V (TT) this is 461 mA on each
+rail. The activity comes from a simulation without cell delays, so
 glitch power is left out, and the SRAM power rests on the specification's
 per-macro figures, so these figures are estimates.
 
@@ -248,10 +248,10 @@ run used. The table gives it (Specification, section 9.1).
 Rail   Columns, x (um)                             Rows, y (um)          Bumps  Mean current
                                                                                 per bump
 =====  ==========================================  ====================  =====  ============
-VDD    28, 78, 128, 184, 234, 284, 316, 349, 399,  28, 78, 128, 183,     51     9.1 mA
+VDD    28, 78, 128, 184, 234, 284, 316, 349, 399,  28, 78, 128, 183,     51     9.0 mA
        448, each on the nearest VDD strap          233, 283 (none over
                                                    the notch)
-VSS    the same, on the nearest VSS strap          53, 103, 153 (150     51     9.1 mA
+VSS    the same, on the nearest VSS strap          53, 103, 153 (150     51     9.0 mA
                                                    beside the notch),
                                                    208, 258, 308
 =====  ==========================================  ====================  =====  ============
@@ -340,12 +340,10 @@ copy of its input. The table gives each view and how it is built.
 9 Open items
 ============
 
-The block is not signed off. The figures in sections 1 to 8 are those of the
-layouts finished on commit e2e6fed. The release build of commit aa748f8
-(runs/release.rst, section 3) rebuilt both levels from an empty build
-folder with the tree stages of commits 7b46689 and aa748f8; the table gives
-its open items and the items that changed. Those still open stand in
-signoff/pending.
+Both levels pass the whole sign-off command in the release build of commit
+da5d2f3, flat timing passes in every mode and corner, and the project's own
+checks pass, so signoff/pending holds no row. The table lists what remains
+open with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -354,23 +352,19 @@ signoff/pending.
    * - Item
      - Figure
      - Run
-   * - Clock slew
-     - 71.3 ps at TT on 3 of 2,653 clock pins (``u_combiner.write_word[102]``,
-       ``[110]``, ``[119]``), against 60 ps; 64.2 ps on one pin in the
-       layout of commit e2e6fed
-     - Release build, top's recorded whole run
-   * - Partition utilization
-     - 54.02% of the core against the 54% target
-     - Release build, ``make checks-antenna``
-   * - Output port buffer
-     - Every switching output has a buffer in the release build
-       (``scan_cfg_out`` had none in the layout of commit e2e6fed).
-     - Release build, top's run
-   * - Hold across both levels
-     - Flat timing passes in every mode and corner: hold +8.2 ps at FF and
-       +18.4 ps at SS in mode ``func``, setup +2.1 ps at SS (-0.8 ps of hold
-       at FF in the layout of commit e2e6fed).
-     - ``make flat-timing`` in the release build
-   * - Release
-     - Release 1.0 is not made: the top's whole run fails on clock slew.
-     - runs/release.rst
+   * - ECO stage
+     - The scripted ECO stage on the routed top (``TOP_ECO=1``) is not part
+       of the build, because its detailed route stopped on a pin without an
+       access point (DRT-1231). The repairs it was to make are built before
+       routing.
+     - runs/closure.rst, section 5
+   * - Hold repair at global route
+     - The partition's hold repair at global route keeps no setup margin and
+       took setup from +33.2 ps to +0.5 ps there; the routed partition
+       reads +19.6 ps.
+     - Release build, partition's global-route stage and whole run
+   * - SRAM views
+     - The fake SRAMs have typical views and no layout, so paths into them,
+       their power and their IR drop are estimates, and their cells stay
+       empty in the GDS.
+     - Every run

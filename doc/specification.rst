@@ -554,20 +554,20 @@ clock pin is driven by a chain of BUFx12 beside it, as long as brings the
 top's boundary registers and the partition's port registers closest at SS
 and FF together. The table gives the insertion delay and its spread over the
 ``clk_core`` registers and SRAMs of each level, from flat timing of the
-release build of commit aa748f8 (``make release``, flat timing in mode
-``func``; runs/release.rst). The partition's figures count from its own
-clock pin, and the clock pin's arrival is that of the top's tree.
+release build of commit da5d2f3 (``make release``, flat timing in mode
+``func``; runs/release.rst, section 4). The partition's figures count from
+its own clock pin, and the clock pin's arrival is that of the top's tree.
 
 =======================  ===============  ===============
 Figure                   SS               FF
 =======================  ===============  ===============
-Top, insertion           696 ps mean,     369 ps mean,
-                         666 to 768 ps    344 to 422 ps
-Top, spread              103 ps           78 ps
+Top, insertion           706 ps mean,     377 ps mean,
+                         666 to 794 ps    341 to 442 ps
+Top, spread              128 ps           101 ps
 Partition, insertion     346 ps mean,     189 ps mean,
-                         308 to 415 ps    167 to 232 ps
-Partition, spread        106 ps           65 ps
-Partition clock pins     303 to 382 ps    170 to 211 ps
+                         309 to 417 ps    167 to 235 ps
+Partition, spread        108 ps           67 ps
+Partition clock pins     334 to 365 ps    185 to 205 ps
 =======================  ===============  ===============
 
 The spreads include the SRAM clock pins, which arrive up to 90 ps after the

@@ -368,21 +368,30 @@ setup by 8.1 ps at SS, on ``engine_half`` into bank 3's ``wdata_in[0]``,
 where the HB4xp67 took 159.6 ps with a 111 ps output slew. HB1xp67 has the
 delay of a BUFx2 (22.5 against 24.4 ps at SS, 11.6 against 12.8 ps at FF,
 smallest load) in 80% of its area, so commit 8cb3f18 frees that cell only.
+Its global-route stage shows a weakness of the flow: the hold repair there
+took setup from +33.2 ps, where the setup repair had left it, to +0.5 ps,
+since the repair keeps no setup margin and no setup repair follows it. The
+detailed route ended at +19.5 ps on the flow's own timing, so the stage was
+left as it is; a setup margin for that hold repair is not built.
 
-.. table:: Partition, hold repair by delay cell (placement of the release build of aa748f8)
+.. table:: Partition, hold repair by delay cell
 
-   ===========================  ===============  ==============  ==============
-   figure                       BUFx2 (aa748f8)  HB4xp67 trial   HB1xp67
-   ===========================  ===============  ==============  ==============
+   ===========================  ===============  ==============  ===============
+   figure                       BUFx2 (aa748f8)  HB4xp67 trial   HB1xp67 (da5d2f3)
+   ===========================  ===============  ==============  ===============
    hold cells, tree stage       5,145 BUFx2      1,813           3,816
    area after the tree stage    10,663 um2       10,476 um2      10,516 um2
-   routed area                  10,773 um2       10,592 um2      see release
-   utilization (own check)      54.02%           53.1%           see release
-   setup, func, SS (whole run)  +2.1 ps          -8.1 ps         see release
-   hold, func, FF (whole run)   +14.3 ps         +13.3 ps        see release
-   ===========================  ===============  ==============  ==============
+   routed area                  10,773 um2       10,592 um2      10,629 um2
+   utilization (own check)      54.02%           53.1%           53.3%
+   setup, func, SS (whole run)  +2.1 ps          -8.1 ps         +19.6 ps
+   hold, func, FF (whole run)   +14.3 ps         +13.3 ps        +13.7 ps
+   ===========================  ===============  ==============  ===============
 
-The HB4xp67 trial is the partition built from the release build's
+The first and last columns are release builds (runs/release.rst, sections 3
+and 4). A trial of the last column's stages from the first build's placement
+gave the same figures at global route as the second build, so the two start
+from the same placement. The HB4xp67 trial is the partition
+built from the release build's
 placement with the stages of commit b6a9635 and judged by a whole run of the
 command pointed at its folder (``-D build=``); apart from setup it failed only
 the record, whose cell area it changed. The hold cells of the tree stage are
@@ -392,15 +401,6 @@ the repair's own message reported 78 for the HB4xp67 run.
 9 Not done
 ----------
 
-* The top's clock slew at TT: the release build of commit aa748f8 reads
-  71.3 ps on three registers 24 to 26 um from their leaf buffer
-  (runs/release.rst, section 3), after the leaf rule of section 7 took
-  ``load_stage``'s 64.2 ps away. Three attempts so far: leaves of at most 16
-  sinks within 40 um (section 3), registers moved off trunk nets at both
-  levels, and a leaf of its own from 25 um (section 7). The next step is a
-  rule that reads the leaf's far-end slew rather than a distance.
-* The partition's utilization: 54.02% against the 54% target in the release
-  build.
 * The ECO stage on the routed top (its route stopped on DRT-1231). The
   repairs it was to make are built before routing now (section 7).
-* Release 1.0 (runs/release.rst).
+* A setup margin for the hold repair at global route (section 8).

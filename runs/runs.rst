@@ -39,6 +39,9 @@ area with macros. Overflow and DRC count are empty until routing.
    fde_top      aa748f8     6_final        +12.0      0           +8.2       0         0      92,667
    fde_antenna  b6a9635     6_final        -8.1       -8.1        +13.3      0         0      10,592
    fde_top      b6a9635     5_grt          +25.7      0           +16.6      0                92,678
+   fde_antenna  da5d2f3     6_final        +19.6      0           +13.7      0         0      10,629
+   fde_top      da5d2f3     5_grt          +16.0      0           +19.3      0                92,678
+   fde_top      da5d2f3     6_final        +18.0      0           +6.7       0         0      92,678
    ===========  ==========  =============  =========  ==========  =========  ========  =====  ==========
 
 The 6_final rows are the whole sign-off runs of the routed partition (slack
@@ -64,6 +67,9 @@ the placement of that release build with the stages of commit b6a9635
 its hold repair, judged by a whole run pointed at its folder, and the top
 with the 15 um leaf rule on the release build's partition views, whose
 routed layout was judged by the command's clocks check alone.
+The da5d2f3 rows are the fourth release build, release 1.0
+(``release.rst``, section 4): both levels' recorded whole runs and the top
+at global route.
 
 The three rows before them are the closure round (``closure.rst``): the partition's
 recorded whole run, and the top at global route and in its recorded whole
