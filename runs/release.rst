@@ -11,8 +11,8 @@ sign-off command on each level with its figures written to
 ``runs/signoff.csv`` (``--record``), the project's own checks and flat
 timing, and then ``signoff run --release`` on both levels, which compares the
 figures with that record. ``make views`` then builds the hand-off views in
-the same checkout. Release 1.0 has not been made: the attempts are recorded
-here.
+the same checkout. The fourth attempt, on commit da5d2f3, is release 1.0
+(section 4).
 
 1 First attempt, commit 1ded423
 -------------------------------
@@ -230,3 +230,119 @@ top's recorded run and ``checks-antenna`` failed; every other target was
 made), and ``make release`` with status 1, after 209 minutes. Release 1.0 is not made: the top's clock slew at TT is the one item that
 stops it, with the partition's utilization, a project check, 0.02% over its
 target.
+
+4 Fourth attempt, commit da5d2f3
+--------------------------------
+
+.. code-block:: sh
+
+   git clone <repository> luangwa && cd luangwa      # no build/
+   make release                                      # 10:16:07 to 13:26:54 UTC
+   make views check-views                            # after make release
+
+The commit gives a top register a leaf buffer of its own from 15 um, lets
+the partition's hold repairs use the delay cell HB1xp67, and empties
+signoff/pending (runs/closure.rst, section 8). A first start of this build
+on commit b6a9635 was stopped during its placement, once a trial showed that
+HB4xp67 cost setup, and a second on commit 8cb3f18 after seventeen minutes,
+once the top's trial showed that its pending slew row had nothing left to
+cover and would fail the clocks check. The recorded runs read N/A for the
+lock check, as in section 3. The locked limits were put beside the clone
+before the release runs, so those compare them.
+
+.. table:: Stages of the fourth attempt (UTC, end of each stage's log)
+
+   ================================  ===========  ==============================
+   stage                             ended        notes
+   ================================  ===========  ==============================
+   partition synthesis               10:17:35     38,338 cells
+   partition placement               10:31:28
+   partition clock tree              10:33:32
+   partition global route, repairs   10:49:16     setup +0.5 ps at its end
+   partition detailed route          11:13:34     0 router violations
+   partition final, GDS, views       11:15:47
+   partition whole run (record)      11:28:45     SIGNOFF PASS, 27 checks
+   top placement                     11:25:54     on the partition's views
+   top clock tree                    11:28:47     64 registers on own leaves
+   top global route, repairs         11:41:34     setup +16.0 ps at its end
+   top detailed route                12:06:27     gate +14.2 ps; 0 violations
+   top final and GDS                 12:07:42
+   top whole run (record)            12:32:15     SIGNOFF PASS, 28 checks
+   flat timing, six runs             12:40:34     every mode and corner passes
+   project checks of the top         12:50:42     all pass
+   release runs, both levels         13:26:54     both SIGNOFF PASS
+   ================================  ===========  ==============================
+
+.. table:: Partition, recorded whole run of the fourth attempt
+
+   ===========================  ======================
+   figure                       value
+   ===========================  ======================
+   verdict                      SIGNOFF PASS, 27 checks
+   setup slack, func, SS        +19.6 ps
+   hold slack, func, FF         +13.7 ps
+   hold slack, func, SS / TT    +36.7 / +26.3 ps
+   static IR drop, VDD / VSS    0.34% / 0.34% (limit 0.5%)
+   power, workload at TT        72.3 mW
+   port skew, clk_core, SS      29.9 ps (limit 58.8)
+   clock slew at TT             22.9 ps (limit 60)
+   placed cells                 45,740
+   router violations, DRC       0, 0
+   scan shift, four-state       8 of 8 chains; 6 of 6 outputs known
+   Vt                           no SLVT, RVT 95.0%
+   utilization (own check)      53.3% of 19,940 um² (target 54%)
+   ===========================  ======================
+
+.. table:: Top, recorded whole run of the fourth attempt
+
+   ===========================  ======================
+   figure                       value
+   ===========================  ======================
+   verdict                      SIGNOFF PASS, 28 checks
+   setup slack, func, SS        +18.0 ps
+   hold slack, func, SS/TT/FF   +38.7 / +25.0 / +6.7 ps
+   static IR drop, VDD / VSS    1.33% / 1.61% (limit 2.0%)
+   power, workload at TT        322.9 mW
+   port skew, clk_core, SS/FF   29.9 / 26.9 ps (limit 58.8)
+   clock slew at TT             29.9 ps (limit 60)
+   clock arrival, clk_core      663 ps at SS, 354 ps at FF (port mean)
+   placed cells                 23,855
+   router violations, DRC, LVS  0, 0, pass
+   levels (partition's run)     pass
+   ===========================  ======================
+
+Flat timing of both levels (``make flat-timing``, on the netlists and SPEF
+of both recorded runs) passes in every mode and corner:
+
+.. table:: Flat timing, release build of commit da5d2f3
+
+   ======  ======  ============  ===========
+   mode    corner  setup WNS     hold WNS
+   ======  ======  ============  ===========
+   func    SS      +19.5 ps      +38.7 ps
+   func    TT      +160.2 ps     +22.2 ps
+   func    FF      +233.5 ps     +6.7 ps
+   shift   SS      +333.1 ps     +40.3 ps
+   shift   TT      +612.2 ps     +22.2 ps
+   shift   FF      +765.1 ps     +6.7 ps
+   ======  ======  ============  ===========
+
+The release runs that end ``make release`` gave SIGNOFF PASS for both
+levels, with the lock compared and the figures matching the record:
+
+.. code-block:: text
+
+   make signoff: exit status 0
+   release run of fde_antenna: SIGNOFF PASS fde_antenna: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   release run of fde_top: SIGNOFF PASS fde_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make release`` exited with status 0 after 191 minutes. Commit da5d2f3 is
+release 1.0. Its project checks all passed: scan shift 8 of 8 chains in the
+partition and 9 of 9 through both levels, four-state reset 6 of 6 and 7 of
+7 outputs known, no SLVT with RVT at 95.0% and 95.6%, the floorplan targets
+of both levels (partition utilization 53.3%, channels 11.96 and 11.99 um,
+notch channel 12.04 um), and the IR shares (top cells 0.40% and 0.81%, sums
+with the partition's 0.34% 0.74% and 1.15%).
+
+``make`` and ``make check-views`` in the same checkout, started after ``make
+release``, have not finished at this record.

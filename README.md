@@ -11,68 +11,68 @@ the four partitions in an L-shaped outline. The design has 53 SRAM macros.
 
 ![fde_top after routing](runs/fde_top_routed.png)
 
-The routed top of the release build of commit aa748f8 (`make release` from
-an empty build folder, runs/release.rst section 3): the four partitions
+The routed top of release 1.0 (`make release` on commit da5d2f3 from an
+empty build folder, runs/release.rst section 4): the four partitions
 (orange squares), the five estimate and staging macros in the top-logic
 square, the top's own cells (blue) and the demapper's notch (grey).
 
 ## Status
 
-The RTL is frozen, and so are the outlines: 143.37 um for the partition and
-476.28 x 317.52 um for the top (doc/specification.rst, section 8.4).
-**Release 1.0 is not made, and the top is not signed off.**
+**Release 1.0 is commit da5d2f3.** The RTL is frozen, and so are the
+outlines: 143.37 um for the partition and 476.28 x 317.52 um for the top
+(doc/specification.rst, section 8.4).
 
-The release build, `make release` in a fresh clone of commit aa748f8 with no
-build folder (runs/release.rst, section 3), built both levels from RTL to
+The release build, `make release` in a fresh clone of commit da5d2f3 with no
+build folder (runs/release.rst, section 4), built both levels from RTL to
 GDS and judged each by the whole sign-off command with its figures recorded:
 
-- `fde_antenna`: **SIGNOFF PASS**, 27 checks. Its own floorplan check misses
-  the 54% utilization target by 0.02% of the core (54.02%).
-- `fde_top`: **SIGNOFF FAIL**, 27 checks passed, one failed: clock slew at TT
-  reads 71.3 ps on 3 of 2,653 clock pins (`u_combiner.write_word[102]` and
-  two neighbours, 24 to 26 um from their leaf buffer, just inside the 25 um
-  at which the tree stage gives a register a leaf of its own), limit 60 ps.
-  Setup, hold, IR drop, DRC, LVS, port buffers, port skew and the levels
-  check pass.
+- `fde_antenna`: **SIGNOFF PASS**, 27 checks. Its own checks pass, with
+  utilization at 53.3% of the core (target 54%).
+- `fde_top`: **SIGNOFF PASS**, 28 checks, the partition's run included by
+  the levels check. Its own checks pass.
+- Flat timing of both levels passes in every mode and corner.
 - The release runs (`signoff run --release`) that end `make release`:
-  partition SIGNOFF PASS (28 checks, the record compared); top SIGNOFF FAIL (28 passed, failed: clocks). The top's clock slew is the one sign-off item that stops release 1.0; the partition's utilization is open in the project's own check.
+  **SIGNOFF PASS** on both levels (partition 29 checks, top 30, the lock
+  compared and the figures matching the record); `make release` exited 0
+  after 191 minutes.
 
-The items still open stand in `signoff/pending` with their figures;
-runs/closure.rst and runs/release.rst give their causes and the fixes so far.
-Every figure below comes from the release build unless the run column says
+`signoff/pending` holds no row. What remains open (the top's ECO stage,
+which is not part of the build, and the hold repair at global route, which
+keeps no setup margin) is listed in doc/integration.rst, section 9. Every
+figure below comes from the release build unless the run column says
 otherwise.
 
 | target | required | measured | run |
 |---|---|---|---|
-| OFDM symbol period at 1,024 points | at most 1,335 cycles | 1,335 | whole `signoff run --record` of each level in the release build, commit aa748f8 |
+| OFDM symbol period at 1,024 points | at most 1,335 cycles | 1,335 | whole `signoff run --record` of each level in the release build, commit da5d2f3 |
 | single-carrier block period at 1,024 points | at most 1,670 cycles | 1,668.8 | same runs |
 | bench runs passing, top and partition | all | 16 of 16 at the top, 15 of 15 for the partition (tested in place) | same runs |
 | coverage of the bench | 90% of lines and branches | top 98.8% and 96.9%, partition 97.9% and 95.2% | same runs, and in CI |
 | mutants caught | 26 of 30, 14 of 20 control | top 29 of 30 and 20 of 20, partition 28 of 30 and 18 of 20 | same runs |
 | partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | partition's recorded run |
-| partition setup / hold, every mode and corner | not negative | +2.1 ps at SS / +14.3 ps at FF | same run |
+| partition setup / hold, every mode and corner | not negative | +19.6 ps at SS / +13.7 ps at FF | same run |
 | partition static IR drop | at most 0.5% | 0.34% on each rail | same run |
-| partition clock slew at TT | at most 60 ps | 22.5 ps | same run |
-| partition utilization (routed) | 54% | 54.02% (open) | `make checks-antenna` in the release build |
-| partition Vt | no SLVT, RVT at least 30% | no SLVT, RVT 93.4% | same |
+| partition clock slew at TT | at most 60 ps | 22.9 ps | same run |
+| partition utilization (routed) | 54% | 53.3% | `make checks-antenna` in the release build |
+| partition Vt | no SLVT, RVT at least 30% | no SLVT, RVT 95.0% | same |
 | partition scan shift, four-state reset | pass | 8 of 8 chains; 6 of 6 outputs known after reset | same |
-| top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, clocks failed | top's recorded run |
-| top setup, every mode and corner | not negative | +12.0 ps at SS | same run |
-| top hold, every mode and corner | not negative | +8.2 ps at FF, +24.6 ps at SS, +16.0 ps at TT | same run |
-| top static IR drop | at most 2.0% | VDD 1.34%, VSS 1.61% (at the partitions' M6 pins) | same run |
-| top clock slew at TT | at most 60 ps | 71.3 ps on 3 of 2,653 pins (open) | same run |
-| top port skew of clk_core at SS | at most 58.8 ps | 33.9 ps | same run |
+| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | top's recorded run |
+| top setup, every mode and corner | not negative | +18.0 ps at SS | same run |
+| top hold, every mode and corner | not negative | +6.7 ps at FF, +38.7 ps at SS, +25.0 ps at TT | same run |
+| top static IR drop | at most 2.0% | VDD 1.33%, VSS 1.61% (at the partitions' M6 pins) | same run |
+| top clock slew at TT | at most 60 ps | 29.9 ps | same run |
+| top port skew of clk_core at SS | at most 58.8 ps | 29.9 ps (26.9 ps at FF) | same run |
 | top output ports buffered | every switching port | all | same run |
 | top DRC, LVS, routing | clean | 0 judged drc markers, LVS clean by tracing, 0 router violations, levels pass | same run |
-| top global route | no overflow | 0 on every layer; setup +5.7 ps at its end | `make release`, top global-route stage |
-| flat timing, both levels | not negative | every mode and corner passes: func setup +2.1 ps at SS, hold +8.2 ps at FF and +18.4 ps at SS; shift hold +8.2 ps at FF | `make flat-timing` in the release build, on both levels' recorded runs |
+| top global route | no overflow | 0 on every layer; setup +16.0 ps at its end | `make release`, top global-route stage |
+| flat timing, both levels | not negative | every mode and corner passes: func setup +19.5 ps at SS, hold +6.7 ps at FF and +38.7 ps at SS; shift hold +6.7 ps at FF | `make flat-timing` in the release build, on both levels' recorded runs |
 | plain channels between partitions, notch channel | at most 12 um; 12 um | 11.96 and 11.99 um; 12.04 um to the notch | `make checks-top` in the release build |
-| top Vt | no SLVT, RVT at least 30% | no SLVT, RVT 95.0% | same |
+| top Vt | no SLVT, RVT at least 30% | no SLVT, RVT 95.6% | same |
 | scan shift through both levels | every chain | 9 of 9: 8 chains of 2,049 to 2,053 flops (321 at the top, one chain of each partition), and the clk_cfg chain of 75 | same |
 | four-state reset, top | no control output unknown | 7 of 7 known | same |
 | IR budget across levels | top cells within 2.0%, sum within 2.5% | top cells 0.40% and 0.81%, sums with the partition's 0.34% 0.74% and 1.15% | `scripts/ir_levels.py` in `make checks-top` |
-| hand-off views | built and checked | every view of doc/integration.rst section 8; GDS, LEF, Liberty checks pass; hand-off SDC gives 12 of 12 signed-off worst slacks within 0.01 ps | `make views check-views` in the release build's checkout |
-| power, workload at TT | reported | 323.8 mW (each partition at its own 72.6 mW) | top's recorded run |
+| hand-off views | built and checked | not yet built from the release build | `make` and `make check-views` in the release build's checkout |
+| power, workload at TT | reported | 322.9 mW (each partition at its own 72.3 mW) | top's recorded run |
 
 ## Using the repository
 
@@ -87,7 +87,7 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make place-antenna`, `make place-top` | synthesis, floorplan, power grid, scan-flop swap and placement of a level, a database per stage under `build/` |
 | `make final-antenna`, `make final-top` | the same through clock tree, global and detailed routing, fill, extraction and GDS; `TOP_ECO=1` adds the top's ECO stage on its routed database (open: its route stopped on a pin without access; the port buffers, clock leaves and boundary hold margin it was to mend are now built before routing) |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off command on each, and the project's own checks: scan shift, four-state reset, Vt report and floorplan targets on the final databases (`checks-antenna`, `checks-top`), and flat timing across both levels in every mode and corner (`flat-timing`) |
-| `make release` | the release build: `make -k -j 2 signoff SIGNOFF_FLAGS=--record` (both levels' whole runs written to `runs/signoff.csv`), then `signoff run --release` on both levels, which compares the figures with that record; from an empty build folder about three and a half hours (209 minutes for commit aa748f8, runs/release.rst) |
+| `make release` | the release build: `make -k -j 2 signoff SIGNOFF_FLAGS=--record` (both levels' whole runs written to `runs/signoff.csv`), then `signoff run --release` on both levels, which compares the figures with that record; from an empty build folder about three hours (191 minutes for commit da5d2f3, runs/release.rst) |
 | `make` or `make views` | the hand-off views in `build/handoff/` from the final databases and both levels' sign-off runs: merged GDS, LEF abstract that follows the L, Liberty per corner, netlists (one hierarchical), SPEF per corner and instance, plain SDC by mode and corner, Vt reports (doc/integration.rst, section 8) |
 | `make check-views`, `make check-views-faults` | checks of the hand-off views (GDS, LEF read back into OpenROAD, Liberty, slack of the hand-off SDC in a fresh `sta` within 1 ps of sign-off), and each check's failure on a damaged input |
 | `make check-bump-sources` | the IR analysis's bump feed points in `signoff/fde_top.toml` against those that `scripts/bump_sources.tcl` writes from the top's grid |
