@@ -197,7 +197,7 @@ into nine chains. Chain c (0 to 7) runs from ``scan_in[c]`` through chain c
 of ``u_antenna0`` to ``u_antenna3`` in turn and the top's own chain c to
 ``scan_out[c]``, all on ``clk_core``. The register port's ``clk_cfg`` flops
 form a chain of their own. The table gives the lengths, from the chain lists
-of both levels' layouts (``scan_chains.txt`` of the layouts finished on commit e2e6fed).
+of both levels' layouts (``scan_chains.txt`` of the release build).
 
 ===========  ================  =================  ========  ============================
 Chains       Input             Output             Clock     Flops
@@ -213,7 +213,7 @@ synchronizers stay out of the chains. Every scan flop inverts and every
 chain has an odd length, so each chain returns its input inverted. The
 project's shift simulation (``scripts/scan_shift_sim.py`` on the final top,
 README table) passed through all nine chains. In mode ``shift`` setup is met
-by 310 ps at SS, and hold is open as in mode ``func`` (section 9).
+by 333 ps at SS and hold by 6.7 ps at FF in the top's recorded run.
 
 7 Power
 =======
@@ -268,10 +268,10 @@ table gives the measured drops.
 =====================================  ======  ===================  ============================
 Level                                  Budget  Measured             Run
 =====================================  ======  ===================  ============================
-Partition, own grid                    0.5%    0.34% on each rail   Partition whole run, commit
-                                                                    3c349ca and later
-Top, at the partitions' supply pins    2.0%    VDD 1.34%, VSS       Top whole run, layout of
-                                               1.61%                commit e2e6fed
+Partition, own grid                    0.5%    0.34% on each rail   Partition's recorded run,
+                                                                    release build
+Top, at the partitions' supply pins    2.0%    VDD 1.33%, VSS       Top's recorded run, release
+                                               1.61%                build
 Top, own cells                         2.0%    VDD 0.40%, VSS       ``scripts/ir_levels.py`` on
                                                0.81%                that run
 =====================================  ======  ===================  ============================
