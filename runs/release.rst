@@ -344,5 +344,30 @@ of both levels (partition utilization 53.3%, channels 11.96 and 11.99 um,
 notch channel 12.04 um), and the IR shares (top cells 0.40% and 0.81%, sums
 with the partition's 0.34% 0.74% and 1.15%).
 
-``make`` and ``make check-views`` in the same checkout, started after ``make
-release``, have not finished at this record.
+``make`` in the same checkout then built every hand-off view in
+``build/handoff/`` from the release databases and runs (13:28:48 to
+13:34:43 with ``make check-views``): merged GDS, LEF, Liberty per corner,
+netlists with one hierarchical, SPEF per corner and instance, plain SDC by
+mode and corner, and the Vt tables. ``make check-views`` passed:
+
+.. code-block:: text
+
+   handoff_gds_check: PASS build/handoff/fde_top.gds
+   handoff_lef_check: PASS build/handoff/fde_top.lef, 378 pins, supply pins on M9, notch free on every layer
+   handoff_liberty_check: PASS build/handoff/fde_top_slow.lib, 378 pins
+   handoff_liberty_check: PASS build/handoff/fde_top_typical.lib, 378 pins
+   handoff_liberty_check: PASS build/handoff/fde_top_fast.lib, 378 pins
+   handoff_timing: abstract func  SS   setup hand-off    18.05 ps  signed-off    18.05 ps  difference   -0.00 ps  ok
+   handoff_timing: abstract func  FF   hold  hand-off     6.67 ps  signed-off     6.67 ps  difference   -0.00 ps  ok
+
+The other ten of the twelve signed-off worst slacks (both modes, every
+corner) agree within 0.01 ps as well. The top's Vt table
+(``build/handoff/fde_top_vt.txt``):
+
+.. code-block:: text
+
+   flavor       cells    share
+   RVT          22808    95.6%
+   LVT           1047     4.4%
+   SLVT             0     0.0%
+   total        23855

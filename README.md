@@ -71,7 +71,7 @@ otherwise.
 | scan shift through both levels | every chain | 9 of 9: 8 chains of 2,049 to 2,053 flops (321 at the top, one chain of each partition), and the clk_cfg chain of 75 | same |
 | four-state reset, top | no control output unknown | 7 of 7 known | same |
 | IR budget across levels | top cells within 2.0%, sum within 2.5% | top cells 0.40% and 0.81%, sums with the partition's 0.34% 0.74% and 1.15% | `scripts/ir_levels.py` in `make checks-top` |
-| hand-off views | built and checked | not yet built from the release build | `make` and `make check-views` in the release build's checkout |
+| hand-off views | built and checked | every view of doc/integration.rst section 8; GDS, LEF, Liberty checks pass; hand-off SDC gives 12 of 12 signed-off worst slacks within 0.01 ps | `make` and `make check-views` in the release build's checkout |
 | power, workload at TT | reported | 322.9 mW (each partition at its own 72.3 mW) | top's recorded run |
 
 ## Using the repository
