@@ -6,8 +6,8 @@
 # (func or shift), FLAT_CORNER (slow, typical or fast), FLAT_OUT (report
 # folder), TOP_DIR and PARTITION_DIR (each level's sign-off run folder, which
 # holds the netlist and parasitics extracted from its final layout) and the
-# flow's PROJECT_DIR and PLATFORM_DIR. Exits 1 on a negative slack or a
-# missing input.
+# flow's PROJECT_DIR and PLATFORM_DIR. Exits 1 on a negative slack, a
+# register clock pin without a clock arrival or a missing input.
 
 set mode   $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -74,6 +74,38 @@ set ::clock_tree_built 1
 read_sdc $project/constraints/fde_top.sdc
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
+# the shift case on the scan_en port would leave every register behind a gate
+# without a clock. The case is moved from the port to the scan flop SE pins it
+# reaches, and the gates' SE pins are left free, where the gate passes the
+# clock as it does with SE at 1. Their checks are then timed from the port's
+# shift input delay.
+if {$mode eq "shift"} {
+  set scan_enables {}
+  foreach register [all_registers -cells] {
+    foreach pin [get_pins -of_objects $register] {
+      if {[get_name $pin] eq "SE" && [sta::pin_sim_logic_value $pin] eq "1"} {
+        lappend scan_enables $pin
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_enables
+}
+
+# ------------------------------------------------------------------------------
+#  Register clocks
+# ------------------------------------------------------------------------------
+
+set clock_pins [all_registers -clock_pins]
+set unclocked {}
+foreach pin $clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+
 # ------------------------------------------------------------------------------
 #  Reports
 # ------------------------------------------------------------------------------
@@ -87,9 +119,33 @@ set hold_tns  [sta::total_negative_slack_cmd min]
 report_checks -path_delay max -group_path_count 10 -fields {slew cap} -digits 1 > $out/setup_$tag.rpt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap} -digits 1 > $out/hold_$tag.rpt
 
+set lines [list [format "  %5d of %d register clock pins without a clock arrival" \
+  [llength $unclocked] [llength $clock_pins]]]
+if {$mode eq "shift"} {
+  lappend lines [format "  %5d scan flop SE pins held at 1 in place of the scan_en port" [llength $scan_enables]]
+}
+# The first few clock pins without an arrival
+foreach name [lrange $unclocked 0 4] {
+  lappend lines "    $name"
+}
+
+# Worst path of each check
+foreach {check side} {setup max hold min} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay $side] {
+    set slack [get_property $path slack]
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] \
+                             [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  lassign $worst slack start end
+  set worst_path($check) "$start -> $end"
+  lappend lines [format "  worst %-5s %8.1f ps  %s -> %s" $check $slack $start $end]
+}
+
 # Worst hold inside each partition, which the partition's own run timed alone.
 set data_pins [all_registers -data_pins]
-set lines {}
 foreach inst $partitions {
   set name [get_full_name $inst]
   set pins {}
@@ -106,6 +162,38 @@ foreach inst $partitions {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
   lappend lines [format "  %-12s internal hold %8.1f ps" $name $worst]
+}
+
+# ------------------------------------------------------------------------------
+#  Scan chain links
+# ------------------------------------------------------------------------------
+
+# Shift paths through each partition's scan ports: the links from the top's
+# scan inputs, between partitions and into the top's chains.
+set untimed_links {}
+if {$mode eq "shift"} {
+  foreach inst $partitions {
+    set name [get_full_name $inst]
+    foreach port {scan_in scan_out} {
+      set pins [get_pins $name/$port*]
+      set hold [find_timing_paths -path_delay min -through $pins]
+      if {![llength $hold]} {
+        lappend untimed_links $name/$port
+        lappend lines [format "  %-12s %-8s no shift path timed" $name $port]
+        continue
+      }
+      set figures [list [get_property $hold slack] [get_full_name [get_property $hold startpoint]] \
+                        [get_full_name [get_property $hold endpoint]]]
+      set setup [find_timing_paths -path_delay max -through $pins]
+      lappend lines [format "  %-12s %-8s link hold %8.1f ps setup %8.1f ps  %s -> %s" \
+        $name $port [lindex $figures 0] [get_property $setup slack] {*}[lrange $figures 1 2]]
+    }
+  }
+  set links [get_pins [lmap inst $partitions {format %s/scan_* [get_full_name $inst]}]]
+  report_checks -path_delay min -through $links -group_path_count 100 -endpoint_path_count 1 \
+    -fields {slew cap} -digits 1 > $out/links_hold_$tag.rpt
+  report_checks -path_delay max -through $links -group_path_count 100 -endpoint_path_count 1 \
+    -fields {slew cap} -digits 1 > $out/links_setup_$tag.rpt
 }
 
 # ------------------------------------------------------------------------------
@@ -183,14 +271,12 @@ lappend lines [format "  %-12s %5d boundary registers, clock arrival %7.1f mean"
 #  Insertion delay and skew of each level
 # ------------------------------------------------------------------------------
 
-# Every clk_core register clock pin, grouped by level: the top's from its
-# clock port, a partition's from the partition's own clock pin.
+# Every clocked clk_core register clock pin, grouped by level: the top's from
+# its clock port, a partition's from the partition's own clock pin.
 set level_arrivals {}
-set skipped 0
 foreach pin [all_registers -clock clk_core -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    incr skipped
     continue
   }
   set name [get_full_name $pin]
@@ -202,9 +288,6 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
   }
   dict lappend level_arrivals $group $arrival
 }
-# With scan_en held at 1 OpenSTA passes no edge through a clock gate, so the
-# registers behind the gates have no arrival in shift mode and are counted
-# apart.
 foreach group [concat top [lmap inst $partitions {get_full_name $inst}]] {
   if {![dict exists $level_arrivals $group]} {
     fail "no register clock pins found in $group"
@@ -233,7 +316,6 @@ foreach group [concat top [lmap inst $partitions {get_full_name $inst}]] {
   lappend lines [format "  %-12s %5d registers, insertion %7.1f mean, %7.1f to %7.1f ps, spread %6.1f ps, clock pin at %7.1f ps" \
     $group [llength $arrivals] $average $low $high [expr {$high - $low}] $origin]
 }
-lappend lines [format "  %5d clk_core register clock pins without a clock arrival left out" $skipped]
 
 set summary [format "flat_timing: %-5s %-7s setup WNS %8.1f ps TNS %10.1f ps  hold WNS %8.1f ps TNS %10.1f ps" \
   $mode $corner [expr {$setup_wns * 1e12}] [expr {$setup_tns * 1e12}] \
@@ -245,8 +327,16 @@ close $report
 puts $summary
 puts [join $lines "\n"]
 
-if {$setup_wns < 0 || $hold_wns < 0} {
-  fail "negative slack in $mode at $corner"
+if {[llength $unclocked]} {
+  fail "[llength $unclocked] register clock pins without a clock arrival in $mode at $corner"
+}
+if {[llength $untimed_links]} {
+  fail "no shift path through [join $untimed_links {, }] in $mode at $corner"
+}
+foreach {check wns} [list setup $setup_wns hold $hold_wns] {
+  if {$wns < 0} {
+    fail [format "%s slack %.1f ps in %s at %s, %s" $check [expr {$wns * 1e12}] $mode $corner $worst_path($check)]
+  }
 }
 
 puts "flat_timing: PASS $mode $corner"
