@@ -265,3 +265,102 @@ fixed at its cause, and the table names the test or run that shows it.
      - ``ofdm_stress`` (size changes timed by the third accepted sample) and
        every other run, bit for bit, and the top's routed timing
        (runs/top_signoff.rst).
+
+4 Review of revision 1.1
+========================
+
+The antenna enable of revision 1.1 (Specification, section 11) changes the
+architecture, so its plan was reviewed in the same way before the change was
+made, by a reviewer who had no part in it and who was given the
+requirements, the plan and the released design's documents and RTL. The plan
+was corrected for every finding. The table gives the findings with their
+fixes and the tests or runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - With the mask in CTRL[15:12], a host written for release 1.0 writes 0
+       there (CTRL = 0x000000A1 starts a 1,024-point run). That masks every
+       antenna, clears WEIGHTS_VALID and makes every output zero.
+     - High
+     - The mask is a register of its own, ANT_EN at 0x09 with reset 4'b1111.
+       0x09 is unmapped in release 1.0 and reads 0 there, so software written
+       for it never changes the mask. ID reads 0x46444532 (Interface
+       Specification, section 6).
+     - The testbench's existing runs on the 1.1 design with all antennas
+       enabled, each driving the 1.0 register sequence unchanged and compared
+       bit for bit with the model, and the ID and ANT_EN readback check.
+   * - E2
+     - Antenna 2 is masked with its RF chain off, so ``smp_valid[2]`` stays
+       low. Its fill never closes, no slot starts, and a drain cannot end the
+       stall.
+     - High
+     - A masked antenna takes no samples. Its ``smp_ready`` is low and its
+       partition's fill is padded internally, as for a fill cancelled by a
+       drain (Specification, section 11.1).
+     - Bench cases with one antenna masked and its source silent, and with
+       three masked, in both modes, every block compared with the model.
+   * - E3
+     - In single-carrier mode a change of mask during slot 1 leaves block 4
+       staged under one mask and completed under another (0.75 of its level
+       for 1111 to 1110).
+     - Medium
+     - A write that changes ANT_EN starts a drain. The mask is applied only
+       when the drain ends, and the weight sweep restarts there, so every
+       block and every sweep sees one mask (Specification, section 11.2).
+     - Bench cases with a mask change mid-round in single-carrier mode and
+       mid-burst in OFDM, every block compared with the model under one
+       mask, and the outage measured against the Interface Specification.
+   * - E4
+     - With one lane a sweep takes 8,192 cycles at 1,024 points, so a change
+       holds weighted readouts for about 8,260 cycles. Without a stated
+       outage, a source sized for the 1,640 samples of single-carrier mode
+       overruns.
+     - Medium
+     - The outage is the drain plus one sweep (8N cycles) plus the restart
+       latency of the channel-inverse unit. The sources are held by
+       ``smp_ready``, and the Interface Specification, section 9.5, states
+       the outage for each size.
+     - The bench cases of E3, whose outage is measured in cycles and
+       compared with the Interface Specification, section 9.5.
+   * - E5
+     - Bounds on ``cells_added`` and ``nets_rerouted`` taken from the patch
+       alone are exceeded. The new flops must be scan flops in a chain and
+       may need leaf buffers. The top's earlier ECO stage left 740 routing
+       violations after its first pass, and 14,547 with a free site beside
+       each new cell (runs/closure.rst, section 3), so its route reached well
+       beyond the nets it touched. A rerouted trunk also moves hold at FF,
+       where the top has +6.7 ps in release 1.0 (the top's recorded run in
+       the release build).
+     - Medium
+     - New flops are scan flops stitched into the nearest chain of the top
+       and follow the tree's leaf rule. Untouched wires are held during the
+       ECO route. The bounds come from a trial of the ECO stage on the
+       release 1.0 database, on which hold at FF is read again
+       (Specification, section 11.4).
+     - The whole sign-off run of level ``fde_top_eco`` (frozen, equiv, rtl,
+       and slack at every corner), the scan shift simulation through the
+       changed chain, flat timing on the ECO database, and the trial that set
+       the bounds (runs/eco_ant_en.rst).
+
+The reviewer also worked the following cases through and found them
+holding:
+
+* the OFDM combination under a mask
+* both estimate reads of a bin under one mask
+* the exponent and division bounds under any mask
+* ANT_EN = 0 with NOISE_VAR = 0, where every weight is zero with f = 0
+* bins of the old mask still in flight at a restart
+* a change of mask during a drain, or together with a change of size
+* resets that meet the ANT_EN write
+* the timing of the mask gates at SS on the path from the estimate buffers
+  into the lane
+* fillers giving way under the frozen placement check
+* the lock and equivalence set-up of the ECO configuration

@@ -10,6 +10,9 @@ luangwa-fde Interface Specification
 register port on ``clk_cfg`` and eight scan chains. The arithmetic and the
 schedule behind the ports are given in the luangwa-fde Specification.
 
+Revision 1.1 adds the antenna enable register ANT_EN and a new ID, and has
+the same ports. Where the revisions differ, both are stated.
+
 2 Ports
 =======
 
@@ -137,7 +140,8 @@ unnormalized DFT of the 12-bit samples. NOISE_VAR is in squared estimate
 LSBs. In OFDM mode ``eq_`` then carries the sum over the antennas a of
 X_a conj(H_a), divided by the sum of \|H_a\|^2 plus sigma^2, in Q2.13. X_a is
 the DFT of antenna a's samples, H_a its estimate times 2^EST_SHIFT, and
-sigma^2 = NOISE_VAR x 2^(2 EST_SHIFT).
+sigma^2 = NOISE_VAR x 2^(2 EST_SHIFT). In revision 1.1 both sums run over the
+enabled antennas only (section 6.4).
 
 5.3 Equalized output
 --------------------
@@ -187,12 +191,14 @@ N      drF(0) to drF(7)
 
 ``cfg_addr`` is a word address, and every register is 32 bits wide. Reads of
 unmapped addresses return 0, and writes to them are ignored. The table gives
-the map.
+the map of both revisions. Release 1.0 has no ANT_EN, so 0x09 is unmapped
+there and reads 0.
 
 =======  ==============  ======  =============================================
 Address  Name            Access  Function
 =======  ==============  ======  =============================================
-0x00     ID              RO      Reads 0x46444531
+0x00     ID              RO      Reads 0x46444531 in release 1.0 and
+                                 0x46444532 in revision 1.1
 0x01     CTRL            RW      Run, mode, size and flush
 0x02     STATUS          RO/W1C  Reset flag and state
 0x03     NOISE_VAR       RW      Noise variance of the channel inverse
@@ -201,6 +207,7 @@ Address  Name            Access  Function
 0x06     TWD_DATA        WO      Twiddle entry data, reads 0
 0x07     BLOCKS_IN       RO      Blocks accepted
 0x08     BLOCKS_OUT      RO      Blocks delivered on ``eq_``
+0x09     ANT_EN          RW      Antenna enable, revision 1.1 only
 =======  ==============  ======  =============================================
 
 6.2 Fields
@@ -240,6 +247,11 @@ BLOCKS_IN   31:0   BLOCKS_IN       0      Blocks whose four antenna fills have
                                           completed. A cancelled block is not
                                           counted.
 BLOCKS_OUT  31:0   BLOCKS_OUT      0      Transfers on ``eq_`` with ``eq_last`` high
+ANT_EN      3:0    ANT_EN          1111   Revision 1.1. Bit a enables antenna a. A
+                                          write that changes the value starts a
+                                          drain, and the mask is applied when it ends
+                                          (section 6.4). Reads the value last
+                                          written.
 ==========  =====  ==============  =====  ==============================================
 
 The twiddle entries are C[m] = round(16384 cos(2 pi m / 1024)) and
@@ -271,6 +283,45 @@ transform and is never idle, so the third write waits until the traffic
 pauses or a drain ends. At most two entries can therefore be written while
 blocks are inside, and the table is written with RUN clear and STATUS.IDLE
 set.
+
+6.4 Antenna enable
+------------------
+
+ANT_EN exists in revision 1.1 only. It lives in the ``clk_core`` register file
+like every other field, so a core reset returns it to 4'b1111 and a
+register-port reset keeps it. Bits 31:4 are ignored when written and read
+as 0. Software written for release 1.0 never writes 0x09, so all four
+antennas stay enabled and revision 1.1 behaves as release 1.0 apart from ID.
+
+The mask in use is a copy of ANT_EN that takes its value at the end of a
+drain (Specification, section 11.2). A write whose bits 3:0 differ from the
+value that ANT_EN holds starts a drain, as CTRL.FLUSH does. When the drain
+ends the new mask is applied, and if it differs from the mask in use the
+weight sweep restarts. A write of the value already held does nothing. A
+read returns the value last written, during a drain too, and not the mask
+in use.
+
+A masked antenna affects the ports as follows:
+
+* its ``smp_ready`` bit is low, and no sample is taken from its source
+  (section 9.5)
+* its estimates are ignored and its weights are zero, so ``eq_`` carries the
+  sum of section 5.2 over the enabled antennas only
+* its partition still runs, so the schedule, the block counts and the output
+  rate do not change.
+
+With ANT_EN = 0 blocks still leave on ``eq_`` at the schedule's rate, and
+every value is zero. ``est_`` words can be written for a masked antenna at any
+time. They are used by the sweep that restarts when the antenna is enabled,
+so an antenna's estimates are written before the write that enables it.
+
+The host follows a change through STATUS. Once the ANT_EN write has been
+acknowledged, STATUS.FLUSHING reads 1 until the drain ends, and the new mask
+is in use once it reads 0. STATUS.WEIGHTS_VALID then reads 0 until a whole
+sweep under the new mask has completed. A STATUS read that the core performs
+in the cycle in which the drain ends shows FLUSHING clear together with the
+WEIGHTS_VALID of the old mask, so the host reads WEIGHTS_VALID in an access
+after the one that shows FLUSHING clear.
 
 7 Register port
 ===============
@@ -371,6 +422,23 @@ Both asserted:
   set. No access is acknowledged until both resets have been released and
   the register side sees the core out of reset.
 
+In revision 1.1 ANT_EN follows the same rules. A write of ANT_EN that meets a
+core reset has no lasting effect, because ANT_EN and the mask in use return
+to 4'b1111 and the drain is lost. A write in flight at a register-port reset
+takes effect or not. The mask in use and a drain in progress are not
+disturbed, and the host repeats the write, which is safe because a write of
+the value already held does nothing. With both resets asserted, ANT_EN and
+the mask return to 4'b1111.
+
+An access in the first cycle after a reset ends waits as stated above: after
+a core reset until the register side sees the core out of reset, after a
+register-port reset until edge 4 (section 7.1), and after both until both
+conditions hold. A read of ANT_EN then returns 0x0000000F after a core reset, alone or
+with a register-port reset, and the value held before after a register-port
+reset alone. A write of ANT_EN then that differs from the value held starts
+a drain, which ends within a few cycles when no block is inside, and the new
+mask applies from its end.
+
 The minimum lengths are 4 ``clk_cfg`` periods (40 ns) for ``rst_core_n`` and
 3 ``clk_cfg`` periods (30 ns) for ``rst_cfg_n``. The Specification,
 section 7.4, derives them.
@@ -434,7 +502,35 @@ every case.
    * - First readout against the weights
      - After a core reset, a rising RUN or a size change, the first weighted
        readout waits until one whole sweep at its size has completed
-       (STATUS.WEIGHTS_VALID).
+       (STATUS.WEIGHTS_VALID). In revision 1.1 a change of the mask in use
+       does the same (section 9.5).
+   * - ANT_EN write during a drain started by CTRL.FLUSH, a cleared RUN, a
+       change of MODE or size, or an earlier change of ANT_EN
+     - The drain in progress goes on, and the write adds none of its own. The
+       mask applied at its end is the value that ANT_EN holds then. If that
+       equals the mask in use, nothing restarts and the weights stay valid.
+   * - ANT_EN write and a change of MODE or size before the same drain ends
+     - Both are taken at the end of the drain. The sweep restarts at the old
+       size for the mask, and again at the new size when the first weighted
+       readout is due, which waits for a whole sweep at the new size
+       (Specification, section 11.2).
+   * - ANT_EN write of the value it holds
+     - Nothing happens: no drain, no restart, and the weights stay valid.
+       During a drain the value held is the one last written, which can
+       differ from the mask in use.
+   * - ANT_EN read during a drain
+     - Returns the value last written, not the mask in use.
+   * - ANT_EN access against a reset of either domain, and in the first
+       cycle after it
+     - Section 7.2.
+   * - STATUS read in the cycle in which the drain of a mask change ends
+     - FLUSHING reads 0 with the old mask's WEIGHTS_VALID, which is cleared
+       in the next cycle (section 6.4).
+   * - ANT_EN = 0
+     - Every ``smp_ready`` is low, every fill is padded, and blocks leave on
+       ``eq_`` at the schedule's rate with every value zero.
+   * - ``est_`` write for a masked antenna
+     - Accepted as for an enabled antenna, and ignored while it is masked.
 
 9 Sample acceptance
 ===================
@@ -481,7 +577,8 @@ apart.
 
 A drain (Specification, section 5.5) starts no new block. A block that has
 taken a sample on any antenna is still completed from the source, so the
-source must deliver the rest of every started block on all four antennas. A
+source must deliver the rest of every started block on all four antennas, or
+in revision 1.1 on every enabled antenna. A
 fill whose block has taken no sample is cancelled, and its antenna takes no
 sample until the drain has ended. STATUS.FLUSHING is clear
 when no job is left. The last values can still wait in the output FIFO, and
@@ -498,6 +595,49 @@ sections 9.1 to 9.3 applies to the samples as they leave the register. A
 sample that waits there counts as accepted, so STATUS.IDLE is clear while one
 does. A drain that cancels a fill leaves them in the register for the first
 block after the drain. The register adds one cycle from the port to the fill.
+
+9.5 Masked antenna and change of mask
+-------------------------------------
+
+In revision 1.1 ``smp_ready[a]`` is low while antenna a is masked, from the
+cycle after the drain that applies the mask ends, and the source of a masked
+antenna can stay silent. The rules of section 4 still hold on its port, so a
+word that the source offers while the antenna is masked stays offered and is
+taken once the antenna is enabled again. Up to two samples that wait in the
+west-edge register when the mask is applied enter the antenna's first padded
+block and never reach ``eq_``. When the antenna is enabled again, its
+``smp_ready`` rises from the cycle after the drain ends, and its next block is
+filled from its source.
+
+A change of mask holds the sources of the enabled antennas twice. The drain
+holds them as in section 9.3. After the drain the fills take samples at
+once, until the first slot with a weighted readout, which waits for
+WEIGHTS_VALID. Up to then each antenna takes at most two blocks in OFDM mode
+and one or two in single-carrier mode, and the two samples of its west-edge
+register. WEIGHTS_VALID is set at most 8N + 66 cycles after the drain ends
+(Specification, section 11.2), and the first weighted slot can start in that
+cycle. A source must therefore hold at most the samples that arrive during
+the drain and this interval, on top of what it already holds when the write
+arrives (section 9.2 in single-carrier mode). The table gives the interval for each size with
+the one lane built, and the samples that arrive in it at one block per
+T(N), the OFDM rate.
+
+=====  =====  ==========  ===========================  ======================
+N      T(N)   Sweep (8N)  Drain end to WEIGHTS_VALID,  Arrivals in that time
+                          at most                      at N per T(N)
+=====  =====  ==========  ===========================  ======================
+64     81     512         578                          457
+128    172    1,024       1,090                        812
+256    300    2,048       2,114                        1,804
+512    695    4,096       4,162                        3,067
+1,024  1,335  8,192       8,258                        6,335
+=====  =====  ==========  ===========================  ======================
+
+The interval is at least 8N + 59 cycles when the channel-inverse unit was
+sweeping at the end of the drain, and shorter when it was idle. When
+RUN is clear at the end of the drain, no sweep runs until RUN is set, and
+the first weighted readout then waits for one whole sweep after the rising
+RUN (section 8).
 
 10 Partition interface
 ======================

@@ -24,6 +24,11 @@ equalized bins are also returned to a partition and transformed back to time
 samples. The output is 16-bit I and Q in Q2.13 in both modes and at every
 size. The ports and registers are specified in the Interface Specification.
 
+Revision 1.1 adds an antenna enable, so that an antenna can be left out of
+the combination without a new tape-out. It is made as an ECO on the routed
+top of release 1.0 (section 11). Sections 2 to 10 describe release 1.0 and
+hold for revision 1.1 except where section 11 states otherwise.
+
 2 Units
 =======
 
@@ -309,6 +314,9 @@ signed, and computes w_a = conj(h_a) / (sum of \|h_a\|^2 + NOISE_VAR) as a
 * mu_i = sat13(rnd(hi_a r, 19)) and mu_q = sat13(rnd(-hq_a r, 19))
 * f = L + EST_SHIFT, clamped to 63
 
+In revision 1.1 the estimates of a masked antenna are read as zero, so the
+sum runs over the enabled antennas only (section 11.1).
+
 One estimate LSB equals 2^EST_SHIFT FFT-output units, and NOISE_VAR is given
 in squared estimate LSBs. Since m is D x 2^(15 - L) before truncation, r is
 close to 2^(16 + L) / D, and the weight is mu x 2^(3 - f) in inverse
@@ -487,7 +495,8 @@ cycles apart, and samples NOISE_VAR when its sum is formed and EST_SHIFT
 when its exponent is formed.
 
 STATUS.WEIGHTS_VALID is cleared by a core reset, a rising RUN and a change of
-the sweep size, and it is set by the first sweep completed after that. A slot
+the sweep size, and in revision 1.1 also by a change of the applied antenna
+mask (section 11.2). It is set by the first sweep completed after that. A slot
 with a weighted readout waits while WEIGHTS_VALID is clear or the sweep size
 differs from the size of the block read out. When the next weighted readout
 has a new size, the sequencer lets the current slot finish, restarts the
@@ -504,7 +513,8 @@ drains first.
 Because every slot waits for a new fill, the last blocks of a burst would
 never leave. A drain solves this. It is started by a write of CTRL.FLUSH, by
 clearing RUN, by a change of MODE and by a size change in single-carrier
-mode, and STATUS.FLUSHING is set while it runs. During a drain:
+mode, and in revision 1.1 by a write that changes ANT_EN. STATUS.FLUSHING is
+set while it runs. During a drain:
 
 * no new block is started
 * a block that has taken at least one sample on any antenna is completed
@@ -514,8 +524,8 @@ mode, and STATUS.FLUSHING is set while it runs. During a drain:
   block is marked empty (no transform, no readout, no output, not counted)
 * slots run until no valid job is left
 
-The pending mode or size is then applied, and new blocks are allowed again
-if RUN is set.
+The pending mode or size, and in revision 1.1 the pending antenna mask, is
+then applied, and new blocks are allowed again if RUN is set.
 
 6 Registers
 ===========
@@ -523,9 +533,10 @@ if RUN is set.
 The register port is on ``clk_cfg`` and every register lives in the
 ``clk_core`` domain, except STATUS.CORE_RESET, which lives in the ``clk_cfg``
 domain. An access is carried across by a synchronized request and
-acknowledge with the address and data held. The register map, its fields and
-the outcome of an access that meets a reset are given in the Interface
-Specification, sections 6 and 7.
+acknowledge with the address and data held. The register map of both
+revisions, its fields and the outcome of an access that meets a reset are
+given in the Interface Specification, sections 6 and 7. Revision 1.1 adds
+ANT_EN at 0x09 and changes the value of ID.
 
 7 Clocks, resets and scan
 =========================
@@ -999,3 +1010,191 @@ leakage-recovery stage swaps LVT cells back to RVT where slack allows.
 The Vt report counts each level's standard-cell instances by flavor, leaving
 out taps, fill and decap. It fails on any SLVT instance or an RVT share under
 30% at either level.
+
+11 Revision 1.1: antenna enable
+===============================
+
+A handset must be able to leave an antenna out of the combination when its
+RF chain is powered down or its estimates are unusable. Revision 1.1 adds
+this as the register ANT_EN and changes the value of ID (Interface
+Specification, section 6). The partitions, the combiner and the schedule are
+unchanged. With all four antennas enabled, which is the state after a core
+reset, revision 1.1 behaves as release 1.0 apart from the ID.
+
+11.1 Antenna mask
+-----------------
+
+ANT_EN holds one enable bit per antenna (bit a for antenna a) in the
+``clk_core`` register file. The sequencer keeps a second copy of four flops,
+the applied mask, which every unit uses. Both reset to 4'b1111 at a core
+reset, and a register-port reset leaves both unchanged. The applied mask
+takes the value of ANT_EN only in the cycle in which a drain ends, so every
+block and every weight sweep sees one mask. The table lists where the
+applied mask acts on a masked antenna a.
+
+=====================  ======================================================
+Unit                   Effect of a masked antenna a
+=====================  ======================================================
+Sample port            ``smp_ready[a]`` is held low, so no sample is taken
+                       from its source (``smp_ready`` = west-edge register
+                       ready, core out of reset and mask).
+Fill                   The partition's fill is fed in every cycle in which it
+                       is open, with partition ``smp_valid[a]`` =
+                       ((sample_valid[a] | ~mask[a]) & fill_open[a]) |
+                       fill_pad[a]. Up to two samples taken before the mask
+                       was applied still wait in the west-edge register and
+                       enter the padded fill first. The padding takes what
+                       the register then loads from the antenna's
+                       ``smp_data`` lane, which never reaches ``eq_``.
+Channel inverse        The estimate of antenna a is forced to zero at the
+                       lane's estimate input, in both reads of a bin.
+Partition, combiner    Unchanged. The partition transforms and weights its
+                       block as before, with a weight of zero.
+=====================  ======================================================
+
+With the estimates of masked antennas at zero, the steps of section 4.5 give
+for each bin
+
+    w_a = conj(h_a) / (sum of \|h_b\|^2 over the enabled antennas b + NOISE_VAR)
+
+for an enabled antenna a, and w_a = 0 (mu_i = mu_q = 0) for a masked one. P,
+D, L and with them the block exponent f are formed from the enabled antennas
+only, and a masked antenna's weight carries the bin's f with a zero mantissa.
+The ranges of section 4.5 hold under any mask. The combiner's sum therefore
+holds the enabled antennas only. With ANT_EN = 0 every weight is zero (with
+f = 0 when NOISE_VAR is also 0), and blocks still leave on ``eq_`` at the
+schedule's rate with every value zero.
+
+Estimates can still be written for a masked antenna. They are ignored while
+it is masked and used by the sweep that restarts when it is enabled again.
+
+11.2 Change of mask
+-------------------
+
+A write to ANT_EN whose bits 3:0 differ from the value ANT_EN holds raises the
+same one-cycle drain request as CTRL.FLUSH, and the drain runs as in section
+5.5. A write of the value already held does nothing. The drain ends in the
+first cycle in which every block has left and no new drain request arrives,
+and in that cycle the applied mask takes ANT_EN. A pending MODE or size is
+taken in the same cycle.
+
+If the applied mask changes there, WEIGHTS_VALID is cleared and the weight
+sweep restarts as at a rising RUN: the sweep is stopped, the channel-inverse
+unit empties, and a new sweep starts from address 0 at the current sweep
+size. The first weighted readout waits for that whole sweep, so no weight of
+the old mask is used after the drain. A drain that ends with ANT_EN equal to
+the applied mask, for example after the old value was written back during
+the drain, restarts nothing, and the weights stay valid. A CTRL.FLUSH with
+ANT_EN unchanged behaves as in release 1.0.
+
+When a MODE or size change and a mask change wait for the same drain, both
+are taken at its end. The mask's restart runs at the old sweep size. The
+size change then restarts the sweep again at the new size when the first
+weighted readout is due (section 5.4), so the weights wait for a whole sweep
+at the new size. When RUN is clear at the end of the drain, no sweep runs
+until RUN is set, and the rising RUN restarts the sweep as in section 5.4.
+
+The time from the end of the drain to WEIGHTS_VALID follows from the
+sequencer and the channel-inverse unit. Cycle D is the cycle in which the
+drain ends.
+
+* The applied mask and the restart flag are set from D+1, and the sweep
+  request to the unit falls in D+2. The one lane issues a bin at frame 7 of
+  the free-running 3-bit frame counter, so its last bin of the old mask
+  issues in a cycle t from D-5 to D+2.
+* A bin stays in the lane for four frames of 8 cycles. The unit is empty from
+  t+33, and the restart flag clears at the end of that cycle.
+* The sweep request rises again in t+35. A sweep starts only at frame 6,
+  which is t+39, and it issues its first bin at t+40.
+* The last of the N bins issues 8(N-1) cycles later, and its weights are
+  transferred 31 cycles after its issue, the cycle in which ``sweep_done`` is
+  high. WEIGHTS_VALID is set from the next cycle, t + 8N + 64.
+
+WEIGHTS_VALID is therefore set 8N + 59 to 8N + 66 cycles after the end of the
+drain when the unit was sweeping, and earlier when it was idle. The sweep
+itself takes 8N of them with the one lane built, and the restart latency the
+other 59 to 66. The Interface Specification, section 9.5, states the outage
+for each size as the sources see it.
+
+11.3 Implementation as an ECO
+-----------------------------
+
+The change is made as an ECO on the routed top of release 1.0. The RTL,
+scripts and databases of release 1.0 stay as they are, and ``make signoff``
+still builds and signs off release 1.0. The RTL change is the patch
+``eco/rtl.patch``, which make applies to a copy of ``rtl/`` under ``build/``.
+The revision's testbench, test inputs and model changes are held in ``eco/``
+in the same way. The table lists the modules that the patch changes.
+
+=================  ==========================================================
+Module             Change
+=================  ==========================================================
+``fde_regs``       ANT_EN at 0x09 with its decode and readback, the drain
+                   request on a change, ID 0x46444532
+``fde_sequencer``  Applied mask, taken at the end of a drain, and the sweep
+                   restart on a change
+``fde_chinv``      Estimate of a masked antenna forced to zero at the lane's
+                   input
+``fde_top``        Mask on ``smp_ready`` and on the partitions' fill valid,
+                   connections
+=================  ==========================================================
+
+The ECO stage's script works on the routed top database of release 1.0 as
+make builds it. The layout has no spare cells, so the ECO uses every layer:
+new cells are placed in free sites beside their loads, no cell of release 1.0
+moves, fillers give way where needed, and only the nets whose pins change are
+rerouted, with the untouched wires held. New flops are scan flops stitched
+into the nearest chain of the top, and each is clocked from a leaf buffer
+within the tree's 15 um rule or gets a leaf buffer of its own. Pins, outline,
+power grid and partitions are unchanged, so the top's LEF abstract is that
+of release 1.0.
+
+The ECO is signed off as level ``fde_top_eco``. Its configuration,
+``signoff/fde_top_eco.toml``, includes the locked
+``signoff/fde_top.limits.toml``, so its limits are the top's. Its synthesized
+netlist is the patched RTL synthesized with the release's settings, and the
+equivalence checks prove the ECO netlist against it. Its frozen table starts
+from the routed top database of release 1.0 and keeps the ports, pins, pin
+order, outline and placement. Its goals hold ``cells_moved`` at 0 and
+``cells_added`` and ``nets_rerouted`` within the bounds of section 11.4. The
+scan shift simulation through the changed chain and flat timing on the ECO
+database complete the level's sign-off.
+
+11.4 ECO bounds
+---------------
+
+The bounds on ``cells_added`` and ``nets_rerouted`` are derived from the patch
+and set from a trial of the ECO stage on the release 1.0 database
+(runs/eco_ant_en.rst). The table gives the cells that the ECO adds, by
+origin.
+
+==============================  ===============================  ===========================================
+Origin                          Cells                            Basis
+==============================  ===============================  ===========================================
+ANT_EN and applied mask         8                                Scan flops, four per register
+Mask gates                      128                              One per estimate bit at the lane's input,
+                                                                 4 antennas of 32 bits
+Register decode, readback,      to be set from the ECO trial     Address 0x09 decode, read multiplexer, ID,
+drain request, fill and                                          the change compare into the drain request,
+``smp_ready`` gates                                              4 fill valid and 4 ``smp_ready`` gates
+Clock-tree leaf buffers         to be set from the ECO trial     One per new flop beyond 15 um of a leaf
+                                                                 buffer
+Repair buffers                  to be set from the ECO trial     Setup, hold at FF, slew and capacitance
+                                                                 after the ECO route
+==============================  ===============================  ===========================================
+
+The nets rerouted are those of every new cell and every release 1.0 net that
+gains or loses a pin (the 128 estimate bits into the lane, the register
+file's write data and read multiplexer, the partitions' fill valid and the
+``smp_ready`` ports), together with any net that the router touches beyond
+them. The table gives the goals on the frozen figures. Hold at FF, +6.7 ps at the top in
+release 1.0 (the top's recorded run in the release build of commit da5d2f3),
+is read again on the trial before the bounds are set.
+
+=================  ============================  ============================  ============================
+Figure             Trial                         Bound                         Reason
+=================  ============================  ============================  ============================
+``cells_added``    to be set from the ECO trial  to be set from the ECO trial  to be set from the ECO trial
+``nets_rerouted``  to be set from the ECO trial  to be set from the ECO trial  to be set from the ECO trial
+``cells_moved``                                  0                             No cell of release 1.0 moves
+=================  ============================  ============================  ============================
