@@ -327,6 +327,35 @@ of both recorded runs) passes in every mode and corner:
    shift   FF      +765.1 ps     +6.7 ps
    ======  ======  ============  ===========
 
+The shift rows of this table left 12,530 clk_core register clock pins
+without a clock arrival, and their logs report them as left out. The shift
+constraints hold ``scan_en`` at 1 on the port, and OpenSTA passes no clock
+through a clock gate whose SE pin is a constant 1, so the registers behind
+the nine clock gates were not timed, among them most chain links across the
+partition boundary. ``scripts/flat_timing.tcl`` now moves the
+shift case from the port to the scan flops' SE pins, so that every register
+is clocked, and fails a run that leaves a register clock pin without an
+arrival (commit 27db748). Run with the command line of ``make flat-timing``
+on the sign-off runs of release 1.0 (``build/flat_shift/release/``), it
+passes at every corner:
+
+.. table:: Flat timing of release 1.0, scripts/flat_timing.tcl of commit 27db748
+
+   ======  ======  ==============  ============  ===========
+   mode    corner  unclocked pins  setup WNS     hold WNS
+   ======  ======  ==============  ============  ===========
+   shift   SS      0 of 16,546     +333.1 ps     +38.7 ps
+   shift   TT      0 of 16,546     +612.2 ps     +22.2 ps
+   shift   FF      0 of 16,546     +765.1 ps     +6.7 ps
+   func    SS      0 of 16,546     +19.5 ps      +38.7 ps
+   ======  ======  ==============  ============  ===========
+
+The shift hold at SS moves from +40.3 to +38.7 ps, onto a path that ends
+behind the top's lane clock gate and was not timed before. The chain links
+across the partition boundary hold at least +39.5 ps at FF (from the
+``scan_in`` ports into ``u_antenna0``). Func was run again at SS only, with
+reports identical to the release run's; func at TT and FF was not run again.
+
 The release runs that end ``make release`` gave SIGNOFF PASS for both
 levels, with the lock compared and the figures matching the record:
 
@@ -371,3 +400,81 @@ corner) agree within 0.01 ps as well. The top's Vt table
    LVT           1047     4.4%
    SLVT             0     0.0%
    total        23855
+
+5 Worst paths of release 1.0
+----------------------------
+
+In both levels of release 1.0 the smallest setup slack is at SS and the
+smallest hold slack at FF, both in func, and shift gives the same worst hold
+paths at FF. The table gives the worst path of each check in the recorded
+whole runs of the fourth attempt (section 4):
+
+.. table:: Worst paths, recorded whole runs of commit da5d2f3
+
+   ===========  =========  ========  =====================================  ========================================  =====
+   level        check      slack     startpoint                             endpoint                                  cells
+   ===========  =========  ========  =====================================  ========================================  =====
+   fde_antenna  setup, SS  +19.6 ps  u_slot_ctrl.engine_half                u_pingpong.g_bank[1].u_bank.u_macro       14
+   fde_antenna  hold, FF   +13.7 ps  u_engine.u_mult3.u_real.stage7_sum[9]  u_engine.u_mult2.u_real.stage7_carry[14]  0
+   fde_top      setup, SS  +18.0 ps  est_addr[0] (input port)               u_estimates.g_antenna[2].u_sram.u_macro   10
+   fde_top      hold, FF   +6.7 ps   u_chinv.g_slot[1].g_hold.held[38]      u_chinv.g_slot[1].g_hold.held[35]         5
+   ===========  =========  ========  =====================================  ========================================  =====
+
+The clock arrivals and the other checks quoted below come from a timing
+session on each run's database, parasitics and constraints
+(``build/worst_paths/``), which gives the same four slacks to 0.01 ps.
+
+**Partition, setup at SS.** The half-select register
+``u_slot_ctrl.engine_half`` reaches the write-data pin ``wdata_in[0]`` of
+the register file ``u_pingpong.g_bank[1].u_bank.u_macro`` through eight
+placement buffers, three delay cells (HB1xp67) and three gates (OR2x6,
+NOR2x2, AO21x1). The data take 1,142 ps of the 1,176 ps period, and the
+register file's clock helps, arriving 34.4 ps after the launch register's
+with 36.2 ps of reconvergence credit. The path is limited by the fanout of
+``engine_half``: six levels of its buffer tree take 530 ps, and the three
+delay cells from hold repair add 178 ps. From the AO21x1 on, the path shares
+its last four cells with the write data from ``u_engine.wr_data[64]``, whose
+hold at the pin reads +90.1 ps at FF.
+
+**Partition, hold at FF.** The scan link from
+``u_engine.u_mult3.u_real.stage7_sum[9]`` to the SI pin of
+``u_engine.u_mult2.u_real.stage7_carry[14]`` is a wire, with no cell and no
+macro. Both registers are on leaves of the gated datapath clock, and the
+capture leaf arrives 34.6 ps after the launch leaf, 16.7 ps after
+reconvergence credit. The launch register's clock-to-output delay of
+42.1 ps alone covers that skew, the 10 ps uncertainty and the 2.9 ps hold
+time.
+
+**Top, setup at SS.** The input port ``est_addr[0]`` reaches the address pin
+``addr_in[0]`` of estimate buffer 2
+(``u_estimates.g_antenna[2].u_sram.u_macro``) through seven hold buffers,
+the port's input buffer ``input42``, one placement buffer (``place7911``)
+and one gate, the address select ``_21907_`` (AO21x1). The port's 590 ps
+input delay counts from the late clock arrival of its reference register,
+``u_chinv.g_lane[0].u_lane.product_h[58]`` at 708.3 ps, and the macro
+captures on its early arrival of 620.8 ps, 87.6 ps before, with no
+reconvergence credit. The midway arrivals of both agree with the mean of the
+clk_core registers: 663.7 ps for the register, 662.4 ps for the macro and
+663.4 ps for the mean. The 87.6 ps is therefore the spread between late and
+early analysis on two branches of the tree, not an early macro clock. After the 35 ps
+uncertainty and the macro's 50 ps setup time, 413.4 ps are left, and the
+path takes 395.4 ps, 265.6 ps of them in the hold buffers.
+
+The path is limited by those hold buffers, which answer the port's minimum
+input delay of 0 ps. At FF the hold check at the pin needs 99.2 ps from the
+port (the macro's late clock 39.2 ps after the reference register's early
+one, 10 ps uncertainty and the macro's 50 ps hold time), and the path gives
+175.5 ps, 117.2 ps of it in hold buffers, for a hold slack of +76.4 ps. The
+13 endpoints of the top within 30 ps of setup at SS are all estimate-buffer
+pins fed from the ``est_addr`` and ``est_data`` ports. The path passes, and
+the RTL stays frozen for release 1.0. It is the first thing a faster speed
+grade would have to change.
+
+**Top, hold at FF.** The scan link from ``u_chinv.g_slot[1].g_hold.held[38]``
+to the SI pin of ``u_chinv.g_slot[1].g_hold.held[35]`` crosses five hold
+buffers (BUFx2, 59.7 ps) and no macro. The launch register has a leaf
+buffer of its own (early arrival 341.0 ps), and the capture register shares
+a leaf with ten other sinks (late arrival 440.6 ps). The path is limited by
+that skew of 99.6 ps, 67.8 ps after reconvergence credit, which the hold
+buffers cover with 6.7 ps left. The flat shift run at FF of commit 27db748
+(section 4) reports the same path at +6.7 ps.
