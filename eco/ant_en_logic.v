@@ -1,0 +1,143 @@
+// ============================================================================
+// ant_en_logic.v
+// Antenna-enable ECO logic between nets of the 1.0 top
+// ============================================================================
+
+// Inputs ending in _n come from the QN pins of 1.0 registers. Outputs ending
+// in _next replace the D net of a register, the others replace a net and take
+// over all of its loads.
+
+module ant_en_logic #(
+    parameter [127:0] ESTIMATE_INVERTED = {128{1'b1}}
+) (
+    input  wire         core_reset_n,
+
+    // register port access
+    input  wire         request_seen_n,
+    input  wire         armed_n,
+    input  wire         acknowledge_n,
+    input  wire         write_enable_n,
+    input  wire [5:0]   address_n,
+    input  wire [3:0]   write_data_n,
+    input  wire [3:0]   enable_n,
+    output wire [3:0]   enable_next,
+    input  wire         flush_next,
+    output wire         flush_next_eco,
+    input  wire [3:0]   read_next,
+    output wire [3:0]   read_next_eco,
+
+    // drain end and weight restart
+    input  wire         flush_pending_n,
+    input  wire         flush_pending_next,
+    input  wire [3:0]   mask_n,
+    output wire [3:0]   mask_next,
+    input  wire         weights_valid_next,
+    output wire         weights_valid_next_eco,
+    input  wire         restarting_next,
+    output wire         restarting_next_eco,
+
+    // sample ports and fills
+    input  wire [3:0]   ready,
+    output wire [3:0]   ready_eco,
+    input  wire [3:0]   fill_n,
+    input  wire [2:0]   second_n,
+    input  wire         allow_n,
+    input  wire         started_n,
+    input  wire [3:0]   partition_valid,
+    output wire [3:0]   partition_valid_eco,
+
+    // blocks without samples
+    input  wire         first_valid_n,
+    input  wire         start_pulse_n,
+    input  wire [3:0]   first_n,
+    input  wire [3:0]   sample_valid_n,
+    input  wire [3:0]   partition_ready,
+    input  wire [3:0]   unsampled_n,
+    output wire [3:0]   unsampled_next,
+    input  wire [3:0]   orphan_n,
+    output wire [3:0]   orphan_next,
+    input  wire [3:0]   fill_next,
+    output wire [3:0]   fill_next_eco,
+    input  wire [3:0]   pad_n,
+    input  wire [3:0]   pad_next,
+    output wire [3:0]   pad_next_eco,
+    input  wire [3:0]   transform_n,
+    input  wire [3:0]   transform_next,
+    output wire [3:0]   transform_next_eco,
+
+    // estimates into the channel-inverse lane
+    input  wire [127:0] estimate,
+    output wire [127:0] estimate_eco
+);
+
+    wire       core_reset = ~core_reset_n;
+    wire [3:0] enable     = ~enable_n;
+    wire [3:0] mask       = ~mask_n;
+    wire [3:0] write_data = ~write_data_n;
+    wire [5:0] address    = ~address_n;
+
+    // Register access
+    wire access        = ~request_seen_n & ~armed_n & acknowledge_n;
+    wire enable_select = access & (address == 6'h09);
+    wire id_select     = access & (address == 6'h00);
+    wire enable_write  = enable_select & ~write_enable_n;
+    wire enable_read   = enable_select & write_enable_n;
+    wire id_read       = id_select & write_enable_n;
+    wire enable_change = enable_write & (write_data != enable) & ~core_reset;
+
+    assign enable_next    = core_reset ? 4'b1111 : (enable_write ? write_data : enable);
+    assign flush_next_eco = flush_next | enable_change;
+    assign read_next_eco  = enable_read ? enable :
+                            id_read     ? {read_next[3:2], 2'b10} :
+                            read_next;
+
+    // Mask taken at the drain end
+    wire drain_end   = ~flush_pending_n & ~flush_pending_next;
+    wire mask_change = drain_end & (enable != mask) & ~core_reset;
+
+    assign mask_next              = core_reset ? 4'b1111 : (drain_end ? enable : mask);
+    assign weights_valid_next_eco = weights_valid_next & ~mask_change;
+    assign restarting_next_eco    = restarting_next | mask_change;
+
+    // Masked sample ports
+    wire open_any = ~allow_n | ~started_n;
+
+    assign ready_eco           = ready & mask;
+    // Partition 3 never takes a second fill, and synthesis removed its flag.
+    wire [3:0] open_fill = ~fill_n & ({1'b0, ~second_n} | {4{open_any}});
+
+    assign partition_valid_eco = partition_valid | (mask_n & open_fill);
+
+    // Blocks without samples
+    wire [3:0] fill      = ~fill_n;
+    wire [3:0] second    = {1'b0, ~second_n};
+    wire [3:0] first     = ~first_n;
+    wire [3:0] orphan    = ~orphan_n;
+    wire [3:0] accept    = ~sample_valid_n & partition_ready & open_fill;
+    wire       taken     = |(accept & second);
+    wire       cancel    = ~first_valid_n & allow_n & started_n;
+    wire       drop      = (|orphan) & allow_n & ~taken & (|(fill & second & mask)) & ~core_reset;
+
+    assign unsampled_next     = (~first_valid_n & started_n) ? (fill & first) : 4'b0000;
+    assign orphan_next        = core_reset     ? 4'b0000 :
+                                ~start_pulse_n ? (taken ? 4'b0000 : ~unsampled_n) :
+                                (drop | taken) ? 4'b0000 :
+                                orphan;
+    assign fill_next_eco      = drop ? (fill & ~second & ~(first & {4{cancel}})) : fill_next;
+    assign pad_next_eco       = drop ? ((cancel ? (fill & first) : ~pad_n) | (fill & second)) : pad_next;
+    assign transform_next_eco = drop ? (~transform_n & ~orphan) : transform_next;
+
+    // Masked estimates
+    genvar bit_index;
+
+    generate
+        for (bit_index = 0; bit_index < 128; bit_index = bit_index + 1) begin : g_estimate
+            if (ESTIMATE_INVERTED[bit_index]) begin : g_inverted
+                assign estimate_eco[bit_index] = estimate[bit_index] | mask_n[bit_index / 32];
+            end else begin : g_true
+                assign estimate_eco[bit_index] = estimate[bit_index] & mask[bit_index / 32];
+            end
+        end
+    endgenerate
+
+endmodule
