@@ -244,20 +244,8 @@ $(TOP)/5_grt.odb: $(TOP)/5_cts.odb flow/route.tcl
 $(TOP)/5_route.odb: $(TOP)/5_grt.odb flow/route.tcl
 	ROUTE_STEP=detail $(call STAGE,fde_top,$(TOP_CORES),5_route,route,TOP)
 
-# The last slew, hold and port-buffer misses of the routed top are mended by
-# a scripted ECO on its routed database.
-$(TOP)/5_eco.odb: $(TOP)/5_route.odb flow/eco.tcl
-	ECO_STEP=extract $(call STAGE,fde_top,$(TOP_CORES),5_eco_extract,eco,TOP)
-	ECO_STEP=repair $(call STAGE,fde_top,$(TOP_CORES),5_eco,eco,TOP)
-
-# TOP_ECO = 0 finishes the top from its routed database. On the tree with the
-# partitions' clock-pin buffers the ECO's route stopped on a pin without
-# access (DRT-1231), so the top is finished without it.
-TOP_ECO         ?= 0
-TOP_FINAL_SOURCE = $(if $(filter 1,$(TOP_ECO)),5_eco,5_route)
-
-$(TOP)/6_final.odb: $(TOP)/$(TOP_FINAL_SOURCE).odb flow/final.tcl
-	FINAL_SOURCE=$(TOP_FINAL_SOURCE) $(call STAGE,fde_top,$(TOP_CORES),6_final,final,TOP)
+$(TOP)/6_final.odb: $(TOP)/5_route.odb flow/final.tcl
+	FINAL_SOURCE=5_route $(call STAGE,fde_top,$(TOP_CORES),6_final,final,TOP)
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(ANTENNA)/6_final.gds
 	$(call STREAM,$(TOP),fde_top,$(TOP_MACRO_LEFS),$(abspath $(ANTENNA))/6_final.gds)
@@ -274,7 +262,7 @@ check-floorplan-top: $(TOP)/4_place.odb
 # levels check reads the partition's run. The project's own checks follow:
 # scan shift and the four-state reset on the final netlists, the Vt report,
 # the floorplan targets on the routed databases and timing across both levels.
-.PHONY: signoff signoff-antenna signoff-top checks-antenna checks-top flat-timing views \
+.PHONY: signoff signoff-antenna signoff-top checks-antenna checks-top flat-timing views flat-timing-eco \
         check-bump-sources release
 
 SIGNOFF_OUT   := $(BUILD)/signoff
@@ -289,8 +277,9 @@ FLAT_RUNS      = $(foreach mode,func shift,$(foreach corner,slow typical fast,$(
 
 # A level's run that fails still lets the project's checks and flat timing
 # run on its outputs; its exit status is kept and judged at the end.
-signoff: signoff-antenna signoff-top checks-antenna checks-top flat-timing
-	@fail=0; for name in fde_antenna fde_top; do \
+signoff: signoff-antenna signoff-top checks-antenna checks-top flat-timing \
+         signoff-eco checks-eco flat-timing-eco
+	@fail=0; for name in fde_antenna fde_top fde_top_eco; do \
 	  status=$$(cat $(SIGNOFF_OUT)/$$name.status 2>/dev/null || echo missing); \
 	  echo "signoff run of $$name: exit status $$status"; \
 	  test "$$status" = 0 || fail=1; \
@@ -314,15 +303,17 @@ RELEASE_OUT := $(BUILD)/release
 
 release:
 	rm -rf $(RELEASE_OUT) && mkdir -p $(RELEASE_OUT)
-	-$(MAKE) -k -j 2 signoff SIGNOFF_FLAGS=--record ANTENNA_SIGNOFF_CORES=6 TOP_SIGNOFF_CORES=13; \
+	-$(MAKE) -k -j 2 signoff SIGNOFF_FLAGS=--record ANTENNA_SIGNOFF_CORES=6 TOP_SIGNOFF_CORES=13 ECO_SIGNOFF_CORES=13; \
 	  echo $$? > $(RELEASE_OUT)/signoff.status
 	$(SIGNOFF) run signoff/fde_antenna.toml --release -j 5 --out $(RELEASE_OUT)/fde_antenna \
 	  > $(RELEASE_OUT)/fde_antenna.log 2>&1 & \
-	$(SIGNOFF) run signoff/fde_top.toml --release -j 9 --out $(RELEASE_OUT)/fde_top \
+	$(SIGNOFF) run signoff/fde_top.toml --release -j 5 --out $(RELEASE_OUT)/fde_top \
 	  > $(RELEASE_OUT)/fde_top.log 2>&1 & \
+	$(SIGNOFF) run signoff/fde_top_eco.toml --release -j 5 --out $(RELEASE_OUT)/fde_top_eco \
+	  > $(RELEASE_OUT)/fde_top_eco.log 2>&1 & \
 	wait
 	@fail=$$(cat $(RELEASE_OUT)/signoff.status); echo "make signoff: exit status $$fail"; \
-	for name in fde_antenna fde_top; do \
+	for name in fde_antenna fde_top fde_top_eco; do \
 	  echo "release run of $$name: $$(tail -n 1 $(RELEASE_OUT)/$$name.log)"; \
 	  tail -n 1 $(RELEASE_OUT)/$$name.log | grep -q '^SIGNOFF PASS' || fail=1; \
 	done; exit $$fail
@@ -370,6 +361,7 @@ $(FLAT)/%.log: scripts/flat_timing.tcl | signoff-top
 HANDOFF := $(BUILD)/handoff
 
 include flow/handoff.mk
+include flow/eco.mk
 
 # ------------------------------------------------------------------------------
 #  Housekeeping

@@ -1,162 +1,651 @@
 # ==============================================================================
-#  eco.tcl : last repairs on the routed top
+#  eco.tcl : antenna-enable logic added to the routed 1.0 top
 # ==============================================================================
 
 source $::env(PROJECT_DIR)/flow/common.tcl
 
 set ::clock_tree_built 1
-load_stage 5_route
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-
-proc report_stage {} {
-  report_checks -path_delay max -corner slow -format slack_only
-  report_checks -path_delay min -corner fast -format slack_only
-  report_check_types -max_slew -max_capacitance -violators
-  report_worst_slack -max
-  report_worst_slack -min
-}
-
-# ------------------------------------------------------------------------------
-#  Extracted parasitics
-# ------------------------------------------------------------------------------
-
-# The repairs work on the routed wires as sign-off extracts them. Extraction
-# drops the router's patches from the block, so it runs in a session of its
-# own (ECO_STEP = extract) and the repair session reads its SPEF.
-if {$::env(ECO_STEP) eq "extract"} {
-  set_via_resistance
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/5_eco_routed.spef
-  exit
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_eco_routed.spef
-}
+read_libraries {slow fast}
+read_db $::env(ECO_START)
 read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-report_stage
+set_parasitics
+set_dont_use [get_lib_cells $::env(DONT_USE)]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+source $build/estimate_nets.tcl
+source $project/flow/eco_place.tcl
 
-# The global router follows every edit from here, so that only the touched
-# nets are routed again.
-global_route -start_incremental
-
-set before {}
+# Every cell and net of 1.0, so that the changes can be counted
+set start_insts {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set start_insts [$inst getName] 1
+}
+set start_nets {}
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
 }
 
 # ------------------------------------------------------------------------------
-#  Port buffers
+#  Registers of 1.0 by name
 # ------------------------------------------------------------------------------
 
-# Every output port that switches needs a buffer of its own.
-puts "eco: [buffer_output_ports] port buffers added"
-
-# ------------------------------------------------------------------------------
-#  Repair
-# ------------------------------------------------------------------------------
-
-# Only new and resized cells may move, so the cells that stay are locked.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
-# Hold is repaired at SS and FF together. With a 5 ps margin the first ECO
-# left -7.8 ps at SS in sign-off on paths it had timed at +5 ps or better, so
-# the margin covers that 12.8 ps difference with room.
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 20}]
-# Setup is repaired first, on the extracted wires, because the input port
-# paths into the top's SRAMs read up to 28 ps short at global route on the
-# tree with the partitions' clock-pin buffers.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
-global_connect
-
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-# A hold buffer that abutted a flop took the access point of its D pin, and
-# the router stopped there (DRT-1231). New cells keep a site free on each side.
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-check_placement -verbose
-
-# ------------------------------------------------------------------------------
-#  Reroute
-# ------------------------------------------------------------------------------
-
-# The wires of every net that meets a new, resized or moved cell are removed,
-# and the router connects them again around the rest.
-set touched {}
+# Synthesis appends the flop type to every register name after a '$'.
+set registers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]}]
-  if {!$changed} {
-    continue
+  set cut [string first "\$" $name]
+  if {$cut > 0 && [string match {*DF*} [[$inst getMaster] getName]]} {
+    dict set registers [string map {\\ {}} [string range $name 0 [expr {$cut - 1}]]] $inst
   }
+}
+
+proc register {name} {
+  global registers
+  require [dict exists $registers $name] "no register $name in the 1.0 top"
+  return [dict get $registers $name]
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  require [expr {$net ne "NULL"}] "[$inst getName]/$pin is not connected"
+  return $net
+}
+
+proc qn {name} {
+  return [pin_net [register $name] QN]
+}
+
+proc d {name} {
+  return [pin_net [register $name] D]
+}
+
+# The port's smp_ready reaches the pin through buffers only. The net behind
+# them carries smp_ready for the port and for the west-edge register.
+proc ready_net {port} {
+  global block
+  set net [[$block findBTerm $port] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    require [expr {$driver ne "NULL"}] "no driver found behind $port"
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      return $net
+    }
+    set net [pin_net [$driver getInst] A]
+  }
+}
+
+# ------------------------------------------------------------------------------
+#  New registers, named as synthesis of the revised RTL names them
+# ------------------------------------------------------------------------------
+
+set file [open $build/1_synth.v]
+set synthesized [read $file]
+close $file
+
+set flop_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+set flops {}
+set new_flop {}
+foreach group {u_regs.antenna_enable u_sequencer.mask u_sequencer.unsampled u_sequencer.orphan} {
+  for {set bit 0} {$bit < 4} {incr bit} {
+    set prefix "$group\\\[$bit\\\]"
+    require [regexp "\\\\($prefix\\\$\\S+)" $synthesized -> name] "no register $group\[$bit\] in $build/1_synth.v"
+    # The database keeps the brackets of a flattened name escaped.
+    set name [string map {\[ \\[ \] \\]} $name]
+    set inst [odb::dbInst_create $block $flop_master $name]
+    set net  [odb::dbNet_create $block "${name}_QN"]
+    [$inst findITerm QN] connect $net
+    lappend flops $inst
+    dict set new_flop $group $bit $inst
+  }
+}
+
+# ------------------------------------------------------------------------------
+#  Nets that the ECO logic reads and writes
+# ------------------------------------------------------------------------------
+
+# Inputs take a 1.0 net. An output either feeds a register's D pin, which
+# leaves its old D net, or takes over every load of a 1.0 net.
+set inputs  {}
+set to_pin  {}
+set replace {}
+
+dict set inputs core_reset_n   [qn core_reset]
+dict set inputs request_seen_n [qn u_regs.u_sync_req.stage2]
+dict set inputs armed_n        [qn u_regs.armed]
+dict set inputs acknowledge_n  [qn u_regs.acknowledge]
+dict set inputs write_enable_n [qn u_cfg_port.hold_we]
+for {set bit 0} {$bit < 6} {incr bit} {
+  dict set inputs "address_n\[$bit\]" [qn "u_cfg_port.hold_addr\[$bit\]"]
+}
+for {set bit 0} {$bit < 4} {incr bit} {
+  set enable    [dict get $new_flop u_regs.antenna_enable $bit]
+  set mask      [dict get $new_flop u_sequencer.mask $bit]
+  set unsampled [dict get $new_flop u_sequencer.unsampled $bit]
+  set orphan    [dict get $new_flop u_sequencer.orphan $bit]
+  dict set inputs "write_data_n\[$bit\]" [qn "u_cfg_port.hold_wdata\[$bit\]"]
+  dict set inputs "enable_n\[$bit\]"     [pin_net $enable QN]
+  dict set inputs "mask_n\[$bit\]"       [pin_net $mask QN]
+  dict set to_pin "enable_next\[$bit\]"  [$enable findITerm D]
+  dict set to_pin "mask_next\[$bit\]"    [$mask findITerm D]
+
+  set read [register "u_regs.read_data\[$bit\]"]
+  dict set inputs "read_next\[$bit\]"     [pin_net $read D]
+  dict set to_pin "read_next_eco\[$bit\]" [$read findITerm D]
+
+  dict set inputs "ready\[$bit\]"         [ready_net "smp_ready\[$bit\]"]
+  dict set replace "ready_eco\[$bit\]"    [ready_net "smp_ready\[$bit\]"]
+
+  dict set inputs "fill_n\[$bit\]"   [qn "u_sequencer.cur_fill\[$bit\]"]
+  if {$bit < 3} {
+    dict set inputs "second_n\[$bit\]" [qn "u_sequencer.cur_second\[$bit\]"]
+  }
+
+  set partition [$block findInst u_antenna$bit]
+  require [expr {$partition ne "NULL"}] "no partition u_antenna$bit"
+  dict set inputs "partition_valid\[$bit\]"     [pin_net $partition smp_valid]
+  dict set to_pin "partition_valid_eco\[$bit\]" [$partition findITerm smp_valid]
+  dict set inputs "partition_ready\[$bit\]"     [pin_net $partition smp_ready]
+
+  dict set inputs "first_n\[$bit\]"        [qn "u_sequencer.cur_first\[$bit\]"]
+  dict set inputs "sample_valid_n\[$bit\]" [qn "g_sample\[$bit\].u_skid.main_valid"]
+  dict set inputs "unsampled_n\[$bit\]"    [pin_net $unsampled QN]
+  dict set inputs "orphan_n\[$bit\]"       [pin_net $orphan QN]
+  dict set to_pin "unsampled_next\[$bit\]" [$unsampled findITerm D]
+  dict set to_pin "orphan_next\[$bit\]"    [$orphan findITerm D]
+  foreach {port register} {fill cur_fill pad pad transform cur_transform} {
+    set inst [register "u_sequencer.$register\[$bit\]"]
+    dict set inputs "${port}_next\[$bit\]"     [pin_net $inst D]
+    dict set to_pin "${port}_next_eco\[$bit\]" [$inst findITerm D]
+    if {$port ne "fill"} {
+      dict set inputs "${port}_n\[$bit\]" [pin_net $inst QN]
+    }
+  }
+}
+dict set inputs first_valid_n [qn u_sequencer.first_valid]
+dict set inputs start_pulse_n [qn u_sequencer.start_pulse]
+dict set inputs allow_n   [qn u_sequencer.allow]
+dict set inputs started_n [qn u_sequencer.started]
+
+foreach {name register} {flush u_regs.flush weights_valid u_sequencer.weights_valid
+                         restarting u_sequencer.restarting} {
+  set inst [register $register]
+  dict set inputs "${name}_next"     [pin_net $inst D]
+  dict set to_pin "${name}_next_eco" [$inst findITerm D]
+}
+set pending [register u_sequencer.flush_pending]
+dict set inputs flush_pending_n    [pin_net $pending QN]
+dict set inputs flush_pending_next [pin_net $pending D]
+
+foreach row $estimate_nets {
+  lassign $row bit antenna name
+  set net [$block findNet $name]
+  require [expr {$net ne "NULL"}] "no estimate net $name"
+  dict set inputs "estimate\[$bit\]"      $net
+  dict set replace "estimate_eco\[$bit\]" $net
+}
+
+# ------------------------------------------------------------------------------
+#  ECO logic cells
+# ------------------------------------------------------------------------------
+
+# The mapped netlist has one cell a statement: MASTER NAME (.PIN(NET), ...);
+set file [open $build/eco_logic.v]
+set netlist [read $file]
+close $file
+set body [string range $netlist [string first ");" $netlist] end]
+
+set outputs {}
+dict for {port pin} $to_pin {
+  dict set outputs $port 1
+}
+dict for {port net} $replace {
+  dict set outputs $port 1
+}
+
+# Output nets first, so that the loads move before the logic reads the old net.
+set logic_nets {}
+proc logic_net {name} {
+  global block logic_nets inputs outputs
+  if {[dict exists $logic_nets $name]} {
+    return [dict get $logic_nets $name]
+  }
+  if {[dict exists $inputs $name] && ![dict exists $outputs $name]} {
+    set net [dict get $inputs $name]
+  } else {
+    set net [odb::dbNet_create $block "eco_ant_en.[string map {\[ _ \] {}} $name]"]
+    require [expr {$net ne "NULL"}] "net for $name could not be made"
+  }
+  dict set logic_nets $name $net
+  return $net
+}
+
+dict for {port iterm} $to_pin {
+  set net [logic_net $port]
+  $iterm disconnect
+  $iterm connect $net
+}
+dict for {port old} $replace {
+  set net [logic_net $port]
+  foreach iterm [$old getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  require [expr {[llength [$old getBTerms]] == 0}] "[$old getName] drives a port"
+}
+
+set logic {}
+set count 0
+foreach {statement master name pins} [regexp -all -inline {\n\s*(\w+_ASAP7_75t_[RL])\s+(\S+)\s*\(([^;]*)\);} $body] {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco_ant_en.cell$count"]
+  require [expr {$inst ne "NULL"}] "no master $master"
+  foreach {connection pin net} [regexp -all -inline {\.(\w+)\(([^()]+)\)} $pins] {
+    [$inst findITerm $pin] connect [logic_net [string trim $net]]
+  }
+  lappend logic $inst
+  incr count
+}
+puts "eco: $count logic cells, [llength $flops] registers"
+
+# Every output of the logic must have been driven.
+dict for {port flag} $outputs {
+  set net [logic_net $port]
+  require [expr {[$net getFirstOutput] ne "NULL"}] "ECO output $port is not driven"
+}
+
+# ------------------------------------------------------------------------------
+#  Placement beside the loads
+# ------------------------------------------------------------------------------
+
+set new_insts [concat $flops $logic]
+set fixed_points {}
+set neighbours {}
+foreach inst $new_insts {
+  set points {}
+  set others {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
     }
-  }
-}
-puts "eco: [dict size $touched] nets to reroute, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-
-# The router can stop with DRT-1231 on a pin next to a new cell that lost its
-# access point, on a net that was not touched. That pin's nets are cleared
-# too, and the route starts again; the log names the pins.
-set attempts 0
-while {[catch {detailed_route -output_drc $build/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  incr attempts
-  require [expr {$attempts <= 3 && [string match *DRT-1231* $message]}] "the ECO route stopped: $message"
-  set file [open $build/5_eco.log]
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-  close $file
-  set cleared 0
-  foreach {line pin} $pins {
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    require [expr {$inst ne "NULL"}] "no instance $name for DRT-1231"
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer eq $inst} {
+        continue
+      }
+      if {[dict exists $start_insts [$peer getName]]} {
+        set box [$other getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      } else {
+        lappend others $peer
       }
     }
   }
-  require [expr {$cleared > 0}] "DRT-1231 named no net with wires to clear"
-  puts "eco: route stopped on [expr {[llength $pins] / 2}] pins without access, $cleared nets cleared, attempt [expr {$attempts + 1}]"
+  dict set fixed_points $inst $points
+  dict set neighbours $inst $others
 }
 
-set markers 0
-if {[file exists $build/5_eco_drc.rpt]} {
-  set file [open $build/5_eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
+# Each cell goes to the mean of its 1.0 neighbours and of the new cells it
+# meets, a few rounds, so that logic between new cells settles between them.
+set position {}
+foreach inst $new_insts {
+  dict set position $inst {0 0}
 }
-puts "eco: $markers router violations"
-save_stage 5_eco
-require [expr {$markers == 0}] "the ECO route left $markers violations"
-require [expr {[check_antennas] == 0}] "antenna violations after the ECO route"
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $new_insts {
+    set sx 0.0
+    set sy 0.0
+    set n 0
+    foreach point [dict get $fixed_points $inst] {
+      set sx [expr {$sx + [lindex $point 0]}]
+      set sy [expr {$sy + [lindex $point 1]}]
+      incr n
+    }
+    foreach peer [dict get $neighbours $inst] {
+      if {$round == 0 && [llength [dict get $fixed_points $peer]] == 0} {
+        continue
+      }
+      lassign [dict get $position $peer] px py
+      set sx [expr {$sx + $px}]
+      set sy [expr {$sy + $py}]
+      incr n
+    }
+    if {$n > 0} {
+      dict set position $inst [list [expr {round($sx / $n)}] [expr {round($sy / $n)}]]
+    }
+  }
+}
+# A cell that lands on a partition or an SRAM goes to its nearest edge.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set clearance [expr {round(2.0 * $dbu)}]
+foreach inst $new_insts {
+  lassign [dict get $position $inst] x y
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
+      set moves [list [list [expr {$x0 - $clearance}] $y] [list [expr {$x1 + $clearance}] $y] \
+                      [list $x [expr {$y0 - $clearance}]] [list $x [expr {$y1 + $clearance}]]]
+      set best [lindex [lsort -real -index 2 [lmap move $moves {
+        lassign $move mx my
+        list $mx $my [expr {abs($mx - $x) + abs($my - $y)}]
+      }]] 0]
+      lassign $best x y
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------------------
+#  Clock leaves
+# ------------------------------------------------------------------------------
+
+# New registers hang on the nearest leaf of clk_core's ungated tree within the
+# tree's 15 um rule, or get a leaf buffer of their own from that leaf's parent.
+set leaves {}
+dict for {name inst} $registers {
+  if {[string match *u_lane* $name] || [string match u_cfg_port* $name]
+      || [string match *cfg_reset* $name] || [string match u_reset_* $name]} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL"} {
+    continue
+  }
+  set driver [$clock getFirstOutput]
+  if {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
+    dict set leaves [$driver getInst] $clock
+  }
+}
+require [expr {[dict size $leaves] > 0}] "no clk_core leaf found"
+
+set own_distance 15.0
+set own_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set own 0
+foreach inst $flops {
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance inf
+  dict for {buffer net} $leaves {
+    lassign [$buffer getLocation] bx by
+    set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
+    if {$distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  if {$best_distance <= $own_distance} {
+    [$inst findITerm CLK] connect [dict get $leaves $best]
+    puts [format "eco: %s on leaf %s, %.1f um" [$inst getName] [$best getName] $best_distance]
+    continue
+  }
+  set buffer [odb::dbInst_create $block $own_master clkbuf_eco_$own]
+  set net [odb::dbNet_create $block clknet_eco_$own]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm CLK] connect $net
+  $buffer setLocation [expr {$x - [$own_master getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  puts [format "eco: %s on leaf buffer clkbuf_eco_%d, %.1f um from %s" \
+    [$inst getName] $own $best_distance [$best getName]]
+  incr own
+}
+
+# ------------------------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------------------------
+
+# Each new flop goes into the top chain just ahead of the nearest clk_core
+# scan flop, and takes that flop's scan enable.
+proc chain_of {inst} {
+  for {set step 0} {$step < 5000} {incr step} {
+    # Breadth-first through buffers from the flop's output to the next SI
+    set frontier [list [[$inst findITerm QN] getNet]]
+    set next ""
+    while {$next eq "" && [llength $frontier] > 0} {
+      set following {}
+      foreach net $frontier {
+        foreach bterm [$net getBTerms] {
+          if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+            return $index
+          }
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm getIoType] ne "INPUT"} {
+            continue
+          }
+          set master [[[$iterm getInst] getMaster] getName]
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            set next [$iterm getInst]
+          } elseif {[string match BUF* $master] || [string match HB* $master]} {
+            lappend following [[[$iterm getInst] findITerm Y] getNet]
+          }
+        }
+      }
+      set frontier $following
+    }
+    require [expr {$next ne ""}] "chain through [$inst getName] ends"
+    set inst $next
+  }
+  error "chain from [$inst getName] does not end"
+}
+
+# Only flops on the ungated clk_core tree qualify: a lane flop behind its
+# clock gate is clocked 70 ps later at FF, which the shift path cannot hold.
+set leaf_nets {}
+dict for {buffer net} $leaves {
+  dict set leaf_nets [$net getName] 1
+}
+foreach inst $flops {
+  dict set leaf_nets [[[$inst findITerm CLK] getNet] getName] 1
+}
+set scan_flops {}
+dict for {name inst} $registers {
+  if {[string match SDF* [[$inst getMaster] getName]]
+      && [dict exists $leaf_nets [[[$inst findITerm CLK] getNet] getName]]} {
+    lappend scan_flops $inst
+  }
+}
+set chain_added {}
+foreach inst $flops {
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance inf
+  foreach flop $scan_flops {
+    lassign [$flop getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  set chain [chain_of $best]
+  set si [$best findITerm SI]
+  set old [$si getNet]
+  $si disconnect
+  [$inst findITerm SI] connect $old
+  $si connect [[$inst findITerm QN] getNet]
+  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+  dict incr chain_added $chain
+  lappend scan_flops $inst
+  puts [format "eco: %s stitched ahead of %s in scan_chain_%s" [$inst getName] [$best getName] $chain]
+}
+
+# The chain report of 1.0 with the new lengths, for the shift simulation
+set file [open $::env(ECO_CHAINS)]
+set lines [split [string trimright [read $file]] \n]
+close $file
+set file [open $build/scan_chains.txt w]
+foreach line $lines {
+  if {[regexp {^scan_chain_(\w+)\s+(\d+)(.*)$} $line -> chain length rest] && [dict exists $chain_added $chain]} {
+    set line [format "%-18s %5d%s" scan_chain_$chain [expr {$length + [dict get $chain_added $chain]}] $rest]
+  }
+  puts $file $line
+}
+close $file
+
+# ------------------------------------------------------------------------------
+#  Legal sites
+# ------------------------------------------------------------------------------
+
+puts "eco: [clear_fill $new_insts] fillers cleared for [llength $new_insts] cells"
+legalize
+check_placement -verbose
+
+
+# ------------------------------------------------------------------------------
+#  Timing of the touched paths
+# ------------------------------------------------------------------------------
+
+# The 1.0 wires keep their extracted parasitics. Nets that meet a new cell
+# are left out of them and estimated from placement.
+proc touched_nets {} {
+  global block start_insts
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_insts [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  return $touched
+}
+
+proc annotate {} {
+  global build project
+  set file [open $build/5_eco_estimated.txt w]
+  puts $file [join [dict keys [touched_nets]] \n]
+  close $file
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    puts [exec python3 $project/flow/eco_spef.py $::env(ECO_SPEF_DIR)/6_final_$corner.spef \
+            $build/5_eco_$corner.spef $build/5_eco_estimated.txt]
+    read_spef -corner $corner $build/5_eco_$corner.spef
+  }
+}
+
+annotate
+set_propagated_clock [all_clocks]
+
+proc new_pins {} {
+  global block start_insts
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_insts [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+          lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc report_touched {tag} {
+  set pins [new_pins]
+  foreach {corner check} {slow max fast min} {
+    set paths [find_timing_paths -through $pins -path_delay $check -corner $corner -group_path_count 1]
+    set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    puts [format "eco: %s %s worst %s through new cells at %s: %s ps" $tag \
+      [dict get {max setup min hold} $check] [dict get {max setup min hold} $check] $corner $slack]
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_checks -through $pins -path_delay max -corner slow -format full_clock_expanded -digits 1
+  report_checks -through $pins -path_delay min -corner fast -format full_clock_expanded -digits 1
+}
+report_touched before_repair
+
+# ------------------------------------------------------------------------------
+#  Repair of the touched nets
+# ------------------------------------------------------------------------------
+
+# Every 1.0 cell and every net that the ECO does not meet is held, so the
+# repairs can only size new cells and buffer touched nets.
+set touched [touched_nets]
+set held {}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Hold at FF keeps 10 ps, since the 1.0 top had 6.7 ps there and flat timing
+# read a partition boundary up to 5 ps worse.
+set hold_margin 10
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+foreach net $held {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_insts $name]} {
+    require [expr {[dict get $masters $name] eq [[$inst getMaster] getName]}] "the repair resized 1.0 cell $name"
+  }
+}
+
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_insts [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    lappend added $inst
+  }
+}
+puts "eco: [clear_fill $added] more fillers cleared for [llength $added] cells"
+legalize
+check_placement -verbose
+annotate
+report_touched after_repair
+
+# ------------------------------------------------------------------------------
+#  Fill put back
+# ------------------------------------------------------------------------------
+
+set restored [restore_fill $added]
+puts "eco: $restored of [llength $removed_fill] fillers put back"
+
+# ------------------------------------------------------------------------------
+#  Wires of the touched nets
+# ------------------------------------------------------------------------------
+
+# Only nets that meet a new cell lose their wires. The route stage holds every
+# other wire and connects these again.
+set touched [touched_nets]
+set file [open $build/5_eco_cells.txt w]
+foreach inst $added {
+  puts $file [$inst getName]
+}
+close $file
+set file [open $build/5_eco_touched.txt w]
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts $file $name
+}
+close $file
+puts "eco: [llength $added] cells added, [dict size $touched] nets to route again"
+save_stage 5_eco_edit
+write_def $build/5_eco_edit.def

@@ -1,0 +1,199 @@
+# ==============================================================================
+#  eco_route.py : routes the ECO's nets with every other wire held
+# ==============================================================================
+"""Run as: openroad -python -exit flow/eco_route.py, in the ECO's stage folder.
+
+The router rips up and reroutes every net of a routed block, so the wires of
+1.0 are held as special wiring in a scratch copy read from DEF. Only the
+touched nets are routed there, and their wires are spliced into the ECO's
+own DEF, which keeps every other net exactly as 1.0 routed it.
+"""
+
+import os
+import re
+import shutil
+import sys
+
+import odb
+from openroad import Design, Tech
+
+build = os.environ["STAGE_DIR"]
+platform = os.environ["PLATFORM_DIR"]
+threads = int(os.environ.get("ECO_ROUTE_THREADS", "4"))
+round_name = os.environ.get("ECO_ROUND", "5_eco")
+edited_def = f"{build}/{round_name}_edit.def"
+touched_list = f"{build}/{round_name}_touched.txt"
+
+lefs = [
+    f"{platform}/lef/asap7_tech_1x_201209.lef",
+    f"{platform}/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    f"{platform}/lef/fakeram_256x128.lef",
+    f"{os.environ['PARTITION_DIR']}/fde_antenna.lef",
+]
+with open(touched_list) as handle:
+    touched = set(handle.read().split())
+
+# ------------------------------------------------------------------------------
+#  Scratch copy with the 1.0 wires as special wiring
+# ------------------------------------------------------------------------------
+
+# A round with nothing to route keeps its edited layout as it is.
+if not touched:
+    shutil.copyfile(edited_def, f"{build}/{round_name}.def")
+    shutil.copyfile(touched_list, f"{build}/{round_name}_routed.txt")
+    print("eco_route: no nets to route")
+    sys.exit(0)
+
+tech = Tech()
+for lef in lefs:
+    tech.readLef(lef)
+design = Design(tech)
+design.readDef(edited_def)
+block = design.getBlock()
+
+# A wire on M1 or M2 over a new cell can take its pins' access, so such a
+# net is released and routed again with the touched ones.
+with open(f"{build}/{round_name}_cells.txt") as handle:
+    new_cells = handle.read().split()
+margin = int(0.1 * block.getDbUnitsPerMicron())
+bucket = 5 * block.getDbUnitsPerMicron()
+cell_boxes = {}
+for name in new_cells:
+    inst = block.findInst(name)
+    if inst is None:
+        sys.exit(f"eco_route: no new cell {name}")
+    box = inst.getBBox()
+    area = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
+    for bx in range(area[0] // bucket, area[2] // bucket + 1):
+        for by in range(area[1] // bucket, area[3] // bucket + 1):
+            cell_boxes.setdefault((bx, by), []).append(area)
+
+
+def over_new_cell(layer, box):
+    if layer is None or layer.getName() not in ("M1", "V1", "M2"):
+        return False
+    for area in cell_boxes.get((box[0] // bucket, box[1] // bucket), []):
+        if box[0] < area[2] and box[2] > area[0] and box[1] < area[3] and box[3] > area[1]:
+            return True
+    return False
+
+
+# Each shape is copied out at once: the iterator reuses its shape object.
+def shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    result = []
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                x, y = box.getViaXY()
+                result.append(("via", box.getTechVia() or box.getVia(), x, y))
+            else:
+                result.append(("wire", box.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    return result
+
+
+held = 0
+released = []
+for net in block.getNets():
+    if net.isSpecial() or net.getName() in touched:
+        continue
+    wire = net.getWire()
+    if wire is None:
+        continue
+    boxes = shapes(wire)
+    if any(kind == "wire" and over_new_cell(item[0], item[1]) for kind, *item in boxes):
+        odb.dbWire_destroy(wire)
+        released.append(net.getName())
+        continue
+    special = odb.dbSWire_create(net, "ROUTED")
+    for kind, *item in boxes:
+        if kind == "via":
+            via, x, y = item
+            odb.dbSBox_create(special, via, x, y, "NONE")
+        else:
+            layer, (x0, y0, x1, y1) = item
+            odb.dbSBox_create(special, layer, x0, y0, x1, y1, "NONE")
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    held += 1
+touched |= set(released)
+print(f"eco_route: {held} nets held as special wiring, {len(touched)} to route, "
+      f"{len(released)} of them released from over new cells")
+
+# ------------------------------------------------------------------------------
+#  Global and detailed route of the touched nets
+# ------------------------------------------------------------------------------
+
+design.evalTclString(f"set_thread_count {threads}")
+design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
+design.evalTclString("set_global_routing_layer_adjustment M2-M7 0.25")
+# A marker between a routed net and a held one that the router cannot clear
+# releases the held net too, and the route runs again, at most three times.
+drc_report = f"{build}/{round_name}_drc.rpt"
+for attempt in range(4):
+    design.evalTclString(f"global_route -congestion_report_file {build}/{round_name}_congestion.rpt -verbose")
+    design.evalTclString(f"detailed_route -output_drc {drc_report} -droute_end_iter 24 -verbose 1")
+    stuck = set()
+    if os.path.exists(drc_report):
+        with open(drc_report) as handle:
+            for sources in re.findall(r"srcs: (.*)", handle.read()):
+                for name in re.findall(r"net:(\S+)", sources):
+                    net = block.findNet(name)
+                    if net is not None and net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
+                        stuck.add(net)
+    if not stuck or attempt == 3:
+        break
+    for net in stuck:
+        for special in list(net.getSWires()):
+            odb.dbSWire_destroy(special)
+        net.clearSpecial()
+        touched.add(net.getName())
+        released.append(net.getName())
+    print(f"eco_route: attempt {attempt + 1} left markers on {len(stuck)} held nets, released and routed again")
+with open(f"{build}/{round_name}_released.txt", "w") as handle:
+    handle.write("\n".join(sorted(released)) + "\n")
+
+design.evalTclString(f"write_def {build}/{round_name}_scratch.def")
+
+# ------------------------------------------------------------------------------
+#  Splice
+# ------------------------------------------------------------------------------
+
+
+def net_blocks(text):
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    blocks = {}
+    for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", text[start:end], re.M | re.S):
+        blocks[match.group(1)] = match.group(0)
+    return start, end, blocks
+
+
+with open(f"{build}/{round_name}_scratch.def") as handle:
+    routed = handle.read()
+with open(edited_def) as handle:
+    edited = handle.read()
+_, _, routed_blocks = net_blocks(routed)
+start, end, edited_blocks = net_blocks(edited)
+
+missing = sorted(name for name in touched if name not in routed_blocks or name not in edited_blocks)
+if missing:
+    sys.exit(f"eco_route: touched nets missing from a DEF: {missing[:5]}")
+section = edited[start:end]
+for name in touched:
+    section = section.replace(edited_blocks[name], routed_blocks[name], 1)
+with open(f"{build}/{round_name}_routed.txt", "w") as handle:
+    handle.write("\n".join(sorted(touched)) + "\n")
+with open(f"{build}/{round_name}.def", "w") as handle:
+    handle.write(edited[:start] + section + edited[end:])
+
+markers = 0
+if os.path.exists(f"{build}/{round_name}_drc.rpt"):
+    with open(f"{build}/{round_name}_drc.rpt") as handle:
+        markers = len(re.findall(r"^\s*violation type", handle.read(), re.M))
+print(f"eco_route: {markers} router violations")
