@@ -582,7 +582,17 @@ in revision 1.1 on every enabled antenna. A
 fill whose block has taken no sample is cancelled, and its antenna takes no
 sample until the drain has ended. STATUS.FLUSHING is clear
 when no job is left. The last values can still wait in the output FIFO, and
-STATUS.IDLE is set once they have left.
+STATUS.IDLE is set once they have left. After a drain the single-carrier
+round starts again with its first block.
+
+In revision 1.1 a masked antenna's padded fill takes no sample, so in
+single-carrier mode a block whose first fills are all on masked antennas has
+taken no sample until its second fills. A drain that starts while an enabled
+second fill of such a block has taken no sample drops the block: it gives no
+output, it is not counted in BLOCKS_IN, and the enabled sources keep its
+samples (held by ``smp_ready``) for the first block after the drain. Once one
+of those second fills has taken a sample, the block is completed from the
+source.
 
 9.4 West-edge register
 ----------------------

@@ -1078,6 +1078,16 @@ first cycle in which every block has left and no new drain request arrives,
 and in that cycle the applied mask takes ANT_EN. A pending MODE or size is
 taken in the same cycle.
 
+A padded fill takes no sample. In single-carrier mode a block whose first
+fills all fall on masked antennas has therefore taken no sample when its slot
+ends, and its second fills wait for the enabled sources. If a drain starts
+while an enabled second fill of such a block has taken no sample, the block
+is dropped there: its second fills are padded and cancelled, and the readout
+of its padded first fills is cancelled, so the block gives no output and is
+not counted, as a block dropped at its first fill. A block whose second fills
+have taken a sample is completed from the source. With every antenna enabled
+no block is dropped this way, and the drain is that of release 1.0.
+
 If the applied mask changes there, WEIGHTS_VALID is cleared and the weight
 sweep restarts as at a rising RUN: the sweep is stopped, the channel-inverse
 unit empties, and a new sweep starts from address 0 at the current sweep
