@@ -150,10 +150,10 @@ $(TOP)/4_place.odb: $(TOP)/4_stitch.odb flow/detail_place.tcl
 #  Continuous integration
 # ------------------------------------------------------------------------------
 
-# Function checks of both levels with coverage and mutants, the partition's flow through
-# placement with its setup, macro and supply checks, the early sign-off of
-# both levels, and the floorplan and scan targets, which must also fail on a
-# database with planted faults.
+# Function checks of both levels and of the revision 1.1 patch with coverage
+# and mutants, the partition's flow through placement with its setup, macro
+# and supply checks, the early sign-off of both levels, and the floorplan and
+# scan targets, which must also fail on a database with planted faults.
 CI       := $(BUILD)/ci
 SIGNOFF  ?= signoff
 CI_CHECK  = CHECK_FLOW=flow/common.tcl $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
@@ -164,6 +164,8 @@ ci-function:
 	python3 model/test_model.py
 	$(SIGNOFF) run signoff/fde_antenna.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/fde_antenna
 	$(SIGNOFF) run signoff/fde_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/fde_top
+	$(MAKE) --no-print-directory eco-source
+	$(SIGNOFF) run signoff/fde_top_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/fde_top_eco
 
 ci-flow: place-antenna ci-antenna synth-top
 
