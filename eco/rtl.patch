@@ -98,7 +98,7 @@ diff -ru a/rtl/fde_regs.v b/rtl/fde_regs.v
      assign twd_data      = twiddle_data;
 diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
 --- a/rtl/fde_sequencer.v	2026-12-26 17:51:34.909223024 +0000
-+++ b/rtl/fde_sequencer.v	2026-12-26 19:04:42.572077946 +0000
++++ b/rtl/fde_sequencer.v	2026-12-26 20:14:52.158504671 +0000
 @@ -11,6 +11,8 @@
      input  wire        ctrl_mode,
      input  wire [3:0]  ctrl_log2n,
@@ -136,7 +136,7 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
      // ---------------------------------------------------------------- fill control
      // A port is closed to a first fill once new blocks are refused, unless the
      // block has already taken a sample, so the started test cannot race a sample.
-@@ -250,6 +266,32 @@
+@@ -250,6 +266,33 @@
      reg [3:0]  cmd_g2_mask;
      reg        block_pulse;
  
@@ -146,7 +146,8 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
 +    // while an enabled second fill still waits for its first sample, with the
 +    // readout of its padded first fills, as it drops an unstarted block at its
 +    // first fill. A waiting fill also keeps the slot from ending, so a drop
-+    // never meets a slot start.
++    // never meets a slot start, and the partitions took the slot's transform
++    // command at its start.
 +    reg  [3:0] unsampled;
 +    reg  [3:0] orphan;
 +
@@ -169,7 +170,7 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
      always @(posedge clk_core) begin
          if (reset) begin
              slot_open       <= 1'b0;
-@@ -360,6 +402,12 @@
+@@ -360,6 +403,13 @@
                      cmd_g2_mask    <= 4'b0000;
                  end
              end
@@ -178,11 +179,12 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
 +                cur_fill      <= cur_fill & ~cur_second & ~(cur_first & {4{cancel}});
 +                pad           <= (cancel ? (cur_fill & cur_first) : pad) | (cur_fill & cur_second);
 +                cur_transform <= cur_transform & ~orphan;
++                cmd_transform <= cmd_transform & ~orphan;
 +            end
          end
      end
  
-@@ -393,6 +441,11 @@
+@@ -393,6 +443,11 @@
              end else if (sweep_done & sweep_on) begin
                  weights_valid <= 1'b1;
              end
@@ -194,7 +196,7 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
          end
      end
  
-@@ -418,6 +471,7 @@
+@@ -418,6 +473,7 @@
      assign status_idle          = eq_empty & ~(|cur_transform) & ~(|cur_load) & ~(|(cur_fill & cur_second)) &
                                    ~started & ~((|cur_readout) & ~complete);
      assign status_weights_valid = weights_valid;

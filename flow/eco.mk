@@ -29,14 +29,16 @@ $(ECO_SRC)/patched.stamp: $(RTL_FILES) $(wildcard rtl/models/*.v tb/* model/*.py
 # ------------------------------------------------------------------------------
 
 # Same settings as the release's top, so that equivalence proves the ECO
-# netlist against the revised RTL.
-$(ECO)/1_synth.v: $(RTL_FILES) eco/rtl.patch flow/fde_top.mk $(PLATFORM_DIR)/config.mk | $(ECO_SRC)/patched.stamp
+# netlist against the revised RTL. The few registers that synthesis leaves
+# unnamed take their 1.0 names, which the ECO database keeps.
+$(ECO)/1_synth.v: $(RTL_FILES) eco/rtl.patch eco/align_names.py $(TOP)/1_synth.v flow/fde_top.mk $(PLATFORM_DIR)/config.mk \
+                  | $(ECO_SRC)/patched.stamp
 	mkdir -p $(ECO)
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fde_top.mk WORK_HOME=$(abspath $(ECO))/orfs \
 	  VERILOG_FILES='$(abspath $(ECO_RTL))' NUM_CORES=$(TOP_CORES) \
 	  $(abspath $(ECO))/orfs/results/asap7/fde_top/base/1_2_yosys.v \
 	  > $(ECO)/1_synth.log 2>&1
-	cp $(ECO)/orfs/results/asap7/fde_top/base/1_2_yosys.v $@
+	python3 eco/align_names.py $(TOP)/1_synth.v $(ECO)/orfs/results/asap7/fde_top/base/1_2_yosys.v $@
 	cp $(ECO)/orfs/reports/asap7/fde_top/base/synth_stat.txt $(ECO)/1_synth_stat.txt
 	grep -m1 -E '^ +[0-9]+ +[0-9.E+-]+ +cells$$|Number of cells' $(ECO)/1_synth_stat.txt
 

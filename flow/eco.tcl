@@ -576,14 +576,26 @@ report_touched before_repair
 #  Repair of the touched nets
 # ------------------------------------------------------------------------------
 
-# Every 1.0 cell and every net that the ECO does not meet is held, so the
-# repairs can only size new cells and buffer touched nets.
+# Every net that the ECO does not meet is held, and so is every 1.0 cell
+# that drives a touched net, so the repairs can only size new cells and
+# buffer touched nets. The new nets' loads reach across the top, the mask
+# bits to 36 pins, so they need buffers.
 set touched [touched_nets]
 set held {}
 foreach net [$block getNets] {
   if {![dict exists $touched [$net getName]]} {
     $net setDoNotTouch 1
     lappend held $net
+  }
+}
+set held_cells {}
+dict for {name net} $touched {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "OUTPUT" && [dict exists $start_insts [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
   }
 }
 set masters {}
@@ -594,11 +606,15 @@ foreach inst [$block getInsts] {
 # Hold at FF keeps 10 ps, since the 1.0 top had 6.7 ps there and flat timing
 # read a partition boundary up to 5 ps worse.
 set hold_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 foreach net $held {
   $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]

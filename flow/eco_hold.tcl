@@ -105,6 +105,7 @@ if {[llength $added] > 0} {
   puts "eco_hold: [restore_fill $added] of [llength $removed_fill] fillers put back"
 }
 report_round "with hold buffers, routed wires"
+require [expr {[sta::worst_slack_cmd max] >= 0}] "the routed ECO misses setup"
 
 # ------------------------------------------------------------------------------
 #  Wires of the touched nets
