@@ -56,14 +56,14 @@ module ant_en_logic #(
     output wire [3:0]   unsampled_next,
     input  wire [3:0]   orphan_n,
     output wire [3:0]   orphan_next,
-    input  wire [3:0]   fill_next,
-    output wire [3:0]   fill_next_eco,
-    input  wire [3:0]   pad_n,
-    input  wire [3:0]   pad_next,
-    output wire [3:0]   pad_next_eco,
+    input  wire [2:0]   dropped_n,
+    output wire [2:0]   dropped_next,
+    input  wire [3:0]   cut_n,
+    output wire [3:0]   cut_next,
+    output wire [3:0]   fill_live_n,
     input  wire [3:0]   transform_n,
-    input  wire [3:0]   transform_next,
-    output wire [3:0]   transform_next_eco,
+    output wire [3:0]   transform_live_n,
+    output wire [3:0]   command,
 
     // estimates into the channel-inverse lane
     input  wire [127:0] estimate,
@@ -103,29 +103,33 @@ module ant_en_logic #(
     wire open_any = ~allow_n | ~started_n;
 
     assign ready_eco           = ready & mask;
-    // Partition 3 never takes a second fill, and synthesis removed its flag.
-    wire [3:0] open_fill = ~fill_n & ({1'b0, ~second_n} | {4{open_any}});
+    // Partition 3 never takes a second fill, and synthesis removed its flags.
+    wire [3:0] dropped   = {1'b0, ~dropped_n};
+    wire [3:0] cut       = ~cut_n;
+    wire [3:0] fill      = ~fill_n & ~(dropped & {4{start_pulse_n}});
+    wire [3:0] open_fill = fill & ({1'b0, ~second_n} | {4{open_any}});
 
-    assign partition_valid_eco = partition_valid | (mask_n & open_fill);
+    assign partition_valid_eco = partition_valid | (mask_n & open_fill) | dropped;
 
     // Blocks without samples
-    wire [3:0] fill      = ~fill_n;
     wire [3:0] second    = {1'b0, ~second_n};
     wire [3:0] first     = ~first_n;
     wire [3:0] orphan    = ~orphan_n;
     wire [3:0] accept    = ~sample_valid_n & partition_ready & open_fill;
     wire       taken     = |(accept & second);
-    wire       cancel    = ~first_valid_n & allow_n & started_n;
-    wire       drop      = (|orphan) & allow_n & ~taken & (|(fill & second & mask)) & ~core_reset;
+    wire       drop      = (|orphan) & allow_n & ~taken & (|(fill & second & mask));
+    wire       clear     = core_reset | ~start_pulse_n;
 
     assign unsampled_next     = (~first_valid_n & started_n) ? (fill & first) : 4'b0000;
     assign orphan_next        = core_reset     ? 4'b0000 :
                                 ~start_pulse_n ? (taken ? 4'b0000 : ~unsampled_n) :
                                 (drop | taken) ? 4'b0000 :
                                 orphan;
-    assign fill_next_eco      = drop ? (fill & ~second & ~(first & {4{cancel}})) : fill_next;
-    assign pad_next_eco       = drop ? ((cancel ? (fill & first) : ~pad_n) | (fill & second)) : pad_next;
-    assign transform_next_eco = drop ? (~transform_n & ~orphan) : transform_next;
+    assign dropped_next       = clear ? 3'b000 : drop ? (dropped[2:0] | (fill[2:0] & second[2:0])) : dropped[2:0];
+    assign cut_next           = clear ? 4'b0000 : drop ? (cut | orphan) : cut;
+    assign fill_live_n        = ~fill;
+    assign transform_live_n   = transform_n | (cut & {4{start_pulse_n}});
+    assign command            = ~transform_n;
 
     // Masked estimates
     genvar bit_index;

@@ -98,7 +98,7 @@ diff -ru a/rtl/fde_regs.v b/rtl/fde_regs.v
      assign twd_data      = twiddle_data;
 diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
 --- a/rtl/fde_sequencer.v	2026-12-26 17:51:34.909223024 +0000
-+++ b/rtl/fde_sequencer.v	2026-12-26 20:14:52.158504671 +0000
++++ b/rtl/fde_sequencer.v	2026-12-26 20:34:59.988226892 +0000
 @@ -11,6 +11,8 @@
      input  wire        ctrl_mode,
      input  wire [3:0]  ctrl_log2n,
@@ -108,7 +108,7 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
  
      input  wire [3:0]  smp_valid,
      input  wire [3:0]  smp_ready,
-@@ -81,6 +83,7 @@
+@@ -81,12 +83,22 @@
  
      reg        allow;
      reg        flush_pending;
@@ -116,7 +116,53 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
  
      reg        weights_valid;
      reg [3:0]  sweep_log2n;
-@@ -228,6 +231,19 @@
+     reg        restarting;
+     reg        run_last;
+ 
++    // A drop takes the dropped block's fills and transforms out of the slot
++    // through these masks. They rest in the cycle after a slot start, which
++    // clears them, so that the new slot's bits stay.
++    reg  [3:0] dropped;
++    reg  [3:0] cut;
++    reg        start_pulse;
++    wire [3:0] fill_live      = cur_fill & ~(dropped & {4{~start_pulse}});
++    wire [3:0] transform_live = cur_transform & ~(cut & {4{~start_pulse}});
++
+     // ---------------------------------------------------------------- single-carrier round
+     // Slot tables of the five-slot round, partition p at bit p. A first fill
+     // starts a block, a second fill completes the block started one slot before.
+@@ -160,9 +172,9 @@
+     // a transformed half is read out next. Blocks that were never started or
+     // were cancelled carry no valid bit and produce no job anywhere.
+     wire        single_carrier  = (active_mode == MODE_SC);
+-    wire [3:0]  next_readout    = cur_transform;
+-    wire [3:0]  next_weighted   = cur_transform & ~cur_inverse;
+-    wire [3:0]  next_transform  = cur_fill | cur_load;
++    wire [3:0]  next_readout    = transform_live;
++    wire [3:0]  next_weighted   = transform_live & ~cur_inverse;
++    wire [3:0]  next_transform  = fill_live | cur_load;
+     wire [3:0]  next_inverse    = cur_load;
+ 
+     wire        g0_ready_sc     = (round_g0 != 4'b0000) & next_readout[0];
+@@ -179,7 +191,7 @@
+     wire [3:0]  next_fill_log2n = single_carrier ? sc_log2n : ctrl_log2n;
+ 
+     // Two bits per partition: readout 1 weighted, 2 unweighted; refill 1 fill, 2 load.
+-    wire [3:0]  next_unweighted = cur_transform & cur_inverse;
++    wire [3:0]  next_unweighted = transform_live & cur_inverse;
+     wire [7:0]  next_readout_code = {next_unweighted[3], next_weighted[3],
+                                      next_unweighted[2], next_weighted[2],
+                                      next_unweighted[1], next_weighted[1],
+@@ -212,7 +224,7 @@
+     wire all_done     = (&seq_done) & combiner_done;
+     wire finished     = slot_open & (holdoff == 2'd0) & (engine_timer == 11'd0) & all_done;
+     wire complete     = ~slot_open | finished;
+-    wire nothing_left = ~(|cur_transform) & ~(|cur_fill) & ~(|cur_load);
++    wire nothing_left = ~(|transform_live) & ~(|fill_live) & ~(|cur_load);
+     wire drained      = nothing_left & complete;
+ 
+     assign round_position = drained ? 3'd3 : position;
+@@ -228,15 +240,27 @@
  
      wire start = complete & (next_any | allow) & weights_ok & ~resize & ~switch_now;
  
@@ -136,7 +182,17 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
      // ---------------------------------------------------------------- fill control
      // A port is closed to a first fill once new blocks are refused, unless the
      // block has already taken a sample, so the started test cannot race a sample.
-@@ -250,6 +266,33 @@
+-    wire [3:0] open   = cur_fill & (cur_second | {4{allow | started}});
++    wire [3:0] open   = fill_live & (cur_second | {4{allow | started}});
+     wire [3:0] accept = smp_valid & smp_ready & open;
+     wire       cancel = first_valid & ~allow & ~started;
+ 
+     // ---------------------------------------------------------------- slot registers
+-    reg        start_pulse;
+     reg [3:0]  cmd_transform;
+     reg [3:0]  cmd_inverse;
+     reg [7:0]  cmd_readout;
+@@ -250,6 +274,43 @@
      reg [3:0]  cmd_g2_mask;
      reg        block_pulse;
  
@@ -145,17 +201,17 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
 +    // block takes no sample until its second fills. A drain drops such a block
 +    // while an enabled second fill still waits for its first sample, with the
 +    // readout of its padded first fills, as it drops an unstarted block at its
-+    // first fill. A waiting fill also keeps the slot from ending, so a drop
-+    // never meets a slot start, and the partitions took the slot's transform
-+    // command at its start.
++    // first fill. The drop pads and masks those fills and masks those
++    // transforms, so it adds no logic to the slot registers' inputs, which
++    // the slot start already makes the top's longest paths.
 +    reg  [3:0] unsampled;
 +    reg  [3:0] orphan;
 +
 +    wire       second_taken = |(accept & cur_second);
-+    wire       drop         = (|orphan) & ~allow & ~second_taken & (|(cur_fill & cur_second & mask));
++    wire       drop         = (|orphan) & ~allow & ~second_taken & (|(fill_live & cur_second & mask));
 +
 +    always @(posedge clk_core) begin
-+        unsampled <= (first_valid & ~started) ? (cur_fill & cur_first) : 4'b0000;
++        unsampled <= (first_valid & ~started) ? (fill_live & cur_first) : 4'b0000;
 +    end
 +
 +    always @(posedge clk_core) begin
@@ -167,24 +223,47 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
 +            orphan <= 4'b0000;
 +    end
 +
++    always @(posedge clk_core) begin
++        if (reset | start_pulse) begin
++            dropped <= 4'b0000;
++            cut     <= 4'b0000;
++        end else if (drop) begin
++            dropped <= dropped | (fill_live & cur_second);
++            cut     <= cut | orphan;
++        end
++    end
++
      always @(posedge clk_core) begin
          if (reset) begin
              slot_open       <= 1'b0;
-@@ -360,6 +403,13 @@
-                     cmd_g2_mask    <= 4'b0000;
-                 end
-             end
+@@ -288,8 +349,14 @@
+             block_pulse     <= 1'b0;
+         end else begin
+             allow       <= allow_next;
 +
-+            if (drop) begin
-+                cur_fill      <= cur_fill & ~cur_second & ~(cur_first & {4{cancel}});
-+                pad           <= (cancel ? (cur_fill & cur_first) : pad) | (cur_fill & cur_second);
-+                cur_transform <= cur_transform & ~orphan;
-+                cmd_transform <= cmd_transform & ~orphan;
-+            end
-         end
-     end
++            // Masked bits are dropped from the registers too.
++            cur_fill      <= fill_live;
++            cur_transform <= transform_live;
++            cmd_transform <= cmd_transform & ~(cut & {4{~start_pulse}});
++
+             start_pulse <= start;
+-            block_pulse <= finished & (|(cur_fill & (single_carrier ? cur_second : 4'b1111)));
++            block_pulse <= finished & (|(fill_live & (single_carrier ? cur_second : 4'b1111)));
  
-@@ -393,6 +443,11 @@
+             if (flush_request)
+                 flush_pending <= 1'b1;
+@@ -314,8 +381,8 @@
+                 started <= 1'b1;
+ 
+             if (cancel) begin
+-                cur_fill    <= cur_fill & ~cur_first;
+-                pad         <= cur_fill & cur_first;
++                cur_fill    <= fill_live & ~cur_first;
++                pad         <= fill_live & cur_first;
+                 first_valid <= 1'b0;
+             end
+ 
+@@ -393,12 +460,17 @@
              end else if (sweep_done & sweep_on) begin
                  weights_valid <= 1'b1;
              end
@@ -196,8 +275,19 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
          end
      end
  
-@@ -418,6 +473,7 @@
-     assign status_idle          = eq_empty & ~(|cur_transform) & ~(|cur_load) & ~(|(cur_fill & cur_second)) &
+     // ---------------------------------------------------------------- outputs
+     assign fill_open            = open;
+-    assign fill_pad             = pad;
++    assign fill_pad             = pad | dropped;
+     assign seq_start            = start_pulse;
+     assign seq_transform        = cmd_transform;
+     assign seq_inverse          = cmd_inverse;
+@@ -415,9 +487,10 @@
+     assign g2_mask              = cmd_g2_mask;
+     assign chinv_run            = sweep_on;
+     assign chinv_log2n          = sweep_log2n;
+-    assign status_idle          = eq_empty & ~(|cur_transform) & ~(|cur_load) & ~(|(cur_fill & cur_second)) &
++    assign status_idle          = eq_empty & ~(|transform_live) & ~(|cur_load) & ~(|(fill_live & cur_second)) &
                                    ~started & ~((|cur_readout) & ~complete);
      assign status_weights_valid = weights_valid;
 +    assign antenna_mask         = mask;

@@ -2,7 +2,7 @@
 #  eco.mk : revision 1.1 antenna enable as an ECO on the routed top
 # ==============================================================================
 
-.PHONY: eco-source synth-eco eco-top final-eco signoff-eco checks-eco
+.PHONY: eco-source synth-eco eco-top final-eco signoff-eco checks-eco views-eco
 
 ECO_SRC     := $(BUILD)/eco_src
 ECO         := $(BUILD)/fde_top_eco
@@ -127,3 +127,24 @@ $(FLAT_ECO)/%.log: scripts/flat_timing.tcl | signoff-eco
 	  PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  sta -no_init -exit -threads 4 scripts/flat_timing.tcl > $@.tmp 2>&1; \
 	  status=$$?; tail -8 $@.tmp; mv $@.tmp $@; exit $$status
+
+# ------------------------------------------------------------------------------
+#  Hand-off views of revision 1.1
+# ------------------------------------------------------------------------------
+
+# The same views from the ECO's layout and sign-off run, beside 1.0's. Pins
+# and outline are kept, so the LEF abstract must equal 1.0's.
+HANDOFF_ECO := $(BUILD)/handoff_eco
+
+views-eco: final-eco
+	$(MAKE) --no-print-directory views check-views HANDOFF_SOURCE=$(ECO) HANDOFF=$(HANDOFF_ECO) \
+	  HANDOFF_WORK=$(BUILD)/handoff_eco_work SIGNED_TOP=$(SIGNOFF_OUT)/fde_top_eco
+	$(MAKE) --no-print-directory $(HANDOFF)/fde_top.lef
+	diff -I '^#' $(HANDOFF)/fde_top.lef $(HANDOFF_ECO)/fde_top.lef > $(BUILD)/handoff_eco_work/lef.diff \
+	  && echo "views-eco: LEF abstract equals release 1.0's" \
+	  || { echo "views-eco: LEF abstract differs from release 1.0's"; exit 1; }
+
+# make views builds both releases' views; the call for 1.1 names its own folder.
+ifeq ($(HANDOFF),$(BUILD)/handoff)
+views: views-eco
+endif

@@ -75,6 +75,26 @@ proc ready_net {port} {
   }
 }
 
+# The partition's seq_transform pin hangs on buffers behind the inverter of
+# the transform flop's output. The first of those buffers is returned.
+proc command_load {partition flag} {
+  set net [[$partition findITerm seq_transform] getNet]
+  set first ""
+  while {1} {
+    set driver [$net getFirstOutput]
+    require [expr {$driver ne "NULL"}] "no driver behind [$partition getName]/seq_transform"
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set first [$inst findITerm A]
+    set net [$first getNet]
+  }
+  require [expr {$first ne "" && [[$inst findITerm A] getNet] eq $flag}] \
+    "[$partition getName]/seq_transform is not buffered from the transform flag"
+  return $first
+}
+
 # ------------------------------------------------------------------------------
 #  New registers, named as synthesis of the revised RTL names them
 # ------------------------------------------------------------------------------
@@ -86,8 +106,10 @@ close $file
 set flop_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
 set flops {}
 set new_flop {}
-foreach group {u_regs.antenna_enable u_sequencer.mask u_sequencer.unsampled u_sequencer.orphan} {
-  for {set bit 0} {$bit < 4} {incr bit} {
+# Partition 3 takes no second fill, so synthesis keeps no dropped flag for it.
+foreach {group count} {u_regs.antenna_enable 4 u_sequencer.mask 4 u_sequencer.unsampled 4
+                       u_sequencer.orphan 4 u_sequencer.dropped 3 u_sequencer.cut 4} {
+  for {set bit 0} {$bit < $count} {incr bit} {
     set prefix "$group\\\[$bit\\\]"
     require [regexp "\\\\($prefix\\\$\\S+)" $synthesized -> name] "no register $group\[$bit\] in $build/1_synth.v"
     # The database keeps the brackets of a flattened name escaped.
@@ -123,6 +145,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
   set mask      [dict get $new_flop u_sequencer.mask $bit]
   set unsampled [dict get $new_flop u_sequencer.unsampled $bit]
   set orphan    [dict get $new_flop u_sequencer.orphan $bit]
+  set cut       [dict get $new_flop u_sequencer.cut $bit]
   dict set inputs "write_data_n\[$bit\]" [qn "u_cfg_port.hold_wdata\[$bit\]"]
   dict set inputs "enable_n\[$bit\]"     [pin_net $enable QN]
   dict set inputs "mask_n\[$bit\]"       [pin_net $mask QN]
@@ -153,14 +176,22 @@ for {set bit 0} {$bit < 4} {incr bit} {
   dict set inputs "orphan_n\[$bit\]"       [pin_net $orphan QN]
   dict set to_pin "unsampled_next\[$bit\]" [$unsampled findITerm D]
   dict set to_pin "orphan_next\[$bit\]"    [$orphan findITerm D]
-  foreach {port register} {fill cur_fill pad pad transform cur_transform} {
-    set inst [register "u_sequencer.$register\[$bit\]"]
-    dict set inputs "${port}_next\[$bit\]"     [pin_net $inst D]
-    dict set to_pin "${port}_next_eco\[$bit\]" [$inst findITerm D]
-    if {$port ne "fill"} {
-      dict set inputs "${port}_n\[$bit\]" [pin_net $inst QN]
-    }
+  if {$bit < 3} {
+    set dropped [dict get $new_flop u_sequencer.dropped $bit]
+    dict set inputs "dropped_n\[$bit\]"    [pin_net $dropped QN]
+    dict set to_pin "dropped_next\[$bit\]" [$dropped findITerm D]
   }
+  dict set inputs "cut_n\[$bit\]"    [pin_net $cut QN]
+  dict set to_pin "cut_next\[$bit\]" [$cut findITerm D]
+
+  # Every functional reader of the fill and transform flags takes the
+  # masked flag. The transform flop also holds the partition's transform
+  # command, whose buffers keep the raw flag.
+  dict set replace "fill_live_n\[$bit\]" [qn "u_sequencer.cur_fill\[$bit\]"]
+  set transform [qn "u_sequencer.cur_transform\[$bit\]"]
+  dict set inputs "transform_n\[$bit\]"       $transform
+  dict set replace "transform_live_n\[$bit\]" $transform
+  dict set to_pin "command\[$bit\]" [command_load $partition $transform]
 }
 dict set inputs first_valid_n [qn u_sequencer.first_valid]
 dict set inputs start_pulse_n [qn u_sequencer.start_pulse]
@@ -203,14 +234,29 @@ dict for {port net} $replace {
   dict set outputs $port 1
 }
 
+# An output that equals one of the inputs is written as an assignment. One
+# that equals the very net it would replace leaves that net as it is.
+set aliases {}
+foreach {statement target source} [regexp -all -inline {\n\s*assign\s+(\S+)\s*=\s*(\S+)\s*;} $body] {
+  require [dict exists $inputs $source] "ECO output $target is assigned from $source, not an input"
+  if {[dict exists $replace $target] && [dict get $replace $target] eq [dict get $inputs $source]} {
+    dict unset replace $target
+  } else {
+    dict set aliases $target [dict get $inputs $source]
+  }
+  dict unset outputs $target
+}
+
 # Output nets first, so that the loads move before the logic reads the old net.
 set logic_nets {}
 proc logic_net {name} {
-  global block logic_nets inputs outputs
+  global block logic_nets inputs outputs aliases
   if {[dict exists $logic_nets $name]} {
     return [dict get $logic_nets $name]
   }
-  if {[dict exists $inputs $name] && ![dict exists $outputs $name]} {
+  if {[dict exists $aliases $name]} {
+    set net [dict get $aliases $name]
+  } elseif {[dict exists $inputs $name] && ![dict exists $outputs $name]} {
     set net [dict get $inputs $name]
   } else {
     set net [odb::dbNet_create $block "eco_ant_en.[string map {\[ _ \] {}} $name]"]
@@ -225,10 +271,29 @@ dict for {port iterm} $to_pin {
   $iterm disconnect
   $iterm connect $net
 }
+# Scan links stay on the raw net: an SI pin, or a buffer chain that ends only
+# on SI pins.
+proc scan_only {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] && ![string match HB* $master]} {
+    return 0
+  }
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$load getIoType] eq "INPUT" && ![scan_only $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 dict for {port old} $replace {
   set net [logic_net $port]
   foreach iterm [$old getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
+    if {[$iterm getIoType] eq "INPUT" && ![scan_only $iterm]} {
       $iterm disconnect
       $iterm connect $net
     }

@@ -3,17 +3,19 @@
 # ==============================================================================
 
 # Included by the Makefile, which sets TOP, ANTENNA, HANDOFF, SIGNOFF_OUT and
-# STAGE.
+# STAGE. HANDOFF_SOURCE, HANDOFF, HANDOFF_WORK and SIGNED_TOP select another
+# layout of the top, such as the ECO's.
 
 .PHONY: views check-views check-views-gds check-views-lef check-views-liberty \
         check-views-timing check-views-faults
 
-HANDOFF_WORK    := $(BUILD)/handoff_work
+HANDOFF_SOURCE  ?= $(TOP)
+HANDOFF_WORK    ?= $(BUILD)/handoff_work
 HANDOFF_CORES   ?= 2
 HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow typical fast
-SIGNED_TOP      := $(SIGNOFF_OUT)/fde_top
+SIGNED_TOP      ?= $(SIGNOFF_OUT)/fde_top
 SIGNED_ANTENNA  := $(SIGNOFF_OUT)/fde_antenna
 CORNER_CODE_slow    := SS
 CORNER_CODE_typical := TT
@@ -30,7 +32,7 @@ HANDOFF_VIEWS = \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/fde_top_$(mode)_$(corner).sdc)) \
   $(HANDOFF)/fde_top_vt.txt $(HANDOFF)/fde_antenna_vt.txt
 
-HANDOFF_STAGE = HANDOFF_TOP=$(TOP) HANDOFF_DIR=$(HANDOFF) HANDOFF_SIGNOFF=$(SIGNED_TOP) \
+HANDOFF_STAGE = HANDOFF_TOP=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF) HANDOFF_SIGNOFF=$(SIGNED_TOP) \
   $(call STAGE,fde_top,$(HANDOFF_CORES),$(1),$(2),HANDOFF_WORK)
 
 views: $(HANDOFF_VIEWS)
@@ -41,11 +43,11 @@ views: $(HANDOFF_VIEWS)
 
 # The parasitics and the signed-off slack belong to the netlists that the
 # sign-off runs exported, which must equal the final ones.
-$(HANDOFF_WORK)/signed.stamp: $(TOP)/6_final.v $(ANTENNA)/6_final.v \
+$(HANDOFF_WORK)/signed.stamp: $(HANDOFF_SOURCE)/6_final.v $(ANTENNA)/6_final.v \
                               $(SIGNED_TOP)/layout/final.v $(SIGNED_ANTENNA)/layout/final.v
 	mkdir -p $(HANDOFF_WORK) $(HANDOFF)
-	cmp -s $(TOP)/6_final.v $(SIGNED_TOP)/layout/final.v || \
-	  { echo "views: $(SIGNED_TOP) is not a sign-off run of $(TOP)/6_final.v"; exit 1; }
+	cmp -s $(HANDOFF_SOURCE)/6_final.v $(SIGNED_TOP)/layout/final.v || \
+	  { echo "views: $(SIGNED_TOP) is not a sign-off run of $(HANDOFF_SOURCE)/6_final.v"; exit 1; }
 	cmp -s $(ANTENNA)/6_final.v $(SIGNED_ANTENNA)/layout/final.v || \
 	  { echo "views: $(SIGNED_ANTENNA) is not a sign-off run of $(ANTENNA)/6_final.v"; exit 1; }
 	touch $@
@@ -56,11 +58,11 @@ $(HANDOFF_WORK)/signed.stamp: $(TOP)/6_final.v $(ANTENNA)/6_final.v \
 
 # The top's stream already holds the partitions' layout. The fake SRAMs stay
 # empty cells.
-$(HANDOFF)/fde_top.gds: $(TOP)/6_final.gds $(ANTENNA)/6_final.gds
+$(HANDOFF)/fde_top.gds: $(HANDOFF_SOURCE)/6_final.gds $(ANTENNA)/6_final.gds
 	mkdir -p $(HANDOFF)
-	cp $(TOP)/6_final.gds $@
+	cp $(HANDOFF_SOURCE)/6_final.gds $@
 
-$(HANDOFF)/fde_top.lef: $(TOP)/6_final.odb flow/handoff_lef.tcl
+$(HANDOFF)/fde_top.lef: $(HANDOFF_SOURCE)/6_final.odb flow/handoff_lef.tcl
 	mkdir -p $(HANDOFF_WORK) $(HANDOFF)
 	$(call HANDOFF_STAGE,handoff_lef,handoff_lef)
 
@@ -69,13 +71,13 @@ $(HANDOFF)/fde_top.lef: $(TOP)/6_final.odb flow/handoff_lef.tcl
 # ------------------------------------------------------------------------------
 
 # One corner a session, with the partitions' views of that corner.
-$(HANDOFF)/fde_top_%.lib: $(HANDOFF_WORK)/signed.stamp $(TOP)/6_final.odb $(ANTENNA_VIEWS) $(SIGNED_SPEF) \
+$(HANDOFF)/fde_top_%.lib: $(HANDOFF_WORK)/signed.stamp $(HANDOFF_SOURCE)/6_final.odb $(ANTENNA_VIEWS) $(SIGNED_SPEF) \
                           constraints/fde_top.sdc flow/handoff_liberty.tcl flow/handoff_libraries.tcl
 	HANDOFF_CORNER=$* $(call HANDOFF_STAGE,handoff_liberty_$*,handoff_liberty)
 
 # The constraints of one mode at one corner, with every port delay's
 # reference register resolved.
-$(HANDOFF)/fde_top_%.sdc: $(HANDOFF_WORK)/signed.stamp $(TOP)/6_final.odb $(ANTENNA_VIEWS) $(SIGNED_SPEF) \
+$(HANDOFF)/fde_top_%.sdc: $(HANDOFF_WORK)/signed.stamp $(HANDOFF_SOURCE)/6_final.odb $(ANTENNA_VIEWS) $(SIGNED_SPEF) \
                           constraints/fde_top.sdc flow/handoff_sdc.tcl flow/handoff_libraries.tcl
 	HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(call HANDOFF_STAGE,handoff_sdc_$*,handoff_sdc)
@@ -85,7 +87,7 @@ $(HANDOFF)/fde_top_%.sdc: $(HANDOFF_WORK)/signed.stamp $(TOP)/6_final.odb $(ANTE
 # ------------------------------------------------------------------------------
 
 $(HANDOFF)/fde_top.v: $(HANDOFF_WORK)/signed.stamp
-	cp $(TOP)/6_final.v $@
+	cp $(HANDOFF_SOURCE)/6_final.v $@
 
 $(HANDOFF)/fde_antenna.v: $(HANDOFF_WORK)/signed.stamp
 	cp $(ANTENNA)/6_final.v $@
@@ -93,7 +95,7 @@ $(HANDOFF)/fde_antenna.v: $(HANDOFF_WORK)/signed.stamp
 # Both levels in one file, linked in sta from the cell and SRAM Liberty alone,
 # with the list of instances that each SPEF serves.
 $(HANDOFF)/fde_top_hier.v $(HANDOFF)/spef_instances.txt &: $(HANDOFF_WORK)/signed.stamp flow/handoff_netlist.tcl
-	HANDOFF_TOP_NETLIST=$(TOP)/6_final.v HANDOFF_PARTITION_NETLIST=$(ANTENNA)/6_final.v \
+	HANDOFF_TOP_NETLIST=$(HANDOFF_SOURCE)/6_final.v HANDOFF_PARTITION_NETLIST=$(ANTENNA)/6_final.v \
 	  HANDOFF_DIR=$(HANDOFF) HANDOFF_SCRATCH=$(HANDOFF_WORK)/liberty_netlist PLATFORM_DIR=$(PLATFORM_DIR) \
 	  sta -no_init -exit -threads 1 flow/handoff_netlist.tcl > $(HANDOFF_WORK)/handoff_netlist.log 2>&1; \
 	  status=$$?; tail -2 $(HANDOFF_WORK)/handoff_netlist.log; exit $$status
@@ -108,9 +110,9 @@ $(HANDOFF)/fde_antenna_%.spef: $(HANDOFF_WORK)/signed.stamp $(SIGNED_SPEF)
 #  Vt reports
 # ------------------------------------------------------------------------------
 
-$(HANDOFF)/fde_top_vt.txt: $(TOP)/6_final.odb scripts/vt_report.py
+$(HANDOFF)/fde_top_vt.txt: $(HANDOFF_SOURCE)/6_final.odb scripts/vt_report.py
 	mkdir -p $(HANDOFF)
-	python3 scripts/vt_report.py $(TOP)/6_final.odb --level fde_top --out $@
+	python3 scripts/vt_report.py $(HANDOFF_SOURCE)/6_final.odb --level fde_top --out $@
 
 $(HANDOFF)/fde_antenna_vt.txt: $(ANTENNA)/6_final.odb scripts/vt_report.py
 	mkdir -p $(HANDOFF)
@@ -120,13 +122,13 @@ $(HANDOFF)/fde_antenna_vt.txt: $(ANTENNA)/6_final.odb scripts/vt_report.py
 #  Checks of the views
 # ------------------------------------------------------------------------------
 
-HANDOFF_CHECKS := $(HANDOFF_WORK)/checks
+HANDOFF_CHECKS  = $(HANDOFF_WORK)/checks
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 TIMING_CHECKS   = $(foreach view,abstract,$(foreach mode,$(HANDOFF_MODES),\
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/timing_$(view)_$(mode)_$(corner).log)))
 
 LEF_CHECK = LEVEL=fde_top PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(HANDOFF_WORK) \
-  CHECK_ODB=$(TOP)/6_final.odb $(OPENROAD) -exit -no_init -threads 1 scripts/handoff_lef_check.tcl
+  CHECK_ODB=$(HANDOFF_SOURCE)/6_final.odb $(OPENROAD) -exit -no_init -threads 1 scripts/handoff_lef_check.tcl
 LIBERTY_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -exit -threads 1 scripts/handoff_liberty_check.tcl
 
 # The timing sessions run without the sign-off tool on the path or in the
@@ -147,7 +149,7 @@ check-views-gds: $(HANDOFF)/fde_top.gds $(HANDOFF)/fde_top.lef
 	$(HANDOFF_PYTHON) scripts/handoff_gds_check.py $(HANDOFF)/fde_top.gds \
 	  --partition-gds $(ANTENNA)/6_final.gds --lef $(HANDOFF)/fde_top.lef --out $(HANDOFF_CHECKS)/gds.txt
 
-check-views-lef: $(HANDOFF)/fde_top.lef $(TOP)/6_final.odb
+check-views-lef: $(HANDOFF)/fde_top.lef $(HANDOFF_SOURCE)/6_final.odb
 	mkdir -p $(HANDOFF_CHECKS)
 	CHECK_LEF=$(HANDOFF)/fde_top.lef $(LEF_CHECK) > $(HANDOFF_CHECKS)/lef.log 2>&1; \
 	  status=$$?; grep handoff_lef_check $(HANDOFF_CHECKS)/lef.log; exit $$status
@@ -214,7 +216,7 @@ check-views-faults: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/bin/sta
 	  > $(HANDOFF_FAULTS)/timing.log 2>&1; \
 	  test $$? -eq 1 && grep -q "is not plain SDC" $(HANDOFF_FAULTS)/timing.log
 	: > $(HANDOFF_FAULTS)/empty.v
-	HANDOFF_TOP_NETLIST=$(TOP)/6_final.v HANDOFF_PARTITION_NETLIST=$(HANDOFF_FAULTS)/empty.v \
+	HANDOFF_TOP_NETLIST=$(HANDOFF_SOURCE)/6_final.v HANDOFF_PARTITION_NETLIST=$(HANDOFF_FAULTS)/empty.v \
 	  HANDOFF_DIR=$(HANDOFF_FAULTS) HANDOFF_SCRATCH=$(HANDOFF_FAULTS)/liberty_netlist PLATFORM_DIR=$(PLATFORM_DIR) \
 	  sta -no_init -exit -threads 1 flow/handoff_netlist.tcl > $(HANDOFF_FAULTS)/netlist.log 2>&1; \
 	  test $$? -eq 1 && grep -q "is a black box" $(HANDOFF_FAULTS)/netlist.log
