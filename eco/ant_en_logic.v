@@ -49,6 +49,7 @@ module ant_en_logic #(
     // blocks without samples
     input  wire         first_valid_n,
     input  wire         start_pulse_n,
+    input  wire         start_next,
     input  wire [3:0]   first_n,
     input  wire [3:0]   sample_valid_n,
     input  wire [3:0]   partition_ready,
@@ -106,7 +107,7 @@ module ant_en_logic #(
     // Partition 3 never takes a second fill, and synthesis removed its flags.
     wire [3:0] dropped   = {1'b0, ~dropped_n};
     wire [3:0] cut       = ~cut_n;
-    wire [3:0] fill      = ~fill_n & ~(dropped & {4{start_pulse_n}});
+    wire [3:0] fill      = ~fill_n & ~dropped;
     wire [3:0] open_fill = fill & ({1'b0, ~second_n} | {4{open_any}});
 
     assign partition_valid_eco = partition_valid | (mask_n & open_fill) | dropped;
@@ -118,7 +119,7 @@ module ant_en_logic #(
     wire [3:0] accept    = ~sample_valid_n & partition_ready & open_fill;
     wire       taken     = |(accept & second);
     wire       drop      = (|orphan) & allow_n & ~taken & (|(fill & second & mask));
-    wire       clear     = core_reset | ~start_pulse_n;
+    wire       clear     = core_reset | start_next;
 
     assign unsampled_next     = (~first_valid_n & started_n) ? (fill & first) : 4'b0000;
     assign orphan_next        = core_reset     ? 4'b0000 :
@@ -128,7 +129,7 @@ module ant_en_logic #(
     assign dropped_next       = clear ? 3'b000 : drop ? (dropped[2:0] | (fill[2:0] & second[2:0])) : dropped[2:0];
     assign cut_next           = clear ? 4'b0000 : drop ? (cut | orphan) : cut;
     assign fill_live_n        = ~fill;
-    assign transform_live_n   = transform_n | (cut & {4{start_pulse_n}});
+    assign transform_live_n   = transform_n | cut;
     assign command            = ~transform_n;
 
     // Masked estimates

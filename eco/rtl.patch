@@ -98,7 +98,7 @@ diff -ru a/rtl/fde_regs.v b/rtl/fde_regs.v
      assign twd_data      = twiddle_data;
 diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
 --- a/rtl/fde_sequencer.v	2026-12-26 17:51:34.909223024 +0000
-+++ b/rtl/fde_sequencer.v	2026-12-26 20:34:59.988226892 +0000
++++ b/rtl/fde_sequencer.v	2026-12-26 21:12:37.979335596 +0000
 @@ -11,6 +11,8 @@
      input  wire        ctrl_mode,
      input  wire [3:0]  ctrl_log2n,
@@ -108,7 +108,7 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
  
      input  wire [3:0]  smp_valid,
      input  wire [3:0]  smp_ready,
-@@ -81,12 +83,22 @@
+@@ -81,12 +83,20 @@
  
      reg        allow;
      reg        flush_pending;
@@ -120,18 +120,16 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
      reg        run_last;
  
 +    // A drop takes the dropped block's fills and transforms out of the slot
-+    // through these masks. They rest in the cycle after a slot start, which
-+    // clears them, so that the new slot's bits stay.
++    // through these masks, which a slot start clears.
 +    reg  [3:0] dropped;
 +    reg  [3:0] cut;
-+    reg        start_pulse;
-+    wire [3:0] fill_live      = cur_fill & ~(dropped & {4{~start_pulse}});
-+    wire [3:0] transform_live = cur_transform & ~(cut & {4{~start_pulse}});
++    wire [3:0] fill_live      = cur_fill & ~dropped;
++    wire [3:0] transform_live = cur_transform & ~cut;
 +
      // ---------------------------------------------------------------- single-carrier round
      // Slot tables of the five-slot round, partition p at bit p. A first fill
      // starts a block, a second fill completes the block started one slot before.
-@@ -160,9 +172,9 @@
+@@ -160,9 +170,9 @@
      // a transformed half is read out next. Blocks that were never started or
      // were cancelled carry no valid bit and produce no job anywhere.
      wire        single_carrier  = (active_mode == MODE_SC);
@@ -144,7 +142,7 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
      wire [3:0]  next_inverse    = cur_load;
  
      wire        g0_ready_sc     = (round_g0 != 4'b0000) & next_readout[0];
-@@ -179,7 +191,7 @@
+@@ -179,7 +189,7 @@
      wire [3:0]  next_fill_log2n = single_carrier ? sc_log2n : ctrl_log2n;
  
      // Two bits per partition: readout 1 weighted, 2 unweighted; refill 1 fill, 2 load.
@@ -153,7 +151,7 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
      wire [7:0]  next_readout_code = {next_unweighted[3], next_weighted[3],
                                       next_unweighted[2], next_weighted[2],
                                       next_unweighted[1], next_weighted[1],
-@@ -212,7 +224,7 @@
+@@ -212,7 +222,7 @@
      wire all_done     = (&seq_done) & combiner_done;
      wire finished     = slot_open & (holdoff == 2'd0) & (engine_timer == 11'd0) & all_done;
      wire complete     = ~slot_open | finished;
@@ -162,7 +160,7 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
      wire drained      = nothing_left & complete;
  
      assign round_position = drained ? 3'd3 : position;
-@@ -228,15 +240,27 @@
+@@ -228,10 +238,23 @@
  
      wire start = complete & (next_any | allow) & weights_ok & ~resize & ~switch_now;
  
@@ -187,12 +185,7 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
      wire [3:0] accept = smp_valid & smp_ready & open;
      wire       cancel = first_valid & ~allow & ~started;
  
-     // ---------------------------------------------------------------- slot registers
--    reg        start_pulse;
-     reg [3:0]  cmd_transform;
-     reg [3:0]  cmd_inverse;
-     reg [7:0]  cmd_readout;
-@@ -250,6 +274,43 @@
+@@ -250,6 +273,43 @@
      reg [3:0]  cmd_g2_mask;
      reg        block_pulse;
  
@@ -224,7 +217,7 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
 +    end
 +
 +    always @(posedge clk_core) begin
-+        if (reset | start_pulse) begin
++        if (reset | start) begin
 +            dropped <= 4'b0000;
 +            cut     <= 4'b0000;
 +        end else if (drop) begin
@@ -236,7 +229,7 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
      always @(posedge clk_core) begin
          if (reset) begin
              slot_open       <= 1'b0;
-@@ -288,8 +349,14 @@
+@@ -288,8 +348,14 @@
              block_pulse     <= 1'b0;
          end else begin
              allow       <= allow_next;
@@ -244,7 +237,7 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
 +            // Masked bits are dropped from the registers too.
 +            cur_fill      <= fill_live;
 +            cur_transform <= transform_live;
-+            cmd_transform <= cmd_transform & ~(cut & {4{~start_pulse}});
++            cmd_transform <= cmd_transform & ~cut;
 +
              start_pulse <= start;
 -            block_pulse <= finished & (|(cur_fill & (single_carrier ? cur_second : 4'b1111)));
@@ -252,7 +245,7 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
  
              if (flush_request)
                  flush_pending <= 1'b1;
-@@ -314,8 +381,8 @@
+@@ -314,8 +380,8 @@
                  started <= 1'b1;
  
              if (cancel) begin
@@ -263,7 +256,7 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
                  first_valid <= 1'b0;
              end
  
-@@ -393,12 +460,17 @@
+@@ -393,12 +459,17 @@
              end else if (sweep_done & sweep_on) begin
                  weights_valid <= 1'b1;
              end
@@ -282,7 +275,7 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
      assign seq_start            = start_pulse;
      assign seq_transform        = cmd_transform;
      assign seq_inverse          = cmd_inverse;
-@@ -415,9 +487,10 @@
+@@ -415,9 +486,10 @@
      assign g2_mask              = cmd_g2_mask;
      assign chinv_run            = sweep_on;
      assign chinv_log2n          = sweep_log2n;

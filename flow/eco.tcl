@@ -195,6 +195,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 dict set inputs first_valid_n [qn u_sequencer.first_valid]
 dict set inputs start_pulse_n [qn u_sequencer.start_pulse]
+dict set inputs start_next    [d u_sequencer.start_pulse]
 dict set inputs allow_n   [qn u_sequencer.allow]
 dict set inputs started_n [qn u_sequencer.started]
 
@@ -367,6 +368,12 @@ for {set round 0} {$round < 30} {incr round} {
       set sx [expr {$sx + [lindex $point 0]}]
       set sy [expr {$sy + [lindex $point 1]}]
       incr n
+    }
+    # A cell beside 1.0 cells stays among them: a gate that takes over a
+    # port's net must not drift toward the mask flops that feed it.
+    if {$n > 0} {
+      dict set position $inst [list [expr {round($sx / $n)}] [expr {round($sy / $n)}]]
+      continue
     }
     foreach peer [dict get $neighbours $inst] {
       if {$round == 0 && [llength [dict get $fixed_points $peer]] == 0} {
