@@ -62,10 +62,18 @@ $(ECO)/5_eco_edit.odb: $(TOP)/6_final.odb $(ECO)/1_synth.v $(ECO)/eco_logic.v fl
 	  $(call STAGE,fde_top,$(TOP_CORES),5_eco_edit,eco,ECO)
 
 # Route of the touched nets with every 1.0 wire held
+# A route that leaves markers on held nets (exit status 3) runs again with
+# those nets released, at most three times.
+ECO_ROUTE = rm -f $(ECO)/$(1)_stuck.txt; \
+	for attempt in 1 2 3; do \
+	  ECO_ROUND=$(1) STAGE_DIR=$(ECO) PARTITION_DIR=$(ANTENNA) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    ECO_ROUTE_THREADS=$(TOP_CORES) $(OPENROAD) -python -exit -no_init flow/eco_route.py \
+	    > $(ECO)/$(1)_route.log 2>&1; status=$$?; grep '^eco_route' $(ECO)/$(1)_route.log; \
+	  test $$status -eq 3 || exit $$status; \
+	done; exit 1
+
 $(ECO)/5_eco.def: $(ECO)/5_eco_edit.odb flow/eco_route.py
-	STAGE_DIR=$(ECO) PARTITION_DIR=$(ANTENNA) PLATFORM_DIR=$(PLATFORM_DIR) ECO_ROUTE_THREADS=$(TOP_CORES) \
-	  $(OPENROAD) -python -exit -no_init flow/eco_route.py > $(ECO)/5_eco_route.log 2>&1
-	grep '^eco_route' $(ECO)/5_eco_route.log
+	$(call ECO_ROUTE,5_eco)
 
 $(ECO)/5_eco.odb: $(ECO)/5_eco.def flow/eco_load.tcl
 	$(call STAGE,fde_top,$(TOP_CORES),5_eco,eco_load,ECO)
@@ -79,10 +87,7 @@ $(ECO)/5_eco_hold_edit.odb: $(ECO)/5_eco_extract.spef
 	ECO_STEP=repair $(call STAGE,fde_top,$(TOP_CORES),5_eco_hold_edit,eco_hold,ECO)
 
 $(ECO)/5_eco_hold.def: $(ECO)/5_eco_hold_edit.odb flow/eco_route.py
-	ECO_ROUND=5_eco_hold STAGE_DIR=$(ECO) PARTITION_DIR=$(ANTENNA) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  ECO_ROUTE_THREADS=$(TOP_CORES) $(OPENROAD) -python -exit -no_init flow/eco_route.py \
-	  > $(ECO)/5_eco_hold_route.log 2>&1
-	grep '^eco_route' $(ECO)/5_eco_hold_route.log
+	$(call ECO_ROUTE,5_eco_hold)
 
 $(ECO)/5_eco_hold.odb: $(ECO)/5_eco_hold.def flow/eco_load.tcl
 	ECO_ROUND=5_eco_hold $(call STAGE,fde_top,$(TOP_CORES),5_eco_hold,eco_load,ECO)

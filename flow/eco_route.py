@@ -97,6 +97,12 @@ def shapes(wire):
     return result
 
 
+stuck_list = f"{build}/{round_name}_stuck.txt"
+earlier = set()
+if os.path.exists(stuck_list):
+    with open(stuck_list) as handle:
+        earlier = set(handle.read().split())
+
 held = 0
 released = []
 for net in block.getNets():
@@ -106,7 +112,7 @@ for net in block.getNets():
     if wire is None:
         continue
     boxes = shapes(wire)
-    if any(kind == "wire" and over_new_cell(item[0], item[1]) for kind, *item in boxes):
+    if net.getName() in earlier or any(kind == "wire" and over_new_cell(item[0], item[1]) for kind, *item in boxes):
         odb.dbWire_destroy(wire)
         released.append(net.getName())
         continue
@@ -133,30 +139,27 @@ design.evalTclString(f"set_thread_count {threads}")
 design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
 design.evalTclString("set_global_routing_layer_adjustment M2-M7 0.25")
 # A marker between a routed net and a held one that the router cannot clear
-# releases the held net too, and the route runs again, at most three times.
+# names the held net in a list, and make runs the route again from the start
+# with that net released too. The router cannot take a net back once it has
+# started, so the next attempt is a session of its own.
 drc_report = f"{build}/{round_name}_drc.rpt"
-for attempt in range(4):
-    design.evalTclString(f"global_route -congestion_report_file {build}/{round_name}_congestion.rpt -verbose")
-    design.evalTclString(f"detailed_route -output_drc {drc_report} -droute_end_iter 24 -verbose 1")
-    stuck = set()
-    if os.path.exists(drc_report):
-        with open(drc_report) as handle:
-            for sources in re.findall(r"srcs: (.*)", handle.read()):
-                for name in re.findall(r"net:(\S+)", sources):
-                    net = block.findNet(name)
-                    if net is not None and net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
-                        stuck.add(net)
-    if not stuck or attempt == 3:
-        break
-    for net in stuck:
-        for special in list(net.getSWires()):
-            odb.dbSWire_destroy(special)
-        net.clearSpecial()
-        touched.add(net.getName())
-        released.append(net.getName())
-    print(f"eco_route: attempt {attempt + 1} left markers on {len(stuck)} held nets, released and routed again")
+design.evalTclString(f"global_route -congestion_report_file {build}/{round_name}_congestion.rpt -verbose")
+design.evalTclString(f"detailed_route -output_drc {drc_report} -droute_end_iter 24 -verbose 1")
+stuck = set()
+if os.path.exists(drc_report):
+    with open(drc_report) as handle:
+        for sources in re.findall(r"srcs: (.*)", handle.read()):
+            for name in re.findall(r"net:(\S+)", sources):
+                net = block.findNet(name)
+                if net is not None and net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
+                    stuck.add(name)
 with open(f"{build}/{round_name}_released.txt", "w") as handle:
     handle.write("\n".join(sorted(released)) + "\n")
+if stuck:
+    with open(stuck_list, "a") as handle:
+        handle.write("\n".join(sorted(stuck)) + "\n")
+    print(f"eco_route: markers on {len(stuck)} held nets, released for the next attempt")
+    sys.exit(3)
 
 design.evalTclString(f"write_def {build}/{round_name}_scratch.def")
 
