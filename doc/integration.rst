@@ -352,12 +352,12 @@ open with its figure.
    * - Item
      - Figure
      - Run
-   * - ECO stage
-     - The scripted ECO stage on the routed top (``TOP_ECO=1``) is not part
-       of the build, because its detailed route stopped on a pin without an
-       access point (DRT-1231). The repairs it was to make are built before
-       routing.
-     - runs/closure.rst, section 5
+   * - Release 1.1
+     - Revision 1.1 (antenna enable) is built as an ECO on the routed top of
+       release 1.0 and signed off as level ``fde_top_eco`` (section 10).
+       ``make release`` with all three levels from a clean checkout has not
+       been run yet, so release 1.1 is not made.
+     - runs/eco_ant_en.rst
    * - Hold repair at global route
      - The partition's hold repair at global route keeps no setup margin and
        took setup from +33.2 ps to +0.5 ps there; the routed partition
@@ -368,3 +368,21 @@ open with its figure.
        their power and their IR drop are estimates, and their cells stay
        empty in the GDS.
      - Every run
+
+10 Revision 1.1
+===============
+
+Revision 1.1 adds the antenna enable register ANT_EN at 0x09 and reads ID
+0x46444532 (Specification, section 11; Interface Specification, sections 6.4
+and 9.5). With ANT_EN at its reset value the ports behave as in release 1.0,
+so software written for 1.0 needs no change. The partitions, pins, outline,
+power grid and bumps are those of release 1.0.
+
+The change is an ECO on the routed top of release 1.0: ``make final-eco``
+builds its layout in ``build/fde_top_eco`` from the 1.0 database, and
+``make signoff`` signs it off as level ``fde_top_eco`` after the two 1.0
+levels. ``make views`` builds its hand-off views in ``build/handoff_eco``
+beside those of release 1.0 (section 8), with the same checks, and compares
+its LEF abstract with release 1.0's, which must be equal because pins and
+outline are kept. The figures of the ECO are in runs/eco_ant_en.rst.
+

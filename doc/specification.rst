@@ -1173,38 +1173,36 @@ database complete the level's sign-off.
 11.4 ECO bounds
 ---------------
 
-The bounds on ``cells_added`` and ``nets_rerouted`` are derived from the patch
-and set from a trial of the ECO stage on the release 1.0 database
-(runs/eco_ant_en.rst). The table gives the cells that the ECO adds, by
-origin.
+The bounds on ``cells_added`` and ``nets_rerouted`` come from the trial of
+the ECO stage on the release 1.0 database (runs/eco_ant_en.rst, section 4).
+The table gives the cells that the stage added there, by origin.
 
-==============================  ===============================  ===========================================
-Origin                          Cells                            Basis
-==============================  ===============================  ===========================================
-ANT_EN and applied mask         8                                Scan flops, four per register
-Mask gates                      128                              One per estimate bit at the lane's input,
-                                                                 4 antennas of 32 bits
-Register decode, readback,      to be set from the ECO trial     Address 0x09 decode, read multiplexer, ID,
-drain request, fill and                                          the change compare into the drain request,
-``smp_ready`` gates                                              4 fill valid and 4 ``smp_ready`` gates
-Clock-tree leaf buffers         to be set from the ECO trial     One per new flop beyond 15 um of a leaf
-                                                                 buffer
-Repair buffers                  to be set from the ECO trial     Setup, hold at FF, slew and capacitance
-                                                                 after the ECO route
-==============================  ===============================  ===========================================
+==============================  ======  ==================================================
+Origin                          Cells   Basis
+==============================  ======  ==================================================
+New scan flops                  23      ANT_EN, applied mask, and the drop's flags (3 + 4
+                                        + 4 x 4, partition 3 taking no second fill)
+ECO logic                       282     128 estimate gates at the lane's input, register
+                                        decode and readback, drain end, sample ports, fill
+                                        valid and the drop, mapped to RVT cells
+Clock-tree leaf buffers         2       One per new flop beyond 15 um of a leaf buffer
+Repair buffers                  68      67 for slew and capacitance on 22 new nets (the
+                                        mask bits reach 36 loads across the top), 1 for hold
+Hold buffers on routed wires    0       Added by the hold stage where the extracted
+                                        layout leaves less than 5 ps at FF or SS
+==============================  ======  ==================================================
 
-The nets rerouted are those of every new cell and every release 1.0 net that
-gains or loses a pin (the 128 estimate bits into the lane, the register
-file's write data and read multiplexer, the partitions' fill valid and the
-``smp_ready`` ports), together with any net that the router touches beyond
-them. The table gives the goals on the frozen figures. Hold at FF, +6.7 ps at the top in
-release 1.0 (the top's recorded run in the release build of commit da5d2f3),
-is read again on the trial before the bounds are set.
+The rerouted nets are the 594 nets that meet a new cell and the held nets
+released for the route: 712 with a wire on M1 or M2 over a new cell, and 1
+that kept a marker against a touched net. The bounds leave room for hold
+buffers on the routed wires and for a route that releases a few more nets.
+Hold at FF, +6.7 ps at the top in release 1.0, reads +6.3 ps on the trial's
+routed and extracted layout, and setup at SS stays positive there.
 
-=================  ============================  ============================  ============================
-Figure             Trial                         Bound                         Reason
-=================  ============================  ============================  ============================
-``cells_added``    to be set from the ECO trial  to be set from the ECO trial  to be set from the ECO trial
-``nets_rerouted``  to be set from the ECO trial  to be set from the ECO trial  to be set from the ECO trial
-``cells_moved``                                  0                             No cell of release 1.0 moves
-=================  ============================  ============================  ============================
+=================  ======  =====  ==================================================
+Figure             Trial   Bound  Reason
+=================  ======  =====  ==================================================
+``cells_added``    375     420    Trial plus up to 45 hold buffers
+``nets_rerouted``  1,307   1,450  Trial plus about 10% for hold buffers and releases
+``cells_moved``    0       0      No cell of release 1.0 moves
+=================  ======  =====  ==================================================

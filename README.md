@@ -65,7 +65,7 @@ otherwise.
 | top output ports buffered | every switching port | all | same run |
 | top DRC, LVS, routing | clean | 0 judged drc markers, LVS clean by tracing, 0 router violations, levels pass | same run |
 | top global route | no overflow | 0 on every layer; setup +16.0 ps at its end | `make release`, top global-route stage |
-| flat timing, both levels | not negative | every mode and corner passes: func setup +19.5 ps at SS, hold +6.7 ps at FF and +38.7 ps at SS; shift hold +6.7 ps at FF | `make flat-timing` in the release build, on both levels' recorded runs |
+| flat timing, both levels | not negative | every mode and corner passes: func setup +19.5 ps at SS, hold +6.7 ps at FF and +38.7 ps at SS; shift, every register clocked, setup +333.1 ps at SS and hold +6.7 ps at FF | `make flat-timing` in the release build; its shift runs left 12,530 clk_core register clock pins without a clock, so shift was run again on the release build's sign-off runs with `scripts/flat_timing.tcl` of commit 27db748, which clocks them all (runs/release.rst, section 4) |
 | plain channels between partitions, notch channel | at most 12 um; 12 um | 11.96 and 11.99 um; 12.04 um to the notch | `make checks-top` in the release build |
 | top Vt | no SLVT, RVT at least 30% | no SLVT, RVT 95.6% | same |
 | scan shift through both levels | every chain | 9 of 9: 8 chains of 2,049 to 2,053 flops (321 at the top, one chain of each partition), and the clk_cfg chain of 75 | same |
@@ -83,12 +83,13 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: runs `make ci` |
-| `make ci` | function checks of both levels with mutants, the partition's flow through placement with its setup, macro and supply checks, early sign-off of both levels, and the floorplan and scan target check |
+| `make ci` | function checks of both levels and of revision 1.1 with coverage and mutants, the partition's flow through placement with its setup, macro and supply checks, early sign-off of both levels, and the floorplan and scan target check |
 | `make place-antenna`, `make place-top` | synthesis, floorplan, power grid, scan-flop swap and placement of a level, a database per stage under `build/` |
-| `make final-antenna`, `make final-top` | the same through clock tree, global and detailed routing, fill, extraction and GDS; `TOP_ECO=1` adds the top's ECO stage on its routed database (open: its route stopped on a pin without access; the port buffers, clock leaves and boundary hold margin it was to mend are now built before routing) |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off command on each, and the project's own checks: scan shift, four-state reset, Vt report and floorplan targets on the final databases (`checks-antenna`, `checks-top`), and flat timing across both levels in every mode and corner (`flat-timing`) |
-| `make release` | the release build: `make -k -j 2 signoff SIGNOFF_FLAGS=--record` (both levels' whole runs written to `runs/signoff.csv`), then `signoff run --release` on both levels, which compares the figures with that record; from an empty build folder about three hours (191 minutes for commit da5d2f3, runs/release.rst) |
-| `make` or `make views` | the hand-off views in `build/handoff/` from the final databases and both levels' sign-off runs: merged GDS, LEF abstract that follows the L, Liberty per corner, netlists (one hierarchical), SPEF per corner and instance, plain SDC by mode and corner, Vt reports (doc/integration.rst, section 8) |
+| `make final-antenna`, `make final-top` | the same through clock tree, global and detailed routing, fill, extraction and GDS |
+| `make final-eco` | revision 1.1 as an ECO on the routed 1.0 top in `build/fde_top_eco`: the revised RTL (`eco/rtl.patch` on a copy in `build/eco_src`) synthesized with the release's settings, the ECO logic placed beside its loads with clock leaves and scan stitching, the touched nets routed with every other wire held, hold repair on the extracted wires, fill, extraction and GDS (runs/eco_ant_en.rst) |
+| `make signoff` | both levels and the ECO level `fde_top_eco` from a clean checkout to GDS, the whole sign-off command on each, and the project's own checks: scan shift, four-state reset, Vt report and floorplan targets on the final databases (`checks-antenna`, `checks-top`, `checks-eco`), and flat timing across both levels in every mode and corner (`flat-timing`, `flat-timing-eco`) |
+| `make release` | the release build: `make -k -j 2 signoff SIGNOFF_FLAGS=--record` (every level's whole run written to `runs/signoff.csv`), then `signoff run --release` on the three configurations, which compares the figures with that record; for release 1.0 from an empty build folder 191 minutes (commit da5d2f3, runs/release.rst) |
+| `make` or `make views` | the hand-off views in `build/handoff/` from the final databases and both levels' sign-off runs: merged GDS, LEF abstract that follows the L, Liberty per corner, netlists (one hierarchical), SPEF per corner and instance, plain SDC by mode and corner, Vt reports (doc/integration.rst, section 8); the same for revision 1.1 in `build/handoff_eco/` (`make views-eco`), with its LEF compared to release 1.0's |
 | `make check-views`, `make check-views-faults` | checks of the hand-off views (GDS, LEF read back into OpenROAD, Liberty, slack of the hand-off SDC in a fresh `sta` within 1 ps of sign-off), and each check's failure on a damaged input |
 | `make check-bump-sources` | the IR analysis's bump feed points in `signoff/fde_top.toml` against those that `scripts/bump_sources.tcl` writes from the top's grid |
 | `python3 scripts/ir_levels.py build/signoff/fde_top build/signoff/fde_antenna` | the static drop of the top's cells and the partition's own run against their shares of the budget (part of `make checks-top`) |
@@ -102,6 +103,7 @@ Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface specification, design review, integration notes |
+| `eco/` | revision 1.1: the RTL, model and bench patches, the ECO logic, and the scripts that find the lane's estimate nets and align register names |
 | `model/` | bit-accurate reference model and slot-schedule model |
 | `rtl/` | hand-written Verilog, one module per file; `rtl/models/` holds the SRAM behavioral models |
 | `tb/` | self-checking top-level testbench |
