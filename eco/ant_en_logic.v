@@ -119,15 +119,42 @@ module ant_en_logic #(
     wire [3:0] accept    = ~sample_valid_n & partition_ready & open_fill;
     wire       taken     = |(accept & second);
     wire       drop      = (|orphan) & allow_n & ~taken & (|(fill & second & mask));
-    wire       clear     = core_reset | start_next;
+    wire [2:0] dropped_kept = core_reset ? 3'b000 : drop ? (dropped[2:0] | (fill[2:0] & second[2:0])) : dropped[2:0];
+    wire [3:0] cut_kept     = core_reset ? 4'b0000 : drop ? (cut | orphan) : cut;
 
     assign unsampled_next     = (~first_valid_n & started_n) ? (fill & first) : 4'b0000;
     assign orphan_next        = core_reset     ? 4'b0000 :
                                 ~start_pulse_n ? (taken ? 4'b0000 : ~unsampled_n) :
                                 (drop | taken) ? 4'b0000 :
                                 orphan;
-    assign dropped_next       = clear ? 3'b000 : drop ? (dropped[2:0] | (fill[2:0] & second[2:0])) : dropped[2:0];
-    assign cut_next           = clear ? 4'b0000 : drop ? (cut | orphan) : cut;
+    // The slot start arrives last of all, so it meets each flag in a NOR of
+    // its own, behind one buffer, and mapping cannot put gates after it.
+    wire start_buffered;
+
+    BUFx2_ASAP7_75t_R u_start_buffer (
+        .A (start_next),
+        .Y (start_buffered)
+    );
+
+    genvar flag;
+
+    generate
+        for (flag = 0; flag < 4; flag = flag + 1) begin : g_clear
+            if (flag < 3) begin : g_dropped
+                NOR2x1_ASAP7_75t_R u_dropped (
+                    .A (start_buffered),
+                    .B (~dropped_kept[flag]),
+                    .Y (dropped_next[flag])
+                );
+            end
+
+            NOR2x1_ASAP7_75t_R u_cut (
+                .A (start_buffered),
+                .B (~cut_kept[flag]),
+                .Y (cut_next[flag])
+            );
+        end
+    endgenerate
     assign fill_live_n        = ~fill;
     assign transform_live_n   = transform_n | cut;
     assign command            = ~transform_n;

@@ -17,6 +17,10 @@ foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
   lappend libraries $out/lib/$name
 }
 
+# The cells that the logic instantiates stay as they are.
+foreach library $libraries {
+  read_liberty -lib $library
+}
 read_verilog $::env(PROJECT_DIR)/eco/ant_en_logic.v
 chparam -set ESTIMATE_INVERTED $estimate_inverted ant_en_logic
 synth -top ant_en_logic -flatten
