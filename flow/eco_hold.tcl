@@ -74,7 +74,7 @@ for {set round 0} {$round < 8} {incr round} {
       puts "eco_hold: $name left, not an instance pin"
       continue
     }
-    set inst [$block findInst [get_full_name $cell]]
+    set inst [sta::sta_to_db_inst $cell]
     set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
