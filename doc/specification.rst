@@ -1173,36 +1173,38 @@ database complete the level's sign-off.
 11.4 ECO bounds
 ---------------
 
-The bounds on ``cells_added`` and ``nets_rerouted`` come from the trial of
+The bounds on ``cells_added`` and ``nets_rerouted`` come from the trials of
 the ECO stage on the release 1.0 database (runs/eco_ant_en.rst, section 4).
-The table gives the cells that the stage added there, by origin.
+The table gives the cells that the stage added in its last trial, with the
+logic as it now stands, by origin.
 
 ==============================  ======  ==================================================
 Origin                          Cells   Basis
 ==============================  ======  ==================================================
 New scan flops                  23      ANT_EN, applied mask, and the drop's flags (3 + 4
                                         + 4 x 4, partition 3 taking no second fill)
-ECO logic                       282     128 estimate gates at the lane's input, register
+ECO logic                       289     128 estimate gates at the lane's input, register
                                         decode and readback, drain end, sample ports, fill
                                         valid and the drop, mapped to RVT cells
 Clock-tree leaf buffers         2       One per new flop beyond 15 um of a leaf buffer
-Repair buffers                  68      67 for slew and capacitance on 22 new nets (the
-                                        mask bits reach 36 loads across the top), 1 for hold
+Repair buffers                  68      64 for slew and capacitance on 21 new nets (the
+                                        mask bits reach 36 loads across the top), 4 for hold
 Hold buffers on routed wires    0       Added by the hold stage where the extracted
                                         layout leaves less than 5 ps at FF or SS
 ==============================  ======  ==================================================
 
-The rerouted nets are the 594 nets that meet a new cell and the held nets
-released for the route: 712 with a wire on M1 or M2 over a new cell, and 1
+The rerouted nets are the 603 nets that meet a new cell and the held nets
+released for the route: 715 with a wire on M1 or M2 over a new cell, and 1
 that kept a marker against a touched net. The bounds leave room for hold
 buffers on the routed wires and for a route that releases a few more nets.
-Hold at FF, +6.7 ps at the top in release 1.0, reads +6.3 ps on the trial's
-routed and extracted layout, and setup at SS stays positive there.
+Hold at FF, +6.7 ps at the top in release 1.0, read +4.6 to +6.3 ps on the
+routed and extracted trials before the last, and -11.1 ps in the last
+(runs/eco_ant_en.rst, section 4).
 
 =================  ======  =====  ==================================================
 Figure             Trial   Bound  Reason
 =================  ======  =====  ==================================================
-``cells_added``    375     420    Trial plus up to 45 hold buffers
-``nets_rerouted``  1,307   1,450  Trial plus about 10% for hold buffers and releases
+``cells_added``    382     420    Trial plus up to 38 hold buffers
+``nets_rerouted``  1,319   1,450  Trial plus about 10% for hold buffers and releases
 ``cells_moved``    0       0      No cell of release 1.0 moves
 =================  ======  =====  ==================================================

@@ -42,6 +42,8 @@ area with macros. Overflow and DRC count are empty until routing.
    fde_antenna  da5d2f3     6_final        +19.6      0           +13.7      0         0      10,629
    fde_top      da5d2f3     5_grt          +16.0      0           +19.3      0                92,678
    fde_top      da5d2f3     6_final        +18.0      0           +6.7       0         0      92,678
+   fde_top_eco  cd5b45b     5_eco          -112.8                +4.6       0         0
+   fde_top_eco  248af94     5_eco          -39.9      -71.5       -11.1      0         0
    ===========  ==========  =============  =========  ==========  =========  ========  =====  ==========
 
 The 6_final rows are the whole sign-off runs of the routed partition (slack
@@ -91,3 +93,4 @@ The records below explain the runs that decided something.
   buffers, the ECO stage left out, and both levels' whole runs; the last
   three items of the top and their trial.
 - ``release.rst``: the release builds from an empty build folder.
+- ``eco_ant_en.rst``: the antenna-enable ECO of revision 1.1: its trials, bounds and the checks run so far.

@@ -1,0 +1,185 @@
+.. ============================================================================
+.. eco_ant_en.rst : antenna-enable ECO on the routed 1.0 top
+.. ============================================================================
+
+Antenna-enable ECO
+==================
+
+Revision 1.1 adds ANT_EN (specification, section 11) to the routed top of
+release 1.0 without touching the partitions. The RTL change is
+``eco/rtl.patch``, the ECO logic between 1.0 nets is ``eco/ant_en_logic.v``,
+and the stage is ``make final-eco``: ``flow/eco.tcl`` edits the 1.0
+database, ``flow/eco_route.py`` routes the touched nets with every other
+wire held, ``flow/eco_hold.tcl`` repairs hold on the extracted wires and
+``flow/final.tcl`` finishes the layout. The level is signed off as
+``fde_top_eco`` (``signoff/fde_top_eco.toml``).
+
+1 How the logic goes in
+-----------------------
+
+No tool computes a functional patch, and copying the fan-in cones of the
+changed registers from the revised synthesis would have copied the 256
+estimate shift registers of the channel-inverse lane. The ECO logic is
+therefore written against nets that the revised RTL names: register D and
+QN pins found by register name, the partitions' ``smp_valid``,
+``smp_ready`` and ``seq_transform`` pins, the ``smp_ready`` ports, and the
+128 nets that carry ``bin_h`` into the lane. ``eco/estimate_nets.py`` finds
+those by their logic function over the estimate buffers' ``rd_out`` pins
+and ``data_bin_q``: every one is the complement of ``bin_h`` and feeds
+exactly the ``power_h`` and ``product_h`` loads of its bit. Yosys maps the
+logic to RVT cells with the flow's cell bars (``flow/eco_logic.tcl``).
+
+The equivalence checks prove the ECO netlist against the revised RTL
+synthesized with the release's settings. Two changes were needed on the
+way:
+
+* The first fix of the single-carrier drain (below) split the transform
+  flag of the sequencer from the partitions' transform command, which 1.0
+  holds in one flop. Equivalence failed on the four partition pins. The
+  command now clears with the flag, which the partitions have taken at the
+  slot start, so the two stay one register.
+* Synthesis leaves the four copies of the output FIFO's read address
+  unnamed and numbers them in order. ``eco/align_names.py`` gives them
+  their 1.0 names in the revised netlist, by the registers around them.
+
+2 The drain with masked first fills
+-----------------------------------
+
+The revised bench found that in single-carrier mode a drain never ended
+when every first fill of a block was on a masked antenna: the padded fills
+took no sample, so the block could not be cancelled at its first fill, and
+its second fills waited for sources that had stopped (ANT_EN = 0111,
+N = 256, three blocks, then FLUSH). A drain now drops such a block while an
+enabled second fill has taken no sample (specification, section 11.2).
+
+The first version rewrote the slot registers on a drop. The routed trial
+read -120.3 ps of setup at SS into ``u_sequencer.cur_fill[2]``: the start
+path from the partitions' ``seq_done`` already had about 10 ps, and the
+override added two gates in front of the flop. The drop now masks the
+fill and transform flags at their readers, through flags of its own that a
+slot start clears, so nothing is added between the slot start and the slot
+registers.
+
+3 Route with the 1.0 wires held
+-------------------------------
+
+A trial of ``detailed_route`` on the edited 1.0 database ripped up and
+routed every net again: track assignment took all 103,719 vertical wires,
+and the first pass ran 30 minutes on four threads. The route stage
+therefore reads the edited DEF into a scratch session, turns every other
+net's wires into special wiring so that the router treats them as fixed,
+routes the touched nets, and splices their wires into the ECO's own DEF.
+
+Held on their own, the touched nets ended at 7 markers after 26 passes,
+shorts and end-of-line spacing on M2 against held wires that ran over the
+new cells' pins. A net with a wire on M1, V1 or M2 within 0.1 um of a new
+cell is now released and routed with the touched ones; the route then
+ends clean. A marker left on a held net releases that net too, and the
+route runs again, at most three times.
+
+4 Trials and bounds
+-------------------
+
+Every trial ran the whole stage on the release 1.0 database of the release
+build of commit da5d2f3, each fix going into the next one. The figures of
+the routed trials are those of the hold stage's own timing on the
+extracted layout (slow corner for setup, fast for hold), before any hold
+buffer. The table lists them.
+
+.. table:: Trials of the ECO stage
+
+   =====  =========================================  =====  =====  =======  ==========  =========  ==========================================
+   trial  change                                     cells  nets   markers  setup, SS   hold, FF   outcome
+   =====  =========================================  =====  =====  =======  ==========  =========  ==========================================
+   1      first patch, touched nets routed alone     218    402    7        not read    not read   route stopped after 26 passes
+   2      nets over new cells released               327    1,107  0        -375.0 ps   +5.1 ps    mask bits unbuffered (38 loads, 465 ps
+                                                                                                    slew) into ``smp_ready[2]``
+   3      repair of the touched nets' slew           360    1,166  0        -120.3 ps   +4.9 ps    drop's override at ``cur_fill[2]``
+   4      drop masks the flags at their readers      330    1,071  0        -197.8 ps   +6.3 ps    masks gated by the start flop, and
+                                                                                                    ``smp_ready`` gates far from the ports
+   5      start clears the masks, placement fix      375    1,307  0        -112.8 ps   +4.6 ps    clear mapped after the start
+                                                                                                    (``dropped[2]``)
+   6      clear by a NOR per flag                    382    1,319  0        -39.9 ps    -11.1 ps   ``smp_ready[2]`` from ``mask[2]``; hold
+                                                                                                    on a scan link at FF
+   =====  =========================================  =====  =====  =======  ==========  =========  ==========================================
+
+Trial 2's layout also went through the sign-off command's ``frozen`` check:
+327 cells added, none removed, resized or moved, and 1,085 nets rerouted.
+The fillers that gave way are not counted, and the fillers that still fit
+returned under their 1.0 names.
+
+The bounds come from trial 6, whose logic is the present one
+(specification, section 11.4): 382 cells added, of which 23 flops, 289 ECO
+logic cells, 2 clock leaf buffers, 64 repair buffers and 4 hold buffers,
+and 1,319 nets routed, of which 603 meet a new cell, 715 were released over
+new cells and 1 after a marker (its first route attempt ended on that
+marker, the second clean). The bounds are 420 cells and 1,450 nets, for
+hold buffers on the routed wires and a few more releases. Hold at FF read
++4.6 to +6.3 ps in trials 2 to 5 against +6.7 ps in release 1.0, and the
+hold stage adds buffers below 5 ps.
+
+Trial 6's extracted timing, from the hold stage's log:
+
+.. code-block:: text
+
+   eco_hold: routed ECO, extracted
+   worst slack max -39.9
+   worst slack min -11.1
+   -39.9   u_sequencer.mask[2]$_SDFFE_PP1P_ -> smp_ready[2] (output port)
+   -17.2   u_antenna0 (seq_done) -> u_sequencer.mask[0]$_SDFFE_PP1P_
+   -14.3   u_antenna0 (seq_done) -> u_sequencer.mask[3]$_SDFFE_PP1P_
+   -11.1   u_chinv.g_slot[1].g_hold.held[38] -> held[35] (SI), hold at FF
+
+The first is the mask bit's way to the west edge: the mask flops sit among
+the 128 estimate gates near the lane, and ``smp_ready`` has the port's 530
+ps budget. The next two are the mask's own update at the drain end, which
+reads the flush flag's next state behind the slot start. The hold miss is
+1.0's worst hold path (+6.7 ps), a scan link whose clock leaves the ECO
+loaded. The first run of the hold stage on it stopped on a name lookup
+(fixed); its second run's figures are in section 6.
+
+5 Before and after
+------------------
+
+The sign-off command has not yet judged the ECO level as a whole: trial 6
+misses setup, so ``make final-eco`` stops at its hold stage, and the level's
+whole run waits for the fixes of section 6. The checks run on the way:
+
+.. table:: Checks of revision 1.1 run so far
+
+   ==================================  ================================  ============================================
+   check                               result                            run
+   ==================================  ================================  ============================================
+   bench, 12 runs, 16 items            PASS, workload 1,335 and 1,668.8  ``signoff run signoff/fde_top_eco.toml``
+                                       cycles, mask outage 2,113 cycles  ``--only lock,design,bench`` on the present
+                                       at 256 points                     patch
+   coverage                            lines 98.9%, branches 97.0%       ``--only coverage`` on the present patch
+                                       (1.0: 98.8%, 96.9%)
+   mutants                             29 of 30, 20 of 20                ``--only mutants`` on the present patch; the
+                                       (1.0: the same)                   draw put no mutant in the revision's logic
+   equiv, rtl                          PASS, 6 of 6 items each           ``--only equiv,rtl`` on trial 6's edited
+                                                                         database against the revised synthesis
+   frozen                              PASS: 327 added, 0 removed,       ``--only frozen`` on trial 2's final layout
+                                       resized or moved, 1,085 rerouted
+   router markers after the ECO route  0                                 every trial from 2 on
+   ==================================  ================================  ============================================
+
+6 Not done or open
+------------------
+
+* The ECO level is not signed off. Trial 6 misses setup by 39.9 ps at
+  ``smp_ready[2]`` and 17.2 ps into the mask flops, and hold by 11.1 ps at
+  FF on a scan link. Next: a copy of each mask bit beside the west-edge
+  gates (a cloned register, which equivalence accepts), the mask's update
+  taken from the registered flush flag rather than its next state, and the
+  hold stage's buffers on the scan link.
+* Release 1.1, one ``make release`` from a clean checkout with all three
+  levels, has not been run, so flat timing of the ECO top, the project's
+  checks on the ECO database (``make checks-eco``) and the 1.1 views
+  (``make views-eco``) have not run either.
+* The outage of a mask change was measured only at 256 points (2,113
+  cycles, bound 2,114); the other sizes are derived (interface
+  specification, section 9.5).
+* The mutant draw placed no mutant in the revision's own logic, and no
+  other seed was drawn.
+

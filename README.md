@@ -36,11 +36,22 @@ GDS and judged each by the whole sign-off command with its figures recorded:
   compared and the figures matching the record); `make release` exited 0
   after 191 minutes.
 
-`signoff/pending` holds no row. What remains open (the top's ECO stage,
-which is not part of the build, and the hold repair at global route, which
-keeps no setup margin) is listed in doc/integration.rst, section 9. Every
-figure below comes from the release build unless the run column says
-otherwise.
+**Revision 1.1** (antenna enable, doc/specification.rst section 11) is a
+patch in `eco/` and an ECO on the routed 1.0 top (`make final-eco`,
+runs/eco_ant_en.rst). Its bench passes with the 1.0 workload figures
+unchanged, coverage and mutants reach 1.0's, equivalence and the RTL check
+prove the ECO netlist against the revised RTL, the frozen check passes, and
+the route of the touched nets with every other wire held ends clean. The
+ECO level `fde_top_eco` is **not signed off**: its last trial misses setup
+by 39.9 ps at `smp_ready[2]` and hold by 11.1 ps at FF on a scan link, so
+`make final-eco`, and with it `make signoff`, stops at the ECO's hold stage.
+Release 1.1 has not been made.
+
+`signoff/pending` holds no row, since the ECO level has not had a whole run
+to list. What remains open (the ECO level's timing and release 1.1, and the
+hold repair at global route, which keeps no setup margin) is listed in
+doc/integration.rst, section 9. Every figure below comes from the release
+build of 1.0 unless the run column says otherwise.
 
 | target | required | measured | run |
 |---|---|---|---|
