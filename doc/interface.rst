@@ -317,11 +317,11 @@ so an antenna's estimates are written before the write that enables it.
 
 The host follows a change through STATUS. Once the ANT_EN write has been
 acknowledged, STATUS.FLUSHING reads 1 until the drain ends, and the new mask
-is in use once it reads 0. STATUS.WEIGHTS_VALID then reads 0 until a whole
+is in use from the next cycle. STATUS.WEIGHTS_VALID then reads 0 until a whole
 sweep under the new mask has completed. A STATUS read that the core performs
-in the cycle in which the drain ends shows FLUSHING clear together with the
-WEIGHTS_VALID of the old mask, so the host reads WEIGHTS_VALID in an access
-after the one that shows FLUSHING clear.
+in the cycle in which the drain ends or the next shows FLUSHING clear
+together with the WEIGHTS_VALID of the old mask, so the host reads
+WEIGHTS_VALID in an access after the one that shows FLUSHING clear.
 
 7 Register port
 ===============
@@ -624,7 +624,7 @@ holds them as in section 9.3. After the drain the fills take samples at
 once, until the first slot with a weighted readout, which waits for
 WEIGHTS_VALID. Up to then each antenna takes at most two blocks in OFDM mode
 and one or two in single-carrier mode, and the two samples of its west-edge
-register. WEIGHTS_VALID is set at most 8N + 66 cycles after the drain ends
+register. WEIGHTS_VALID is set at most 8N + 67 cycles after the drain ends
 (Specification, section 11.2), and the first weighted slot can start in that
 cycle. A source must therefore hold at most the samples that arrive during
 the drain and this interval, on top of what it already holds when the write
@@ -636,14 +636,14 @@ T(N), the OFDM rate.
 N      T(N)   Sweep (8N)  Drain end to WEIGHTS_VALID,  Arrivals in that time
                           at most                      at N per T(N)
 =====  =====  ==========  ===========================  ======================
-64     81     512         578                          457
-128    172    1,024       1,090                        812
-256    300    2,048       2,114                        1,804
-512    695    4,096       4,162                        3,067
-1,024  1,335  8,192       8,258                        6,335
+64     81     512         579                          458
+128    172    1,024       1,091                        812
+256    300    2,048       2,115                        1,805
+512    695    4,096       4,163                        3,067
+1,024  1,335  8,192       8,259                        6,336
 =====  =====  ==========  ===========================  ======================
 
-The interval is at least 8N + 59 cycles when the channel-inverse unit was
+The interval is at least 8N + 60 cycles when the channel-inverse unit was
 sweeping at the end of the drain, and shorter when it was idle. When
 RUN is clear at the end of the drain, no sweep runs until RUN is set, and
 the first weighted readout then waits for one whole sweep after the rising

@@ -1074,9 +1074,10 @@ it is masked and used by the sweep that restarts when it is enabled again.
 A write to ANT_EN whose bits 3:0 differ from the value ANT_EN holds raises the
 same one-cycle drain request as CTRL.FLUSH, and the drain runs as in section
 5.5. A write of the value already held does nothing. The drain ends in the
-first cycle in which every block has left and no new drain request arrives,
-and in that cycle the applied mask takes ANT_EN. A pending MODE or size is
-taken in the same cycle.
+first cycle in which every block has left and no new drain request arrives.
+The applied mask takes ANT_EN in the next cycle, from the registered state
+of the drain, and new blocks are allowed from the cycle after. A pending
+MODE or size is taken in the cycle in which the drain ends.
 
 A padded fill takes no sample. In single-carrier mode a block whose first
 fills all fall on masked antennas has therefore taken no sample when its slot
@@ -1108,10 +1109,10 @@ The time from the end of the drain to WEIGHTS_VALID follows from the
 sequencer and the channel-inverse unit. Cycle D is the cycle in which the
 drain ends.
 
-* The applied mask and the restart flag are set from D+1, and the sweep
-  request to the unit falls in D+2. The one lane issues a bin at frame 7 of
+* The applied mask and the restart flag are set from D+2, and the sweep
+  request to the unit falls in D+3. The one lane issues a bin at frame 7 of
   the free-running 3-bit frame counter, so its last bin of the old mask
-  issues in a cycle t from D-5 to D+2.
+  issues in a cycle t from D-4 to D+3.
 * A bin stays in the lane for four frames of 8 cycles. The unit is empty from
   t+33, and the restart flag clears at the end of that cycle.
 * The sweep request rises again in t+35. A sweep starts only at frame 6,
@@ -1120,10 +1121,10 @@ drain ends.
   transferred 31 cycles after its issue, the cycle in which ``sweep_done`` is
   high. WEIGHTS_VALID is set from the next cycle, t + 8N + 64.
 
-WEIGHTS_VALID is therefore set 8N + 59 to 8N + 66 cycles after the end of the
+WEIGHTS_VALID is therefore set 8N + 60 to 8N + 67 cycles after the end of the
 drain when the unit was sweeping, and earlier when it was idle. The sweep
 itself takes 8N of them with the one lane built, and the restart latency the
-other 59 to 66. The Interface Specification, section 9.5, states the outage
+other 60 to 67. The Interface Specification, section 9.5, states the outage
 for each size as the sources see it.
 
 11.3 Implementation as an ECO

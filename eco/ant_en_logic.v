@@ -28,7 +28,8 @@ module ant_en_logic #(
 
     // drain end and weight restart
     input  wire         flush_pending_n,
-    input  wire         flush_pending_next,
+    input  wire         flush_pending_q_n,
+    output wire         flush_pending_q_next,
     input  wire [3:0]   mask_n,
     output wire [3:0]   mask_next,
     input  wire         weights_valid_next,
@@ -39,6 +40,7 @@ module ant_en_logic #(
     // sample ports and fills
     input  wire [3:0]   ready,
     output wire [3:0]   ready_eco,
+    input  wire [3:0]   mask_port_n,
     input  wire [3:0]   fill_n,
     input  wire [2:0]   second_n,
     input  wire         allow_n,
@@ -93,17 +95,20 @@ module ant_en_logic #(
                             read_next;
 
     // Mask taken at the drain end
-    wire drain_end   = ~flush_pending_n & ~flush_pending_next;
+    wire drain_end   = ~flush_pending_q_n & flush_pending_n;
     wire mask_change = drain_end & (enable != mask) & ~core_reset;
 
     assign mask_next              = core_reset ? 4'b1111 : (drain_end ? enable : mask);
+    assign flush_pending_q_next   = ~core_reset & ~flush_pending_n;
     assign weights_valid_next_eco = weights_valid_next & ~mask_change;
     assign restarting_next_eco    = restarting_next | mask_change;
 
     // Masked sample ports
     wire open_any = ~allow_n | ~started_n;
 
-    assign ready_eco           = ready & mask;
+    // The ports take the mask from copies of its flops at the west edge,
+    // which share the mask flops' D net.
+    assign ready_eco           = ready & ~mask_port_n;
     // Partition 3 never takes a second fill, and synthesis removed its flags.
     wire [3:0] dropped   = {1'b0, ~dropped_n};
     wire [3:0] cut       = ~cut_n;

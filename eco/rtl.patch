@@ -98,7 +98,7 @@ diff -ru a/rtl/fde_regs.v b/rtl/fde_regs.v
      assign twd_data      = twiddle_data;
 diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
 --- a/rtl/fde_sequencer.v	2026-12-26 17:51:34.909223024 +0000
-+++ b/rtl/fde_sequencer.v	2026-12-26 21:12:37.979335596 +0000
++++ b/rtl/fde_sequencer.v	2026-12-26 22:43:44.512951376 +0000
 @@ -11,6 +11,8 @@
      input  wire        ctrl_mode,
      input  wire [3:0]  ctrl_log2n,
@@ -160,15 +160,25 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
      wire drained      = nothing_left & complete;
  
      assign round_position = drained ? 3'd3 : position;
-@@ -228,10 +238,23 @@
+@@ -228,10 +238,33 @@
  
      wire start = complete & (next_any | allow) & weights_ok & ~resize & ~switch_now;
  
 +    // ---------------------------------------------------------------- antenna mask
-+    // ANT_EN is taken only where a drain ends, so every block and sweep sees one
-+    // mask. A change there restarts the sweep as a run start does.
-+    wire drain_end   = flush_pending & drained & ~flush_request;
++    // ANT_EN is taken in the cycle after a drain ends, so every block and
++    // sweep sees one mask; new blocks are allowed a cycle later still. The end
++    // is read from the registered flush flag, since drained settles late.
++    reg  flush_pending_q;
++
++    wire drain_end   = flush_pending_q & ~flush_pending;
 +    wire mask_change = drain_end & (ant_en != mask);
++
++    always @(posedge clk_core) begin
++        if (reset)
++            flush_pending_q <= 1'b0;
++        else
++            flush_pending_q <= flush_pending;
++    end
 +
 +    always @(posedge clk_core) begin
 +        if (reset)
@@ -185,7 +195,7 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
      wire [3:0] accept = smp_valid & smp_ready & open;
      wire       cancel = first_valid & ~allow & ~started;
  
-@@ -250,6 +273,43 @@
+@@ -250,6 +283,43 @@
      reg [3:0]  cmd_g2_mask;
      reg        block_pulse;
  
@@ -229,7 +239,7 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
      always @(posedge clk_core) begin
          if (reset) begin
              slot_open       <= 1'b0;
-@@ -288,8 +348,14 @@
+@@ -288,8 +358,14 @@
              block_pulse     <= 1'b0;
          end else begin
              allow       <= allow_next;
@@ -245,7 +255,7 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
  
              if (flush_request)
                  flush_pending <= 1'b1;
-@@ -314,8 +380,8 @@
+@@ -314,8 +390,8 @@
                  started <= 1'b1;
  
              if (cancel) begin
@@ -256,7 +266,7 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
                  first_valid <= 1'b0;
              end
  
-@@ -393,12 +459,17 @@
+@@ -393,12 +469,17 @@
              end else if (sweep_done & sweep_on) begin
                  weights_valid <= 1'b1;
              end
@@ -275,7 +285,7 @@ diff -ru a/rtl/fde_sequencer.v b/rtl/fde_sequencer.v
      assign seq_start            = start_pulse;
      assign seq_transform        = cmd_transform;
      assign seq_inverse          = cmd_inverse;
-@@ -415,9 +486,10 @@
+@@ -415,9 +496,10 @@
      assign g2_mask              = cmd_g2_mask;
      assign chinv_run            = sweep_on;
      assign chinv_log2n          = sweep_log2n;

@@ -121,6 +121,22 @@ foreach {group count} {u_regs.antenna_enable 4 u_sequencer.mask 4 u_sequencer.un
     dict set new_flop $group $bit $inst
   }
 }
+require [regexp {\\(u_sequencer\.flush_pending_q\$\S+)} $synthesized -> name] \
+  "no register u_sequencer.flush_pending_q in $build/1_synth.v"
+set pending_copy [odb::dbInst_create $block $flop_master $name]
+[$pending_copy findITerm QN] connect [odb::dbNet_create $block "${name}_QN"]
+lappend flops $pending_copy
+
+# Copies of the mask flops drive the smp_ready gates at the west edge. They
+# share the mask flops' D net, so equivalence takes them as clones.
+set port_copies {}
+for {set bit 0} {$bit < 4} {incr bit} {
+  set name "u_sequencer.mask_port\\\[$bit\\\]"
+  set inst [odb::dbInst_create $block $flop_master $name]
+  [$inst findITerm QN] connect [odb::dbNet_create $block "${name}_QN"]
+  lappend flops $inst
+  lappend port_copies $inst
+}
 
 # ------------------------------------------------------------------------------
 #  Nets that the ECO logic reads and writes
@@ -149,6 +165,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
   dict set inputs "write_data_n\[$bit\]" [qn "u_cfg_port.hold_wdata\[$bit\]"]
   dict set inputs "enable_n\[$bit\]"     [pin_net $enable QN]
   dict set inputs "mask_n\[$bit\]"       [pin_net $mask QN]
+  dict set inputs "mask_port_n\[$bit\]"  [pin_net [lindex $port_copies $bit] QN]
   dict set to_pin "enable_next\[$bit\]"  [$enable findITerm D]
   dict set to_pin "mask_next\[$bit\]"    [$mask findITerm D]
 
@@ -206,8 +223,9 @@ foreach {name register} {flush u_regs.flush weights_valid u_sequencer.weights_va
   dict set to_pin "${name}_next_eco" [$inst findITerm D]
 }
 set pending [register u_sequencer.flush_pending]
-dict set inputs flush_pending_n    [pin_net $pending QN]
-dict set inputs flush_pending_next [pin_net $pending D]
+dict set inputs flush_pending_n      [pin_net $pending QN]
+dict set inputs flush_pending_q_n    [pin_net $pending_copy QN]
+dict set to_pin flush_pending_q_next [$pending_copy findITerm D]
 
 foreach row $estimate_nets {
   lassign $row bit antenna name
@@ -314,6 +332,10 @@ foreach {statement master name pins} [regexp -all -inline {\n\s*(\w+_ASAP7_75t_[
   incr count
 }
 puts "eco: $count logic cells, [llength $flops] registers"
+for {set bit 0} {$bit < 4} {incr bit} {
+  set mask_d [[[dict get $new_flop u_sequencer.mask $bit] findITerm D] getNet]
+  [[lindex $port_copies $bit] findITerm D] connect $mask_d
+}
 
 # Every output of the logic must have been driven.
 dict for {port flag} $outputs {
@@ -389,6 +411,16 @@ for {set round 0} {$round < 30} {incr round} {
     }
   }
 }
+# Each port copy of the mask sits at the smp_ready gate that it feeds.
+foreach inst $port_copies {
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      dict set position $inst [dict get $position [$iterm getInst]]
+      break
+    }
+  }
+}
+
 # A cell that lands on a partition or an SRAM goes to its nearest edge.
 set macro_boxes {}
 foreach inst [$block getInsts] {
