@@ -707,12 +707,10 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Hold at FF keeps 10 ps, since the 1.0 top had 6.7 ps there and flat timing
-# read a partition boundary up to 5 ps worse.
-set hold_margin 10
+# Hold is repaired after the route, on extracted wires (flow/eco_hold.tcl):
+# placement estimates of the touched nets misread it by tens of ps.
 repair_design -slew_margin 10 -cap_margin 10
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-repair_timing -hold -hold_margin $hold_margin -verbose
 
 foreach net $held {
   $net setDoNotTouch 0
