@@ -135,8 +135,15 @@ the 128 estimate gates near the lane, and ``smp_ready`` has the port's 530
 ps budget. The next two are the mask's own update at the drain end, which
 reads the flush flag's next state behind the slot start. The hold miss is
 1.0's worst hold path (+6.7 ps), a scan link whose clock leaves the ECO
-loaded. The first run of the hold stage on it stopped on a name lookup
-(fixed); its second run's figures are in section 6.
+loaded. The hold stage, run again after a name lookup was fixed, added 27
+hold buffers and read +5.1 ps of hold on the routed wires, with setup
+unchanged.
+
+For trial 7 the mask is taken one cycle after the drain ends, from a
+registered copy of the flush flag, and the ``smp_ready`` gates read copies
+of the four mask flops placed beside them, which share the mask flops' D
+net (specification, section 11.2). The edit stage no longer repairs hold on
+placement estimates, which had tried to buffer a 1.0 flop's output.
 
 5 Before and after
 ------------------
