@@ -1209,3 +1209,9 @@ Figure             Trial   Bound  Reason
 ``nets_rerouted``  1,319   1,450  Trial plus about 10% for hold buffers and releases
 ``cells_moved``    0       0      No cell of release 1.0 moves
 =================  ======  =====  ==================================================
+
+The last trial, with the mask taken from the registered drain state and
+copies of the mask flops at the west edge, added 398 cells and 10 hold
+buffers and routed 1,367 nets, beyond these bounds. It still misses setup
+(runs/eco_ant_en.rst, section 4), and the bounds are to be set again from
+the trial that closes.

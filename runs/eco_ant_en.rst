@@ -101,6 +101,9 @@ buffer. The table lists them.
                                                                                                     (``dropped[2]``)
    6      clear by a NOR per flag                    382    1,319  0        -39.9 ps    -11.1 ps   ``smp_ready[2]`` from ``mask[2]``; hold
                                                                                                     on a scan link at FF
+   7      mask taken a cycle later, port copies      398    1,367  0        -17.8 ps    +1.2 ps    ``read_data[1]`` through STATUS from the
+                                                                                                    masked fill flags; hold +5.4 ps after 10
+                                                                                                    hold buffers
    =====  =========================================  =====  =====  =======  ==========  =========  ==========================================
 
 Trial 2's layout also went through the sign-off command's ``frozen`` check:
@@ -143,7 +146,30 @@ For trial 7 the mask is taken one cycle after the drain ends, from a
 registered copy of the flush flag, and the ``smp_ready`` gates read copies
 of the four mask flops placed beside them, which share the mask flops' D
 net (specification, section 11.2). The edit stage no longer repairs hold on
-placement estimates, which had tried to buffer a 1.0 flop's output.
+placement estimates, which had tried to buffer a 1.0 flop's output. Both
+misses of trial 6 are gone. One path is left:
+
+.. code-block:: text
+
+   eco_hold: routed ECO, extracted
+   worst slack max -17.8
+   worst slack min 1.2
+   eco_hold: round 0, 10 endpoints, 10 buffers
+   eco_hold: with hold buffers, routed wires
+   worst slack min 5.4
+    110.6   794.1 ^ u_sequencer.cur_fill[2]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)
+    107.9   902.0 v eco_ant_en.cell6/Y (INVx1_ASAP7_75t_R)
+    127.1  1029.1 ^ eco_ant_en.cell40/Y (NAND2x1_ASAP7_75t_R)
+     ...   (STATUS.IDLE and the read multiplexer of release 1.0)
+     42.8  1828.0 ^ eco_ant_en.cell70/Y (OA21x2_ASAP7_75t_R)
+   -17.8   slack at u_regs.read_data[1]$_SDFFCE_PP0P_/D
+
+The masked fill flag is driven by an INVx1 and a NAND2x1 into every 1.0
+reader of the flag, 235 ps where a sized driver would take well under half,
+and the read data of ANT_EN and ID then adds three gates. The trial's
+cells (398, and 10 hold buffers) and nets (1,367) exceed the bounds set
+from trial 6 once the hold buffers are counted, so the bounds are to be set
+again from the trial that closes.
 
 5 Before and after
 ------------------
@@ -174,12 +200,12 @@ whole run waits for the fixes of section 6. The checks run on the way:
 6 Not done or open
 ------------------
 
-* The ECO level is not signed off. Trial 6 misses setup by 39.9 ps at
-  ``smp_ready[2]`` and 17.2 ps into the mask flops, and hold by 11.1 ps at
-  FF on a scan link. Next: a copy of each mask bit beside the west-edge
-  gates (a cloned register, which equivalence accepts), the mask's update
-  taken from the registered flush flag rather than its next state, and the
-  hold stage's buffers on the scan link.
+* The ECO level is not signed off. Trial 7 misses setup by 17.8 ps at
+  ``u_regs.read_data[1]`` (section 4), so ``make final-eco`` stops at its
+  hold stage. Next: size the drivers of the masked fill and transform flags
+  for their 1.0 readers (the edit stage's repair leaves timing alone), take
+  the ANT_EN and ID read data in one gate at the read register, and set the
+  bounds again from the trial that closes.
 * Release 1.1, one ``make release`` from a clean checkout with all three
   levels, has not been run, so flat timing of the ECO top, the project's
   checks on the ECO database (``make checks-eco``) and the 1.1 views

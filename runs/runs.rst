@@ -44,6 +44,7 @@ area with macros. Overflow and DRC count are empty until routing.
    fde_top      da5d2f3     6_final        +18.0      0           +6.7       0         0      92,678
    fde_top_eco  cd5b45b     5_eco          -112.8                +4.6       0         0
    fde_top_eco  248af94     5_eco          -39.9      -71.5       -11.1      0         0
+   fde_top_eco  34b23ae     5_eco          -17.8      -17.8       +1.2       0         0
    ===========  ==========  =============  =========  ==========  =========  ========  =====  ==========
 
 The 6_final rows are the whole sign-off runs of the routed partition (slack

@@ -42,8 +42,9 @@ runs/eco_ant_en.rst). Its bench passes with the 1.0 workload figures
 unchanged, coverage and mutants reach 1.0's, equivalence and the RTL check
 prove the ECO netlist against the revised RTL, the frozen check passes, and
 the route of the touched nets with every other wire held ends clean. The
-ECO level `fde_top_eco` is **not signed off**: its last trial misses setup
-by 39.9 ps at `smp_ready[2]` and hold by 11.1 ps at FF on a scan link, so
+ECO level `fde_top_eco` is **not signed off**: its last trial (trial 7
+of runs/eco_ant_en.rst, scripts of commit 34b23ae) misses setup by 17.8 ps at
+`u_regs.read_data[1]`, with hold at +5.4 ps at FF after 10 hold buffers, so
 `make final-eco`, and with it `make signoff`, stops at the ECO's hold stage.
 Release 1.1 has not been made.
 
