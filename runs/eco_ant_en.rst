@@ -184,11 +184,11 @@ whole run waits for the fixes of section 6. The checks run on the way:
    check                               result                            run
    ==================================  ================================  ============================================
    bench, 12 runs, 16 items            PASS, workload 1,335 and 1,668.8  ``signoff run signoff/fde_top_eco.toml``
-                                       cycles, mask outage 2,113 cycles  ``--only lock,design,bench`` on the present
+                                       cycles, mask outage 2,112 cycles  ``--only lock,design,bench`` on the present
                                        at 256 points                     patch
-   coverage                            lines 98.9%, branches 97.0%       ``--only coverage`` on the present patch
+   coverage                            lines 98.9%, branches 97.1%       ``--only coverage`` on a clean clone of the final patch
                                        (1.0: 98.8%, 96.9%)
-   mutants                             29 of 30, 20 of 20                ``--only mutants`` on the present patch; the
+   mutants                             29 of 30, 20 of 20                ``--only mutants`` on a clean clone of the final patch; the
                                        (1.0: the same)                   draw put no mutant in the revision's logic
    equiv, rtl                          PASS, 6 of 6 items each           ``--only equiv,rtl`` on trial 6's edited
                                                                          database against the revised synthesis
@@ -210,8 +210,8 @@ whole run waits for the fixes of section 6. The checks run on the way:
   levels, has not been run, so flat timing of the ECO top, the project's
   checks on the ECO database (``make checks-eco``) and the 1.1 views
   (``make views-eco``) have not run either.
-* The outage of a mask change was measured only at 256 points (2,113
-  cycles, bound 2,114); the other sizes are derived (interface
+* The outage of a mask change was measured only at 256 points (2,112
+  cycles, bound 2,115); the other sizes are derived (interface
   specification, section 9.5).
 * The mutant draw placed no mutant in the revision's own logic, and no
   other seed was drawn.
