@@ -1176,42 +1176,44 @@ database complete the level's sign-off.
 
 The bounds on ``cells_added`` and ``nets_rerouted`` come from the trials of
 the ECO stage on the release 1.0 database (runs/eco_ant_en.rst, section 4).
-The table gives the cells that the stage added in its last trial, with the
-logic as it now stands, by origin.
+Trial 8, the last one run through the route and the hold stage, added 392
+cells and routed 1,373 nets; its hold stage added 4 hold buffers. The logic
+as it now stands adds 10 cells to trial 8's: an inverter and a buffer on
+each of the three dropped flags and an inverter on each of the four cut
+flags, so that the flags' QN pins carry two loads. The table gives the
+cells by origin.
 
 ==============================  ======  ==================================================
 Origin                          Cells   Basis
 ==============================  ======  ==================================================
-New scan flops                  23      ANT_EN, applied mask, and the drop's flags (3 + 4
-                                        + 4 x 4, partition 3 taking no second fill)
-ECO logic                       289     128 estimate gates at the lane's input, register
+New scan flops                  28      ANT_EN, applied mask, the drop's flags (3 + 4 +
+                                        4 x 4, partition 3 taking no second fill), the
+                                        registered drain flag and four copies of the
+                                        mask at the sample ports
+ECO logic                       305     128 estimate gates at the lane's input, register
                                         decode and readback, drain end, sample ports, fill
-                                        valid and the drop, mapped to RVT cells
-Clock-tree leaf buffers         2       One per new flop beyond 15 um of a leaf buffer
-Repair buffers                  68      64 for slew and capacitance on 21 new nets (the
-                                        mask bits reach 36 loads across the top), 4 for hold
-Hold buffers on routed wires    0       Added by the hold stage where the extracted
+                                        valid and the drop, mapped to RVT cells (295 in
+                                        trial 8, and the 10 above)
+Clock-tree leaf buffers         7       One per new flop beyond 15 um of a leaf buffer
+Repair buffers                  62      Slew and capacitance on the new nets (the mask
+                                        bits reach 36 loads across the top)
+Hold buffers on routed wires    4       Added by the hold stage where the extracted
                                         layout leaves less than 5 ps at FF or SS
 ==============================  ======  ==================================================
 
-The rerouted nets are the 603 nets that meet a new cell and the held nets
-released for the route: 715 with a wire on M1 or M2 over a new cell, and 1
-that kept a marker against a touched net. The bounds leave room for hold
-buffers on the routed wires and for a route that releases a few more nets.
-Hold at FF, +6.7 ps at the top in release 1.0, read +4.6 to +6.3 ps on the
-routed and extracted trials before the last, and -11.1 ps in the last
-(runs/eco_ant_en.rst, section 4).
+The rerouted nets are the nets that meet a new cell and the held nets
+released for the route: 621 touched and 752 with a wire on M1 or M2 over a
+new cell in trial 8, 1,373 in all, and the few nets of the hold buffers.
+The bounds add about 10% for hold buffers on the routed wires and for a
+route that releases more nets. Hold at FF, +6.7 ps at the top in release
+1.0, read +4.1 ps on trial 8's routed and extracted layout and +5.3 ps after
+its hold buffers (runs/eco_ant_en.rst, section 4).
 
 =================  ======  =====  ==================================================
 Figure             Trial   Bound  Reason
 =================  ======  =====  ==================================================
-``cells_added``    382     420    Trial plus up to 38 hold buffers
-``nets_rerouted``  1,319   1,450  Trial plus about 10% for hold buffers and releases
+``cells_added``    406     450    Trial 8 and the 10 cells above, plus about 10%
+``nets_rerouted``  1,373   1,550  Trial 8's route, plus about 10% for hold buffers
+                                  and releases
 ``cells_moved``    0       0      No cell of release 1.0 moves
 =================  ======  =====  ==================================================
-
-The last trial, with the mask taken from the registered drain state and
-copies of the mask flops at the west edge, added 398 cells and 10 hold
-buffers and routed 1,367 nets, beyond these bounds. It still misses setup
-(runs/eco_ant_en.rst, section 4), and the bounds are to be set again from
-the trial that closes.

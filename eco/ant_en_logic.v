@@ -90,9 +90,23 @@ module ant_en_logic #(
 
     assign enable_next    = core_reset ? 4'b1111 : (enable_write ? write_data : enable);
     assign flush_next_eco = flush_next | enable_change;
-    assign read_next_eco  = enable_read ? enable :
-                            id_read     ? {read_next[3:2], 2'b10} :
-                            read_next;
+    // read_next arrives late, through the STATUS read mux, so it meets the
+    // override in one AO21 of its own: the selects come from registers.
+    wire [3:0] read_keep  = {{2{~enable_read}}, {2{~enable_read & ~id_read}}};
+    wire [3:0] read_other = ({4{enable_read}} & enable) | {2'b00, id_read, 1'b0};
+
+    genvar read_bit;
+
+    generate
+        for (read_bit = 0; read_bit < 4; read_bit = read_bit + 1) begin : g_read
+            AO21x1_ASAP7_75t_R u_read (
+                .A1 (read_next[read_bit]),
+                .A2 (read_keep[read_bit]),
+                .B  (read_other[read_bit]),
+                .Y  (read_next_eco[read_bit])
+            );
+        end
+    endgenerate
 
     // Mask taken at the drain end
     wire drain_end   = ~flush_pending_q_n & flush_pending_n;
@@ -109,8 +123,38 @@ module ant_en_logic #(
     // The ports take the mask from copies of its flops at the west edge,
     // which share the mask flops' D net.
     assign ready_eco           = ready & ~mask_port_n;
-    // Partition 3 never takes a second fill, and synthesis removed its flags.
-    wire [3:0] dropped   = {1'b0, ~dropped_n};
+    // Each dropped flag reaches the OR of its masked fill flag through an
+    // inverter of its own and the rest of the logic through a buffer, so
+    // that the flop's QN carries two loads. Partition 3 never takes a second
+    // fill, and synthesis removed its flags.
+    wire [2:0] dropped_live;
+    wire [2:0] dropped_rest_n;
+    wire [3:0] cut_live;
+
+    genvar flag;
+
+    generate
+        for (flag = 0; flag < 4; flag = flag + 1) begin : g_split
+            if (flag < 3) begin : g_dropped
+                INVx2_ASAP7_75t_R u_live (
+                    .A (dropped_n[flag]),
+                    .Y (dropped_live[flag])
+                );
+
+                BUFx2_ASAP7_75t_R u_rest (
+                    .A (dropped_n[flag]),
+                    .Y (dropped_rest_n[flag])
+                );
+            end
+
+            INVx2_ASAP7_75t_R u_cut_live (
+                .A (cut_n[flag]),
+                .Y (cut_live[flag])
+            );
+        end
+    endgenerate
+
+    wire [3:0] dropped   = {1'b0, ~dropped_rest_n};
     wire [3:0] cut       = ~cut_n;
     wire [3:0] fill      = ~fill_n & ~dropped;
     wire [3:0] open_fill = fill & ({1'b0, ~second_n} | {4{open_any}});
@@ -136,32 +180,51 @@ module ant_en_logic #(
     // its own, behind one buffer, and mapping cannot put gates after it.
     wire start_buffered;
 
-    BUFx2_ASAP7_75t_R u_start_buffer (
+    BUFx4f_ASAP7_75t_R u_start_buffer (
         .A (start_next),
         .Y (start_buffered)
     );
 
-    genvar flag;
-
     generate
         for (flag = 0; flag < 4; flag = flag + 1) begin : g_clear
             if (flag < 3) begin : g_dropped
-                NOR2x1_ASAP7_75t_R u_dropped (
+                NOR2x2_ASAP7_75t_R u_dropped (
                     .A (start_buffered),
                     .B (~dropped_kept[flag]),
                     .Y (dropped_next[flag])
                 );
             end
 
-            NOR2x1_ASAP7_75t_R u_cut (
+            NOR2x2_ASAP7_75t_R u_cut (
                 .A (start_buffered),
                 .B (~cut_kept[flag]),
                 .Y (cut_next[flag])
             );
         end
     endgenerate
-    assign fill_live_n        = ~fill;
-    assign transform_live_n   = transform_n | cut;
+    // The masked fill and transform flags take over every 1.0 reader of the
+    // flags, some of them on the STATUS read path, so each is one strong OR
+    // from the 1.0 register's QN. Partition 3's fill flag is never dropped
+    // and stays the register's own net.
+    assign fill_live_n[3] = fill_n[3];
+
+    generate
+        for (flag = 0; flag < 4; flag = flag + 1) begin : g_live
+            if (flag < 3) begin : g_fill
+                OR2x4_ASAP7_75t_R u_fill (
+                    .A (fill_n[flag]),
+                    .B (dropped_live[flag]),
+                    .Y (fill_live_n[flag])
+                );
+            end
+
+            OR2x4_ASAP7_75t_R u_transform (
+                .A (transform_n[flag]),
+                .B (cut_live[flag]),
+                .Y (transform_live_n[flag])
+            );
+        end
+    endgenerate
     assign command            = ~transform_n;
 
     // Masked estimates

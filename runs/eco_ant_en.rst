@@ -104,6 +104,10 @@ buffer. The table lists them.
    7      mask taken a cycle later, port copies      398    1,367  0        -17.8 ps    +1.2 ps    ``read_data[1]`` through STATUS from the
                                                                                                     masked fill flags; hold +5.4 ps after 10
                                                                                                     hold buffers
+   8      sized masked-flag ORs, one-gate read data  392    1,373  0        -66.1 ps    +4.1 ps    ``read_data[1]`` and ``cmd_refill`` from
+                                                                                                    ``dropped[2]``: QN and its inverter each
+                                                                                                    drive 19 fF across the top; hold +5.3 ps
+                                                                                                    after 4 hold buffers
    =====  =========================================  =====  =====  =======  ==========  =========  ==========================================
 
 Trial 2's layout also went through the sign-off command's ``frozen`` check:
@@ -170,6 +174,31 @@ and the read data of ANT_EN and ID then adds three gates. The trial's
 cells (398, and 10 hold buffers) and nets (1,367) exceed the bounds set
 from trial 6 once the hold buffers are counted, so the bounds are to be set
 again from the trial that closes.
+
+For trial 8 the masked fill and transform flags became one OR2x4 each from
+the 1.0 register's QN, the ANT_EN and ID read data one AO21 at the read
+register behind selects taken from registers, and the slot start's clear a
+BUFx4f and NOR2x2 cells. The read path through the masked fill flag gained
+about 250 ps, but the dropped flag that feeds the OR now leads it:
+
+.. code-block:: text
+
+   eco_hold: routed ECO, extracted
+   worst slack max -66.1
+   worst slack min 4.1
+   Fanout    Cap   Slew  Delay   Time   Description
+        5   19.1  224.2  195.7  908.5 v u_sequencer.dropped[2]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)
+        5   19.6  212.3  139.3 1054.1 ^ eco_ant_en.cell7/Y (INVx2_ASAP7_75t_R)
+        7    6.4   40.8  101.1 1162.4 ^ eco_ant_en.cell287/Y (OR2x4_ASAP7_75t_R)
+     ...   (STATUS.IDLE and the read multiplexer of release 1.0)
+   -66.1   slack at u_regs.read_data[1]$_SDFFCE_PP0P_/D
+
+The dropped flag's QN and its one inverter both reached loads up to 80 um
+apart (the partition's ``smp_valid`` pin among them). Each dropped flag now
+reaches its OR through an inverter of its own and the rest of the logic
+through a buffer, and each cut flag its OR through an inverter of its own.
+The bounds were set from trial 8 and these 10 cells (specification,
+section 11.4): 450 cells and 1,550 nets.
 
 5 Before and after
 ------------------
