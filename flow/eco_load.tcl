@@ -9,6 +9,13 @@ read_lefs
 read_def $build/$round.def
 set block [ord::get_db_block]
 
+# A database read from DEF has no global connection rules, so the cells that
+# later stages add (hold buffers, fillers) would keep their supply pins on no
+# net. The rules are the top grid's (flow/pdn_top.tcl).
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 # Every net that the round routed must have come back with wires.
 set file [open $build/${round}_routed.txt]
 set touched [split [string trim [read $file]] \n]
