@@ -61,15 +61,21 @@ $(ECO)/5_eco_edit.odb: $(TOP)/6_final.odb $(ECO)/1_synth.v $(ECO)/eco_logic.v fl
 	ECO_START=$(TOP)/6_final.odb ECO_SPEF_DIR=$(TOP) ECO_CHAINS=$(TOP)/scan_chains.txt \
 	  $(call STAGE,fde_top,$(TOP_CORES),5_eco_edit,eco,ECO)
 
-# Route of the touched nets with every 1.0 wire held
-# A route that leaves markers on held nets (exit status 3) runs again with
-# those nets released, at most three times.
-ECO_ROUTE = rm -f $(ECO)/$(1)_stuck.txt; \
-	for attempt in 1 2 3; do \
-	  ECO_ROUND=$(1) STAGE_DIR=$(ECO) PARTITION_DIR=$(ANTENNA) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    ECO_ROUTE_THREADS=$(TOP_CORES) $(OPENROAD) -python -exit -no_init flow/eco_route.py \
-	    > $(ECO)/$(1)_route.log 2>&1; status=$$?; grep '^eco_route' $(ECO)/$(1)_route.log; \
-	  test $$status -eq 3 || exit $$status; \
+# Route of the touched nets with every 1.0 wire held. A route that leaves
+# markers on held nets (exit status 3) runs again with those nets released.
+ECO_ROUTE_ENV = ECO_ROUND=$(1) STAGE_DIR=$(ECO) PARTITION_DIR=$(ANTENNA) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ECO_ROUTE_THREADS=$(TOP_CORES)
+# Each attempt routes, and a check of its own session then names the nets to
+# route again (flow/eco_route.py); status 3 asks for another attempt.
+ECO_ROUTE = rm -f $(ECO)/$(1)_stuck.txt $(ECO)/$(1)_next.txt $(ECO)/$(1)_route*.log $(ECO)/$(1)_check*.log; \
+	for attempt in 1 2 3 4 5 6 7 8; do \
+	  $(ECO_ROUTE_ENV) $(OPENROAD) -python -exit -no_init flow/eco_route.py \
+	    > $(ECO)/$(1)_route$$attempt.log 2>&1; status=$$?; grep '^eco_route' $(ECO)/$(1)_route$$attempt.log; \
+	  test $$status -eq 3 && continue; test $$status -eq 0 || exit $$status; \
+	  $(ECO_ROUTE_ENV) ECO_STEP=check $(OPENROAD) -python -exit -no_init flow/eco_route.py \
+	    > $(ECO)/$(1)_check$$attempt.log 2>&1; status=$$?; \
+	  grep '^eco_route' $(ECO)/$(1)_check$$attempt.log | grep -v '^eco_route: marker'; \
+	  test $$status -eq 0 && exit 0; test $$status -eq 3 || exit $$status; \
 	done; exit 1
 
 $(ECO)/5_eco.def: $(ECO)/5_eco_edit.odb flow/eco_route.py

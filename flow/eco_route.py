@@ -7,6 +7,15 @@ The router rips up and reroutes every net of a routed block, so the wires of
 1.0 are held as special wiring in a scratch copy read from DEF. Only the
 touched nets are routed there, and their wires are spliced into the ECO's
 own DEF, which keeps every other net exactly as 1.0 routed it.
+
+The router checks its wires against special wiring with fewer rules than
+against routed nets: corner spacing and end-of-line rules between a new wire
+and a held one go unseen. With ECO_STEP=check, a session of its own reads
+the spliced DEF with every net routed, runs the router's DRC over the
+places that the last attempt routed, and names the signal nets of each
+marker that meets a wire of that attempt or a new cell. The next attempt
+starts from the spliced DEF and routes only those nets, with every other
+wire held, until no such marker is left.
 """
 
 import os
@@ -21,8 +30,13 @@ build = os.environ["STAGE_DIR"]
 platform = os.environ["PLATFORM_DIR"]
 threads = int(os.environ.get("ECO_ROUTE_THREADS", "4"))
 round_name = os.environ.get("ECO_ROUND", "5_eco")
+step = os.environ.get("ECO_STEP", "route")
 edited_def = f"{build}/{round_name}_edit.def"
+spliced_def = f"{build}/{round_name}.def"
 touched_list = f"{build}/{round_name}_touched.txt"
+routed_list = f"{build}/{round_name}_routed.txt"
+last_list = f"{build}/{round_name}_last.txt"
+next_list = f"{build}/{round_name}_next.txt"
 
 lefs = [
     f"{platform}/lef/asap7_tech_1x_201209.lef",
@@ -33,6 +47,18 @@ lefs = [
 ]
 with open(touched_list) as handle:
     touched = set(handle.read().split())
+
+
+def read_names(path):
+    if not os.path.exists(path):
+        return set()
+    with open(path) as handle:
+        return set(handle.read().split())
+
+
+# A later attempt starts from the spliced DEF of the one before and routes the
+# nets that the check named.
+later = os.path.exists(next_list)
 
 # ------------------------------------------------------------------------------
 #  Scratch copy with the 1.0 wires as special wiring
@@ -49,7 +75,7 @@ tech = Tech()
 for lef in lefs:
     tech.readLef(lef)
 design = Design(tech)
-design.readDef(edited_def)
+design.readDef(spliced_def if later or step == "check" else edited_def)
 block = design.getBlock()
 
 # A wire on M1 or M2 over a new cell can take its pins' access, so such a
@@ -97,22 +123,114 @@ def shapes(wire):
     return result
 
 
+# ------------------------------------------------------------------------------
+#  Check of the spliced layout
+# ------------------------------------------------------------------------------
+
+if step == "check":
+    dbu = block.getDbUnitsPerMicron()
+    last = read_names(last_list)
+    # Bands 40 um high across the die, each checked from the leftmost to the
+    # rightmost wire of the last attempt in it, and the new cells.
+    band = 40 * dbu
+    spans = {}
+
+    def mark(box):
+        x0, y0, x1, y1 = (box[0] - dbu, box[1] - dbu, box[2] + dbu, box[3] + dbu)
+        for index in range(y0 // band, y1 // band + 1):
+            low, high = spans.get(index, (x0, x1))
+            spans[index] = (min(low, x0), max(high, x1))
+
+    for name in last:
+        net = block.findNet(name)
+        if net is None:
+            sys.exit(f"eco_route: routed net {name} is missing")
+        if net.getWire() is not None:
+            for kind, *item in shapes(net.getWire()):
+                if kind == "wire":
+                    mark(item[1])
+                else:
+                    mark((item[1], item[2], item[1], item[2]))
+    for name in new_cells:
+        box = block.findInst(name).getBBox()
+        mark((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    die = block.getDieArea()
+    if block.getGCellGrid() is None:
+        sys.exit("eco_route: the spliced DEF has no gcell grid")
+    design.evalTclString(f"set_thread_count {threads}")
+    markers = []
+    for index in sorted(spans):
+        low, high = spans[index]
+        box = (max(low, die.xMin()), max(index * band, die.yMin()),
+               min(high, die.xMax()), min((index + 1) * band, die.yMax()))
+        report = f"{build}/{round_name}_check_{index}.rpt"
+        if os.path.exists(report):
+            os.remove(report)
+        design.evalTclString(f"drt::check_drc -box {{{box[0]} {box[1]} {box[2]} {box[3]}}} "
+                             f"-output_file {report} -marker_name eco_check_{index}")
+        if not os.path.exists(report):
+            sys.exit(f"eco_route: the check of band {index} wrote no report")
+        with open(report) as handle:
+            text = handle.read()
+        found = re.findall(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)", text)
+        if len(found) != len(re.findall(r"violation type", text)):
+            sys.exit(f"eco_route: {report} has markers that could not be read")
+        markers += found
+    # A marker between a wire of the last attempt (or a new cell) and a held
+    # signal net is one that the router could not see: both nets are routed
+    # again, as routed nets of one session. Markers among the last attempt's
+    # own wires are the router's to judge, and are only counted.
+    names = set()
+    held_markers = 0
+    own_markers = 0
+    for kind, sources, where in markers:
+        nets = re.findall(r"net:(\S+)", sources)
+        insts = re.findall(r"inst:(\S+)", sources)
+        if not (set(nets) & last or set(insts) & set(new_cells)):
+            continue
+        held_signal = []
+        for name in nets:
+            net = block.findNet(name)
+            if net is None:
+                sys.exit(f"eco_route: marker names unknown net {name}")
+            if name not in last and net.getSigType() not in ("POWER", "GROUND"):
+                held_signal.append(name)
+        print(f"eco_route: marker {kind}: {sources.strip()} at {where.strip()}")
+        if held_signal:
+            held_markers += 1
+            names |= set(held_signal) | (set(nets) & last)
+        else:
+            own_markers += 1
+    print(f"eco_route: check of {len(spans)} bands, {len(markers)} markers, {held_markers} between "
+          f"the last attempt's wires or new cells and held nets, {own_markers} among the last "
+          f"attempt's wires alone, {len(names)} nets to route again")
+    if names:
+        with open(next_list, "w") as handle:
+            handle.write("\n".join(sorted(names)) + "\n")
+        sys.exit(3)
+    if os.path.exists(next_list):
+        os.remove(next_list)
+    sys.exit(0)
+
 stuck_list = f"{build}/{round_name}_stuck.txt"
-earlier = set()
-if os.path.exists(stuck_list):
-    with open(stuck_list) as handle:
-        earlier = set(handle.read().split())
+earlier = read_names(stuck_list)
+to_route = read_names(next_list) if later else set(touched)
 
 held = 0
 released = []
 for net in block.getNets():
-    if net.isSpecial() or net.getName() in touched:
+    if net.isSpecial():
         continue
     wire = net.getWire()
+    if net.getName() in to_route:
+        if wire is not None:
+            odb.dbWire_destroy(wire)
+        continue
     if wire is None:
         continue
     boxes = shapes(wire)
-    if net.getName() in earlier or any(kind == "wire" and over_new_cell(item[0], item[1]) for kind, *item in boxes):
+    if net.getName() in earlier or (not later and any(kind == "wire" and over_new_cell(item[0], item[1])
+                                                      for kind, *item in boxes)):
         odb.dbWire_destroy(wire)
         released.append(net.getName())
         continue
@@ -127,9 +245,9 @@ for net in block.getNets():
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
-touched |= set(released)
-print(f"eco_route: {held} nets held as special wiring, {len(touched)} to route, "
-      f"{len(released)} of them released from over new cells")
+to_route |= set(released)
+print(f"eco_route: {held} nets held as special wiring, {len(to_route)} to route, "
+      f"{len(released)} of them released from over new cells or after a marker")
 
 # ------------------------------------------------------------------------------
 #  Global and detailed route of the touched nets
@@ -153,8 +271,9 @@ if os.path.exists(drc_report):
                 net = block.findNet(name)
                 if net is not None and net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
                     stuck.add(name)
-with open(f"{build}/{round_name}_released.txt", "w") as handle:
-    handle.write("\n".join(sorted(released)) + "\n")
+if not later:
+    with open(f"{build}/{round_name}_released.txt", "w") as handle:
+        handle.write("\n".join(sorted(released)) + "\n")
 if stuck:
     with open(stuck_list, "a") as handle:
         handle.write("\n".join(sorted(stuck)) + "\n")
@@ -179,20 +298,23 @@ def net_blocks(text):
 
 with open(f"{build}/{round_name}_scratch.def") as handle:
     routed = handle.read()
-with open(edited_def) as handle:
+with open(spliced_def if later else edited_def) as handle:
     edited = handle.read()
 _, _, routed_blocks = net_blocks(routed)
 start, end, edited_blocks = net_blocks(edited)
 
-missing = sorted(name for name in touched if name not in routed_blocks or name not in edited_blocks)
+missing = sorted(name for name in to_route if name not in routed_blocks or name not in edited_blocks)
 if missing:
-    sys.exit(f"eco_route: touched nets missing from a DEF: {missing[:5]}")
+    sys.exit(f"eco_route: routed nets missing from a DEF: {missing[:5]}")
 section = edited[start:end]
-for name in touched:
+for name in to_route:
     section = section.replace(edited_blocks[name], routed_blocks[name], 1)
-with open(f"{build}/{round_name}_routed.txt", "w") as handle:
-    handle.write("\n".join(sorted(touched)) + "\n")
-with open(f"{build}/{round_name}.def", "w") as handle:
+all_routed = (read_names(routed_list) if later else set()) | to_route
+with open(routed_list, "w") as handle:
+    handle.write("\n".join(sorted(all_routed)) + "\n")
+with open(last_list, "w") as handle:
+    handle.write("\n".join(sorted(to_route)) + "\n")
+with open(spliced_def, "w") as handle:
     handle.write(edited[:start] + section + edited[end:])
 
 markers = 0
