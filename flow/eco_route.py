@@ -212,6 +212,30 @@ if step == "check":
         os.remove(next_list)
     sys.exit(0)
 
+# The wire path iterator leaves out the router's patches (RECT in the DEF),
+# which fill out short ends to the minimum area. Held without them, a net
+# shows the router less metal than the layout has, and new wires meet the
+# patches at corner and end-of-line spacing. They are read from the DEF.
+patch_pattern = re.compile(r"(?:ROUTED|NEW) (\S+)(?: TAPER| TAPERRULE \S+)? \( (-?\d+) (-?\d+) \) RECT "
+                           r"\( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+with open(spliced_def if later else edited_def) as handle:
+    source_text = handle.read()
+nets_start = source_text.index("\nNETS ")
+nets_end = source_text.index("\nEND NETS", nets_start)
+patches = {}
+patch_count = 0
+for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", source_text[nets_start:nets_end], re.M | re.S):
+    for layer, x, y, dx0, dy0, dx1, dy1 in patch_pattern.findall(match.group(2)):
+        x, y = int(x), int(y)
+        patches.setdefault(match.group(1), []).append(
+            (layer, (x + int(dx0), y + int(dy0), x + int(dx1), y + int(dy1))))
+        patch_count += 1
+del source_text
+if patch_count != len(re.findall(r"\bRECT\b", "".join(
+        open(spliced_def if later else edited_def).read().split("\nNETS ", 1)[1].split("\nEND NETS", 1)[:1]))):
+    sys.exit("eco_route: a RECT patch in the NETS section could not be read")
+tech_layers = {layer.getName(): layer for layer in block.getDataBase().getTech().getLayers()}
+
 stuck_list = f"{build}/{round_name}_stuck.txt"
 earlier = read_names(stuck_list)
 to_route = read_names(next_list) if later else set(touched)
@@ -229,6 +253,8 @@ for net in block.getNets():
     if wire is None:
         continue
     boxes = shapes(wire)
+    for layer, box in patches.get(net.getName(), []):
+        boxes.append(("wire", tech_layers[layer], box))
     if net.getName() in earlier or (not later and any(kind == "wire" and over_new_cell(item[0], item[1])
                                                       for kind, *item in boxes)):
         odb.dbWire_destroy(wire)

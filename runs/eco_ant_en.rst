@@ -77,28 +77,34 @@ cell is now released and routed with the touched ones; the route then
 ends clean. A marker left on a held net releases that net too, and the
 route runs again.
 
-The router checks its wires against special wiring with fewer rules than
-against routed nets. Trial 9 ended its route with 0 router markers, yet the
-sign-off command's routing check read 189 violations on its final layout,
-186 of them between a rerouted net and a held one (corner spacing on M2 to
-M4, end-of-line keep-out on M2), a short on M1 between the new
-``command[2]`` net and ``seq_transform[2]``, and a short on M2 between the
-new flop ``u_sequencer.mask[3]`` and a held wire of
-``rd_data[85]``. Each attempt of the route stage is therefore followed by a
-check in a session of its own (``ECO_STEP=check`` in
-``flow/eco_route.py``): it reads the spliced DEF with every net routed,
-runs the router's DRC (``drt::check_drc``) over bands 40 um high that span
-the attempt's wires and the new cells, and names the nets of every marker
-between a wire of the attempt (or a new cell) and a held signal net. The
-next attempt starts from the spliced DEF and routes those nets, both sides
-of each marker, as routed nets of one session, with every other wire held;
-the stage ends when no such marker is left, and fails after eight attempts.
+Trial 9 ended its route with 0 router markers, yet the sign-off command's
+routing check read 189 violations on its final layout, 186 of them between
+a rerouted net and a held one (corner spacing on M2 to M4, end-of-line
+keep-out on M2), a short on M1 between the new ``command[2]`` net and
+``seq_transform[2]``, and a short on M2 between the new flop
+``u_sequencer.mask[3]`` and a held wire of ``rd_data[85]``. The held nets'
+special wiring had been copied with OpenDB's wire path iterator, which
+leaves out the router's patches (``RECT`` in the DEF, 35,173 of them in the
+edited top's nets) that fill out short wire ends to the minimum area. The
+router saw less held metal than the layout has, and its new wires met the
+patches. The patches are now read from the DEF and held with the rest.
+
+Each route attempt is also followed by a check in a session of its own
+(``ECO_STEP=check`` in ``flow/eco_route.py``): it reads the spliced DEF
+with every net routed, runs the router's DRC (``drt::check_drc``) over
+bands 40 um high that span the attempt's wires and the new cells, and names
+the nets of every marker between a wire of the attempt (or a new cell) and a
+held signal net. The next attempt starts from the spliced DEF and routes
+those nets, both sides of each marker, with every other wire held; the
+stage ends when no such marker is left, and fails after eight attempts.
 Markers among an attempt's own wires are the router's to judge and are
-only counted. On trial 9's routed layout (the first attempt of trial 10
-repeats it) the check read 839 markers in 6 bands, 368 of them between the
+only counted. On trial 9's routed layout (the first attempts of trial 10
+repeat it) the check read 839 markers in 6 bands, 368 of them between the
 attempt's wires or new cells and held nets (356 corner spacing) and 56
 among the attempt's own wires, and named 325 nets to route again: it fails
-that layout, as it must.
+that layout, as it must. Without the patches the attempts of trial 10
+converged slowly (368, 129 and 110 such markers), and the trial was stopped
+for the fix above.
 
 4 Trials and bounds
 -------------------
