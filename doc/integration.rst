@@ -352,11 +352,16 @@ open with its figure.
    * - Item
      - Figure
      - Run
-   * - Release 1.1
+   * - Revision 1.1 sign-off
      - Revision 1.1 (antenna enable) is built as an ECO on the routed top of
-       release 1.0 and signed off as level ``fde_top_eco`` (section 10).
-       ``make release`` with all three levels from a clean checkout has not
-       been run yet, so release 1.1 is not made.
+       release 1.0 (section 10). Its trial 9 closed timing (+10.9 ps setup,
+       +1.7 ps hold in the sign-off command's timing), but the route of the
+       touched nets left 189 routing violations against held wires and 2
+       shorts, so the level ``fde_top_eco`` is not signed off.
+     - runs/eco_ant_en.rst, sections 3 and 4
+   * - Release 1.1
+     - ``make release`` with all three levels from a clean checkout has not
+       been run, so release 1.1 is not made.
      - runs/eco_ant_en.rst
    * - Hold repair at global route
      - The partition's hold repair at global route keeps no setup margin and

@@ -1217,3 +1217,10 @@ Figure             Trial   Bound  Reason
                                   and releases
 ``cells_moved``    0       0      No cell of release 1.0 moves
 =================  ======  =====  ==================================================
+
+Trial 9, with the logic as it now stands, read 407 cells added and 1,365
+nets rerouted in the sign-off command's frozen check, within these bounds.
+Its route left violations against held wires, and the route stage now
+reroutes the nets of each such marker, which adds to ``nets_rerouted``; the
+bounds are to be set again from the trial whose route ends clean
+(runs/eco_ant_en.rst, section 3).

@@ -137,6 +137,14 @@ buffer. The table lists them.
                                                                                                     ``dropped[2]``: QN and its inverter each
                                                                                                     drive 19 fF across the top; hold +5.3 ps
                                                                                                     after 4 hold buffers
+   9      own inverter per dropped and cut flag      395    1,384  0        +15.7 ps    -2.8 ps    closed timing; hold +5.0 ps after 12 hold
+                                                                                                    buffers; the whole sign-off run failed on
+                                                                                                    grid, IR, routing, DRC and LVS (below)
+   10     global connection rules; route check loop  395    1,384  0        not read    not read   check after each attempt: 368, 129 and
+                                                                                                    110 markers against held nets; stopped
+   11     the router's patches held                  395    1,448  0        not read    not read   check after each attempt: 364 and 102
+                                                                                                    markers against held nets; running at the
+                                                                                                    time of this record
    =====  =========================================  =====  =====  =======  ==========  =========  ==========================================
 
 Trial 2's layout also went through the sign-off command's ``frozen`` check:
@@ -229,12 +237,95 @@ through a buffer, and each cut flag its OR through an inverter of its own.
 The bounds were set from trial 8 and these 10 cells (specification,
 section 11.4): 450 cells and 1,550 nets.
 
+Trial 9 (scripts of commit 5b477a5) is the first trial that reached the
+final layout and GDS. Its hold stage read, on the extracted wires:
+
+.. code-block:: text
+
+   eco_hold: routed ECO, extracted
+   worst slack max 15.7
+   worst slack min -2.8
+   eco_hold: round 0, 12 endpoints, 12 buffers
+   eco_hold: with hold buffers, routed wires
+   worst slack max 15.7
+   worst slack min 5.0
+
+The worst setup path is one of release 1.0's (``est_data[121]`` into
+estimate buffer 3). The whole sign-off run on trial 9's layout
+(``signoff run signoff/fde_top_eco.toml -j 6``, in the working tree) passed
+25 checks, among them frozen (407 cells added, 0 moved, 1,365 nets
+rerouted, within the bounds of 450 and 1,550), equiv and rtl (6 of 6 each),
+slack (42 of 42, setup +10.9 ps and hold +1.7 ps in the command's own
+timing), bench (16 of 16), coverage, mutants and power (322.95 mW), and
+failed these:
+
+.. code-block:: text
+
+   FAIL  grid         6 of 7 items passed, 298 s
+           fail pins: 5346 supply pins are on no net of their kind (global_connect ties cells that were added late): FILLER_205_3917/VDD, ...
+   ERROR ir           0 of 1 items passed, 827 s
+           error run: the current of eco_hold_01, eco_hold_1011, eco_hold_1112 and 9 more cannot be counted, since their supply pins are on no supply net
+   FAIL  lvs          6 of 7 items passed, 1076 s
+           fail shorts: 2 shorts: eco_ant_en.command_2 to seq_transform[2], the inside of u_sequencer.mask[3]$_SDFFE_PP1P_ to u_estimates.g_antenna[2].u_sram.rd_data[85]
+   FAIL  routing      4 of 12 items passed, 1628 s
+           fail rules/Corner_Spacing/M3: 127 ...
+   FAIL  drc          3 of 5 items passed, 3917 s
+           fail rule/M2.S.6: 41 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+           fail rule/M3.S.6: 126 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL fde_top_eco (not signed off): 25 passed; failed: grid, routing, ir, drc, lvs, record
+
+The grid and IR failures came from the database that the route stage reads
+back from the spliced DEF: it had no global connection rules, so the hold
+buffers and the fillers that the hold stage and the final stage added kept
+their supply pins on no net. ``flow/eco_load.tcl`` now adds the top grid's
+rules and connects (commit 993c709). The routing, DRC and LVS failures are
+the route's (section 3). The record error asks for the level's recorded
+run, which waits for a layout that passes.
+
 5 Before and after
 ------------------
 
-The sign-off command has not yet judged the ECO level as a whole: trial 6
-misses setup, so ``make final-eco`` stops at its hold stage, and the level's
-whole run waits for the fixes of section 6. The checks run on the way:
+The sign-off command judged trial 9's layout as a whole and failed it
+(section 4), so this table is that trial's, not a signed-off one. Release
+1.0's column is the recorded whole run of the release build (commit
+da5d2f3); trial 9's is the whole run in the working tree on the layout of
+commit 5b477a5's scripts. Its IR analysis ended in an error, so it gives no
+drop. Hold at FF fell from +6.7 to +1.7 ps in the command's timing, where
+the hold stage's own timing read +5.0 ps.
+
+.. table:: Release 1.0 and trial 9 of revision 1.1, whole sign-off runs
+
+   ===========================  ===========  ================
+   figure                       release 1.0  trial 9
+   ===========================  ===========  ================
+   setup, func, SS              +18.0 ps     +10.9 ps
+   hold, func, SS               +38.7 ps     +32.6 ps
+   setup, func, TT              +161.3 ps    +161.1 ps
+   hold, func, TT               +25.0 ps     +17.7 ps
+   setup, func, FF              +243.1 ps    +243.0 ps
+   hold, func, FF               +6.7 ps      +1.7 ps
+   setup, shift, SS             +333.1 ps    +310.9 ps
+   hold, shift, SS              +38.7 ps     +32.6 ps
+   setup, shift, TT             +612.2 ps    +593.8 ps
+   hold, shift, TT              +25.0 ps     +17.7 ps
+   setup, shift, FF             +765.1 ps    +752.1 ps
+   hold, shift, FF              +6.7 ps      +1.7 ps
+   power, workload at TT        322.9 mW     323.0 mW
+   static IR drop (worst rail)  1.60%        n/a
+   clock slew at TT             29.9 ps      30.3 ps
+   port skew of clk_core        29.9 ps      34.9 ps
+   placed cells                 23,855       24,262
+   cell area                    3,141.1 um2  3,186.1 um2
+   synthesized cells            17,193       17,321
+   ``cells_added``                           407
+   ``cells_removed``                         0
+   ``cells_resized``                         0
+   ``cells_moved``                           0
+   ``nets_rerouted``                         1,365
+   ===========================  ===========  ================
+
+The checks of revision 1.1 run on the way:
 
 .. table:: Checks of revision 1.1 run so far
 
@@ -248,22 +339,30 @@ whole run waits for the fixes of section 6. The checks run on the way:
                                        (1.0: 98.8%, 96.9%)
    mutants                             29 of 30, 20 of 20                ``--only mutants`` on a clean clone of the final patch; the
                                        (1.0: the same)                   draw put no mutant in the revision's logic
-   equiv, rtl                          PASS, 6 of 6 items each           ``--only equiv,rtl`` on trial 6's edited
-                                                                         database against the revised synthesis
-   frozen                              PASS: 327 added, 0 removed,       ``--only frozen`` on trial 2's final layout
-                                       resized or moved, 1,085 rerouted
-   router markers after the ECO route  0                                 every trial from 2 on
+   equiv, rtl                          PASS, 6 of 6 items each           whole run on trial 9's final layout against
+                                                                         the revised synthesis
+   frozen                              PASS: 407 added, 0 removed,       whole run on trial 9's final layout
+                                       resized or moved, 1,365 rerouted
+   router markers after the ECO route  0, but 189 routing violations     every trial from 2 on; trial 9's whole run
+                                       judged by the sign-off command    (section 4)
    ==================================  ================================  ============================================
 
 6 Not done or open
 ------------------
 
-* The ECO level is not signed off. Trial 7 misses setup by 17.8 ps at
-  ``u_regs.read_data[1]`` (section 4), so ``make final-eco`` stops at its
-  hold stage. Next: size the drivers of the masked fill and transform flags
-  for their 1.0 readers (the edit stage's repair leaves timing alone), take
-  the ANT_EN and ID read data in one gate at the read register, and set the
-  bounds again from the trial that closes.
+* The ECO level is not signed off. Timing closed in trial 9 (setup
+  +15.7 ps, hold +5.0 ps after 12 hold buffers in the hold stage; +10.9 and
+  +1.7 ps in the sign-off command's timing), but its route left corner
+  spacing against held wires (189 routing violations, 167 DRC markers, 2
+  shorts). The router does not hold its new wires to corner spacing against
+  special wiring, so each reroute that the check asks for meets new held
+  neighbours: trial 11 went from 364 to 102 such markers in one attempt,
+  and the stage allows eight attempts in all. Next: a route that judges the
+  new wires against the held ones as routed wiring, or a check loop that
+  reroutes the markers' neighbourhoods and may take more attempts; then the
+  hold round the same way, the whole sign-off run with ``--record``, and the
+  bounds set again from that trial, since the check's reroutes add to
+  ``nets_rerouted``.
 * Release 1.1, one ``make release`` from a clean checkout with all three
   levels, has not been run, so flat timing of the ECO top, the project's
   checks on the ECO database (``make checks-eco``) and the 1.1 views

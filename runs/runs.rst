@@ -42,10 +42,21 @@ area with macros. Overflow and DRC count are empty until routing.
    fde_antenna  da5d2f3     6_final        +19.6      0           +13.7      0         0      10,629
    fde_top      da5d2f3     5_grt          +16.0      0           +19.3      0                92,678
    fde_top      da5d2f3     6_final        +18.0      0           +6.7       0         0      92,678
-   fde_top_eco  cd5b45b     5_eco          -112.8                +4.6       0         0
+   fde_top_eco  cd5b45b     5_eco          -112.8                 +4.6       0         0
    fde_top_eco  248af94     5_eco          -39.9      -71.5       -11.1      0         0
    fde_top_eco  34b23ae     5_eco          -17.8      -17.8       +1.2       0         0
+   fde_top_eco  8df9f47*    5_eco          -66.1      -244.1      +4.1       0         0
+   fde_top_eco  5b477a5     5_eco          +15.7      0           -2.8       0         0
+   fde_top_eco  5b477a5     6_final        +10.9      0           +1.7       0         189    92,723
    ===========  ==========  =============  =========  ==========  =========  ========  =====  ==========
+
+The fde_top_eco rows are trials of the ECO stage (eco_ant_en.rst, section
+4); their 5_eco rows are the hold stage's timing on the extracted route.
+The row marked 8df9f47* is trial 8, which ran commit 8df9f47 with the ECO
+logic's strong ORs and one-gate read data that commit 5b477a5 holds, but
+not yet that commit's split of the dropped and cut flags. Trial 9's 6_final
+row is its whole sign-off run, which failed (DRC is the routing check's
+count).
 
 The 6_final rows are the whole sign-off runs of the routed partition (slack
 from the command's own timing with extracted parasitics, area as cells plus

@@ -39,20 +39,29 @@ GDS and judged each by the whole sign-off command with its figures recorded:
 **Revision 1.1** (antenna enable, doc/specification.rst section 11) is a
 patch in `eco/` and an ECO on the routed 1.0 top (`make final-eco`,
 runs/eco_ant_en.rst). Its bench passes with the 1.0 workload figures
-unchanged, coverage and mutants reach 1.0's, equivalence and the RTL check
-prove the ECO netlist against the revised RTL, the frozen check passes, and
-the route of the touched nets with every other wire held ends clean. The
-ECO level `fde_top_eco` is **not signed off**: its last trial (trial 7
-of runs/eco_ant_en.rst, scripts of commit 34b23ae) misses setup by 17.8 ps at
-`u_regs.read_data[1]`, with hold at +5.4 ps at FF after 10 hold buffers, so
-`make final-eco`, and with it `make signoff`, stops at the ECO's hold stage.
-Release 1.1 has not been made.
+unchanged, and coverage and mutants reach 1.0's. The ECO level `fde_top_eco`
+is **not signed off**. Trial 9 of runs/eco_ant_en.rst (scripts of commit
+5b477a5) closed timing in the ECO's hold stage (setup +15.7 ps at SS, hold
++5.0 ps at FF after 12 hold buffers) and reached GDS; the whole sign-off
+run on its layout, in the working tree, passed 25 checks (frozen with 407
+cells added, 0 moved and 1,365 nets rerouted, equiv, rtl, slack with setup
++10.9 ps and hold +1.7 ps, bench, coverage, mutants, power 323.0 mW) and
+failed grid and IR (late cells' supply pins on no net, fixed in commit
+993c709), and routing, DRC and LVS: the route of the touched nets with the
+1.0 wires held left 189 routing violations, nearly all corner spacing
+against held wires, and 2 shorts. The route stage now holds the router's
+patches and checks each attempt's layout, rerouting the nets of every
+marker against a held net (commits 7dd5248, 08aebf8); trial 11 went from
+364 to 102 such markers in one attempt and had not converged when this was
+written. Release 1.1 has not been made; `make signoff` signs off 1.0's two
+levels as before, and its ECO level has not yet reached a layout that
+passes.
 
-`signoff/pending` holds no row, since the ECO level has not had a whole run
-to list. What remains open (the ECO level's timing and release 1.1, and the
-hold repair at global route, which keeps no setup margin) is listed in
-doc/integration.rst, section 9. Every figure below comes from the release
-build of 1.0 unless the run column says otherwise.
+`signoff/pending` holds no row, since the ECO level has no layout that
+passes to list. What remains open (the ECO level's route and sign-off,
+release 1.1, and the hold repair at global route, which keeps no setup
+margin) is listed in doc/integration.rst, section 9. Every figure below
+comes from the release build of 1.0 unless the run column says otherwise.
 
 | target | required | measured | run |
 |---|---|---|---|
