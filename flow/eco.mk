@@ -66,9 +66,12 @@ $(ECO)/5_eco_edit.odb: $(TOP)/6_final.odb $(ECO)/1_synth.v $(ECO)/eco_logic.v fl
 ECO_ROUTE_ENV = ECO_ROUND=$(1) STAGE_DIR=$(ECO) PARTITION_DIR=$(ANTENNA) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  ECO_ROUTE_THREADS=$(TOP_CORES)
 # Each attempt routes, and a check of its own session then names the nets to
-# route again (flow/eco_route.py); status 3 asks for another attempt.
+# route again (flow/eco_route.py); status 3 asks for another attempt. Each
+# reroute meets some new held neighbours (trial 11: 364, 102, 78, 70 and 23
+# markers against held nets after the checks of its eight attempts, two of
+# which went to a marker the router left), so the loop allows 16 attempts.
 ECO_ROUTE = rm -f $(ECO)/$(1)_stuck.txt $(ECO)/$(1)_next.txt $(ECO)/$(1)_route*.log $(ECO)/$(1)_check*.log; \
-	for attempt in 1 2 3 4 5 6 7 8; do \
+	for attempt in $$(seq 1 16); do \
 	  $(ECO_ROUTE_ENV) $(OPENROAD) -python -exit -no_init flow/eco_route.py \
 	    > $(ECO)/$(1)_route$$attempt.log 2>&1; status=$$?; grep '^eco_route' $(ECO)/$(1)_route$$attempt.log; \
 	  test $$status -eq 3 && continue; test $$status -eq 0 || exit $$status; \

@@ -3,19 +3,21 @@
 # ==============================================================================
 """Run as: openroad -python -exit flow/eco_route.py, in the ECO's stage folder.
 
-The router rips up and reroutes every net of a routed block, so the wires of
-1.0 are held as special wiring in a scratch copy read from DEF. Only the
-touched nets are routed there, and their wires are spliced into the ECO's
-own DEF, which keeps every other net exactly as 1.0 routed it.
+The router rips up and reroutes every net of a routed block from its
+global-route guides. In a scratch copy read from DEF, only the touched nets
+get guides (an incremental global route of the nets without wires); every
+other net keeps its wires and has no guide, so the router leaves it as it
+is and judges the new wires against it with every rule. The touched nets'
+wires are then spliced into the ECO's own DEF, which keeps every other net
+exactly as 1.0 routed it.
 
-The router checks its wires against special wiring with fewer rules than
-against routed nets: corner spacing and end-of-line rules between a new wire
-and a held one go unseen. With ECO_STEP=check, a session of its own reads
-the spliced DEF with every net routed, runs the router's DRC over the
-places that the last attempt routed, and names the signal nets of each
-marker that meets a wire of that attempt or a new cell. The next attempt
-starts from the spliced DEF and routes only those nets, with every other
-wire held, until no such marker is left.
+Held as special wiring instead, the 1.0 wires were seen with fewer rules:
+the router's patches on new wires met them at corner spacing (trials 9 to
+11, runs/eco_ant_en.rst). With ECO_STEP=check, a session of its own reads
+the spliced DEF, runs the router's DRC over the places that the last
+attempt routed, and names the signal nets of each marker between a wire of
+that attempt (or a new cell) and a held net. The next attempt starts from
+the spliced DEF and routes only those nets, until no such marker is left.
 """
 
 import os
@@ -61,7 +63,7 @@ def read_names(path):
 later = os.path.exists(next_list)
 
 # ------------------------------------------------------------------------------
-#  Scratch copy with the 1.0 wires as special wiring
+#  Scratch copy with the 1.0 wires held
 # ------------------------------------------------------------------------------
 
 # A round with nothing to route keeps its edited layout as it is.
@@ -212,34 +214,12 @@ if step == "check":
         os.remove(next_list)
     sys.exit(0)
 
-# The wire path iterator leaves out the router's patches (RECT in the DEF),
-# which fill out short ends to the minimum area. Held without them, a net
-# shows the router less metal than the layout has, and new wires meet the
-# patches at corner and end-of-line spacing. They are read from the DEF.
-patch_pattern = re.compile(r"(?:ROUTED|NEW) (\S+)(?: TAPER| TAPERRULE \S+)? \( (-?\d+) (-?\d+) \) RECT "
-                           r"\( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
-with open(spliced_def if later else edited_def) as handle:
-    source_text = handle.read()
-nets_start = source_text.index("\nNETS ")
-nets_end = source_text.index("\nEND NETS", nets_start)
-patches = {}
-patch_count = 0
-for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", source_text[nets_start:nets_end], re.M | re.S):
-    for layer, x, y, dx0, dy0, dx1, dy1 in patch_pattern.findall(match.group(2)):
-        x, y = int(x), int(y)
-        patches.setdefault(match.group(1), []).append(
-            (layer, (x + int(dx0), y + int(dy0), x + int(dx1), y + int(dy1))))
-        patch_count += 1
-del source_text
-if patch_count != len(re.findall(r"\bRECT\b", "".join(
-        open(spliced_def if later else edited_def).read().split("\nNETS ", 1)[1].split("\nEND NETS", 1)[:1]))):
-    sys.exit("eco_route: a RECT patch in the NETS section could not be read")
-tech_layers = {layer.getName(): layer for layer in block.getDataBase().getTech().getLayers()}
-
 stuck_list = f"{build}/{round_name}_stuck.txt"
 earlier = read_names(stuck_list)
 to_route = read_names(next_list) if later else set(touched)
 
+# The nets to route lose their wires, so that the global route gives them
+# guides; every other net keeps its wires and gets no guide.
 held = 0
 released = []
 for net in block.getNets():
@@ -252,27 +232,14 @@ for net in block.getNets():
         continue
     if wire is None:
         continue
-    boxes = shapes(wire)
-    for layer, box in patches.get(net.getName(), []):
-        boxes.append(("wire", tech_layers[layer], box))
     if net.getName() in earlier or (not later and any(kind == "wire" and over_new_cell(item[0], item[1])
-                                                      for kind, *item in boxes)):
+                                                      for kind, *item in shapes(wire))):
         odb.dbWire_destroy(wire)
         released.append(net.getName())
         continue
-    special = odb.dbSWire_create(net, "ROUTED")
-    for kind, *item in boxes:
-        if kind == "via":
-            via, x, y = item
-            odb.dbSBox_create(special, via, x, y, "NONE")
-        else:
-            layer, (x0, y0, x1, y1) = item
-            odb.dbSBox_create(special, layer, x0, y0, x1, y1, "NONE")
-    odb.dbWire_destroy(wire)
-    net.setSpecial()
     held += 1
 to_route |= set(released)
-print(f"eco_route: {held} nets held as special wiring, {len(to_route)} to route, "
+print(f"eco_route: {held} nets held with their wires, {len(to_route)} to route, "
       f"{len(released)} of them released from over new cells or after a marker")
 
 # ------------------------------------------------------------------------------
@@ -295,7 +262,8 @@ if os.path.exists(drc_report):
         for sources in re.findall(r"srcs: (.*)", handle.read()):
             for name in re.findall(r"net:(\S+)", sources):
                 net = block.findNet(name)
-                if net is not None and net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
+                if (net is not None and not net.isSpecial() and name not in to_route
+                        and net.getSigType() not in ("POWER", "GROUND")):
                     stuck.add(name)
 if not later:
     with open(f"{build}/{round_name}_released.txt", "w") as handle:

@@ -106,6 +106,25 @@ that layout, as it must. Without the patches the attempts of trial 10
 converged slowly (368, 129 and 110 such markers), and the trial was stopped
 for the fix above.
 
+With the patches held, trial 11 converged as slowly: 364, 102, 78, 70 and
+23 markers against held nets after the checks of its eight attempts (two
+attempts went to the marker that the router leaves between ``net14564``
+and ``net9430``), and the stage stopped at its cap. On the markers of its
+fifth attempt, 68 of 78 touch a patch that the router put on the new net,
+and every check met new pairs of nets, none of the pairs before: the router
+does not hold its new wires' patches to corner spacing against special
+wiring, and each reroute meets new held neighbours. ``-clean_patches`` on
+the same inputs gave the same 78 markers.
+
+The same inputs (the fifth attempt's 128 nets on the spliced layout of
+the third) were then routed with every held net left a routed net with its
+wires and no guide: the router routed only the nets with guides, left the
+25,261 held nets exactly as they were (their DEF statements unchanged), and
+ended with 0 markers after three passes (997, 174, 0); the check of that
+layout found 0 markers against held nets and 0 among the new wires, where
+the special wiring had left 78. The route stage now holds the 1.0 wires
+that way, and the check loop stays, with at most 16 attempts.
+
 4 Trials and bounds
 -------------------
 
@@ -142,9 +161,9 @@ buffer. The table lists them.
                                                                                                     grid, IR, routing, DRC and LVS (below)
    10     global connection rules; route check loop  395    1,384  0        not read    not read   check after each attempt: 368, 129 and
                                                                                                     110 markers against held nets; stopped
-   11     the router's patches held                  395    1,448  0        not read    not read   check after each attempt: 364 and 102
-                                                                                                    markers against held nets; running at the
-                                                                                                    time of this record
+   11     the router's patches held                  395    1,448  0        not read    not read   checks: 364, 102, 78, 70 and 23 markers
+                                                                                                    against held nets; stopped by the cap of
+                                                                                                    eight attempts
    =====  =========================================  =====  =====  =======  ==========  =========  ==========================================
 
 Trial 2's layout also went through the sign-off command's ``frozen`` check:
