@@ -66,9 +66,11 @@ registers.
 A trial of ``detailed_route`` on the edited 1.0 database ripped up and
 routed every net again: track assignment took all 103,719 vertical wires,
 and the first pass ran 30 minutes on four threads. The route stage
-therefore reads the edited DEF into a scratch session, turns every other
-net's wires into special wiring so that the router treats them as fixed,
-routes the touched nets, and splices their wires into the ECO's own DEF.
+therefore reads the edited DEF into a scratch session, holds every other
+net's wires, routes the touched nets, and splices their wires into the
+ECO's own DEF. Up to trial 11 the held wires were turned into special
+wiring, which the router treats as fixed; from trial 12 on they stay
+routed nets without guides (below).
 
 Held on their own, the touched nets ended at 7 markers after 26 passes,
 shorts and end-of-line spacing on M2 against held wires that ran over the
@@ -373,15 +375,15 @@ The checks of revision 1.1 run on the way:
   +15.7 ps, hold +5.0 ps after 12 hold buffers in the hold stage; +10.9 and
   +1.7 ps in the sign-off command's timing), but its route left corner
   spacing against held wires (189 routing violations, 167 DRC markers, 2
-  shorts). The router does not hold its new wires to corner spacing against
-  special wiring, so each reroute that the check asks for meets new held
-  neighbours: trial 11 went from 364 to 102 such markers in one attempt,
-  and the stage allows eight attempts in all. Next: a route that judges the
-  new wires against the held ones as routed wiring, or a check loop that
-  reroutes the markers' neighbourhoods and may take more attempts; then the
-  hold round the same way, the whole sign-off run with ``--record``, and the
-  bounds set again from that trial, since the check's reroutes add to
-  ``nets_rerouted``.
+  shorts). The route now holds the 1.0 wires as routed nets without guides,
+  which gave 0 markers on one set of inputs (section 3); trial 12, the
+  whole stage that way, was started at the end of this record's work and
+  its result is not recorded here. Next: that trial through the hold round,
+  the whole sign-off run with ``--record``, and the bounds set again from
+  it.
+* Hold at FF read +1.7 ps in the sign-off command's timing of trial 9 where
+  the hold stage's own extraction read +5.0 ps, so the stage's 5 ps margin
+  leaves about 2 ps.
 * Release 1.1, one ``make release`` from a clean checkout with all three
   levels, has not been run, so flat timing of the ECO top, the project's
   checks on the ECO database (``make checks-eco``) and the 1.1 views

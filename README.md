@@ -49,11 +49,13 @@ cells added, 0 moved and 1,365 nets rerouted, equiv, rtl, slack with setup
 failed grid and IR (late cells' supply pins on no net, fixed in commit
 993c709), and routing, DRC and LVS: the route of the touched nets with the
 1.0 wires held left 189 routing violations, nearly all corner spacing
-against held wires, and 2 shorts. The route stage now holds the router's
-patches and checks each attempt's layout, rerouting the nets of every
-marker against a held net (commits 7dd5248, 08aebf8); trial 11 went from
-364 to 102 such markers in one attempt and had not converged when this was
-written. Release 1.1 has not been made; `make signoff` signs off 1.0's two
+against held wires, and 2 shorts. The route stage checks each attempt's
+layout and reroutes the nets of every marker against a held net (commit
+7dd5248); with the held wires as special wiring it did not converge in
+eight attempts (trial 11: 364 down to 23 markers). It now holds the 1.0
+wires as routed nets without guides, which ended with 0 markers on one set
+of inputs (commit af44765, runs/eco_ant_en.rst section 3); a whole trial of
+the stage that way had not finished when this was written. Release 1.1 has not been made; `make signoff` signs off 1.0's two
 levels as before, and its ECO level has not yet reached a layout that
 passes.
 
