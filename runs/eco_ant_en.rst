@@ -166,6 +166,9 @@ buffer. The table lists them.
    11     the router's patches held                  395    1,448  0        not read    not read   checks: 364, 102, 78, 70 and 23 markers
                                                                                                     against held nets; stopped by the cap of
                                                                                                     eight attempts
+   12     1.0 wires held as routed nets, no guides   395    1,383  64       not read    not read   first attempt: 5,137, 323, 162, 68, 65,
+                                                                                                    65, 64 and 64 markers after the router's
+                                                                                                    first eight passes; stopped there
    =====  =========================================  =====  =====  =======  ==========  =========  ==========================================
 
 Trial 2's layout also went through the sign-off command's ``frozen`` check:
@@ -376,11 +379,16 @@ The checks of revision 1.1 run on the way:
   +1.7 ps in the sign-off command's timing), but its route left corner
   spacing against held wires (189 routing violations, 167 DRC markers, 2
   shorts). The route now holds the 1.0 wires as routed nets without guides,
-  which gave 0 markers on one set of inputs (section 3); trial 12, the
-  whole stage that way, was started at the end of this record's work and
-  its result is not recorded here. Next: that trial through the hold round,
-  the whole sign-off run with ``--record``, and the bounds set again from
-  it.
+  which gave 0 markers on one set of inputs (section 3). Trial 12 ran the
+  whole stage that way: its first attempt, with all 1,383 nets, fell from
+  5,137 markers to 64 in the router's first eight passes and then stayed
+  (64 after passes 7 and 8). The rest are most likely against held nets,
+  which the router may not rip up; the attempt was stopped there, before
+  the stage's release of such nets and its check had run. Next: fewer
+  passes per attempt (``-droute_end_iter``), so that an attempt ends once
+  its markers stand against held nets and the next attempt reroutes those
+  nets; then the hold round the same way, the whole sign-off run with
+  ``--record``, and the bounds set again from that trial.
 * Hold at FF read +1.7 ps in the sign-off command's timing of trial 9 where
   the hold stage's own extraction read +5.0 ps, so the stage's 5 ps margin
   leaves about 2 ps.

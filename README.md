@@ -54,8 +54,9 @@ layout and reroutes the nets of every marker against a held net (commit
 7dd5248); with the held wires as special wiring it did not converge in
 eight attempts (trial 11: 364 down to 23 markers). It now holds the 1.0
 wires as routed nets without guides, which ended with 0 markers on one set
-of inputs (commit af44765, runs/eco_ant_en.rst section 3); a whole trial of
-the stage that way had not finished when this was written. Release 1.1 has not been made; `make signoff` signs off 1.0's two
+of inputs (commit af44765, runs/eco_ant_en.rst section 3); the whole
+stage that way (trial 12) fell from 5,137 to 64 router markers in its
+first attempt's eight passes and was stopped there. Release 1.1 has not been made; `make signoff` signs off 1.0's two
 levels as before, and its ECO level has not yet reached a layout that
 passes.
 
