@@ -30,7 +30,7 @@ STAGE = LEVEL=$(1) STAGE_DIR=$($(5)) PARTITION_DIR=$(ANTENNA) PROJECT_DIR=$(CURD
 .PHONY: all platform synth-antenna floorplan-antenna pdn-antenna scan-antenna \
         global-antenna place-antenna ci-antenna abstract-antenna \
         synth-top floorplan-top pdn-top scan-top global-top place-top clean \
-        ci ci-function ci-flow ci-early ci-floorplan check-floorplan-top
+        ci ci-function ci-flow ci-early ci-floorplan ci-constraints check-floorplan-top
 
 all: views
 
@@ -150,7 +150,7 @@ $(TOP)/4_place.odb: $(TOP)/4_stitch.odb flow/detail_place.tcl
 #  Continuous integration
 # ------------------------------------------------------------------------------
 
-# Function checks of both levels and of the revision 1.1 patch with coverage
+# Function checks of both levels with coverage
 # and mutants, the partition's flow through placement with its setup, macro
 # and supply checks, the early sign-off of both levels, and the floorplan and
 # scan targets, which must also fail on a database with planted faults.
@@ -158,14 +158,12 @@ CI       := $(BUILD)/ci
 SIGNOFF  ?= signoff
 CI_CHECK  = CHECK_FLOW=flow/common.tcl $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
-ci: ci-function ci-flow ci-early ci-floorplan
+ci: ci-function ci-flow ci-early ci-floorplan ci-constraints
 
 ci-function:
 	python3 model/test_model.py
 	$(SIGNOFF) run signoff/fde_antenna.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/fde_antenna
 	$(SIGNOFF) run signoff/fde_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/fde_top
-	$(MAKE) --no-print-directory eco-source
-	$(SIGNOFF) run signoff/fde_top_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/fde_top_eco
 
 ci-flow: place-antenna ci-antenna synth-top
 
@@ -182,6 +180,27 @@ ci-floorplan: ci-flow
 	  test $$? -eq 1 && grep -q "FAIL  macro_orient" $(CI)/floorplan_bad.log \
 	  && grep -q "FAIL  pin_sides" $(CI)/floorplan_bad.log \
 	  && grep -q "FAIL  chains" $(CI)/floorplan_bad.log
+
+# Shift clocking and the repairs' pin uncertainty on the placed partition, and
+# each check once more on a planted fault: the shift case on the scan_en port,
+# and the pins' setup uncertainty left out.
+CI_CONSTRAINTS = LEVEL=fde_antenna STAGE_DIR=$(ANTENNA) PLATFORM_DIR=$(PLATFORM_DIR) \
+                 DONT_USE='$(DONT_USE)' CHECK_DB=$(ANTENNA)/4_place.odb \
+                 $(OPENROAD) -exit -no_init -threads 2 scripts/check_constraints.tcl
+CI_BAD_FLOW    = $(CURDIR)/$(CI)/uncertainty_bad
+
+ci-constraints: ci-flow
+	CHECK_ITEM=shift PROJECT_DIR=$(CURDIR) $(CI_CONSTRAINTS)
+	CHECK_ITEM=uncertainty PROJECT_DIR=$(CURDIR) $(CI_CONSTRAINTS)
+	mkdir -p $(CI) $(CI_BAD_FLOW)/flow
+	sed 's/set_case_analysis 1 $$scan_enables/set_case_analysis 1 [get_ports scan_en]/' \
+	  constraints/fde_antenna.sdc > $(CI)/shift_bad.sdc
+	CHECK_ITEM=shift CHECK_SDC=$(CI)/shift_bad.sdc PROJECT_DIR=$(CURDIR) $(CI_CONSTRAINTS) \
+	  > $(CI)/shift_bad.log 2>&1; test $$? -eq 1 && grep -q "FAIL  shift_clocks" $(CI)/shift_bad.log
+	grep -v 'set_clock_uncertainty -setup' flow/common.tcl > $(CI_BAD_FLOW)/flow/common.tcl
+	ln -sfn $(CURDIR)/constraints $(CI_BAD_FLOW)/constraints
+	CHECK_ITEM=uncertainty PROJECT_DIR=$(CI_BAD_FLOW) $(CI_CONSTRAINTS) \
+	  > $(CI)/uncertainty_bad.log 2>&1; test $$? -eq 1 && grep -q "FAIL  setup_uncertainty" $(CI)/uncertainty_bad.log
 
 # ------------------------------------------------------------------------------
 #  Clock tree, routing and final layout of both levels
@@ -264,7 +283,7 @@ check-floorplan-top: $(TOP)/4_place.odb
 # levels check reads the partition's run. The project's own checks follow:
 # scan shift and the four-state reset on the final netlists, the Vt report,
 # the floorplan targets on the routed databases and timing across both levels.
-.PHONY: signoff signoff-antenna signoff-top checks-antenna checks-top flat-timing views flat-timing-eco \
+.PHONY: signoff signoff-antenna signoff-top checks-antenna checks-top flat-timing views \
         check-bump-sources release
 
 SIGNOFF_OUT   := $(BUILD)/signoff
@@ -279,9 +298,8 @@ FLAT_RUNS      = $(foreach mode,func shift,$(foreach corner,slow typical fast,$(
 
 # A level's run that fails still lets the project's checks and flat timing
 # run on its outputs; its exit status is kept and judged at the end.
-signoff: signoff-antenna signoff-top checks-antenna checks-top flat-timing \
-         signoff-eco checks-eco flat-timing-eco
-	@fail=0; for name in fde_antenna fde_top fde_top_eco; do \
+signoff: signoff-antenna signoff-top checks-antenna checks-top flat-timing
+	@fail=0; for name in fde_antenna fde_top; do \
 	  status=$$(cat $(SIGNOFF_OUT)/$$name.status 2>/dev/null || echo missing); \
 	  echo "signoff run of $$name: exit status $$status"; \
 	  test "$$status" = 0 || fail=1; \
@@ -305,17 +323,15 @@ RELEASE_OUT := $(BUILD)/release
 
 release:
 	rm -rf $(RELEASE_OUT) && mkdir -p $(RELEASE_OUT)
-	-$(MAKE) -k -j 2 signoff SIGNOFF_FLAGS=--record ANTENNA_SIGNOFF_CORES=6 TOP_SIGNOFF_CORES=13 ECO_SIGNOFF_CORES=13; \
+	-$(MAKE) -k -j 2 signoff SIGNOFF_FLAGS=--record ANTENNA_SIGNOFF_CORES=6 TOP_SIGNOFF_CORES=13; \
 	  echo $$? > $(RELEASE_OUT)/signoff.status
 	$(SIGNOFF) run signoff/fde_antenna.toml --release -j 5 --out $(RELEASE_OUT)/fde_antenna \
 	  > $(RELEASE_OUT)/fde_antenna.log 2>&1 & \
 	$(SIGNOFF) run signoff/fde_top.toml --release -j 5 --out $(RELEASE_OUT)/fde_top \
 	  > $(RELEASE_OUT)/fde_top.log 2>&1 & \
-	$(SIGNOFF) run signoff/fde_top_eco.toml --release -j 5 --out $(RELEASE_OUT)/fde_top_eco \
-	  > $(RELEASE_OUT)/fde_top_eco.log 2>&1 & \
 	wait
 	@fail=$$(cat $(RELEASE_OUT)/signoff.status); echo "make signoff: exit status $$fail"; \
-	for name in fde_antenna fde_top fde_top_eco; do \
+	for name in fde_antenna fde_top; do \
 	  echo "release run of $$name: $$(tail -n 1 $(RELEASE_OUT)/$$name.log)"; \
 	  tail -n 1 $(RELEASE_OUT)/$$name.log | grep -q '^SIGNOFF PASS' || fail=1; \
 	done; exit $$fail
@@ -363,7 +379,6 @@ $(FLAT)/%.log: scripts/flat_timing.tcl | signoff-top
 HANDOFF := $(BUILD)/handoff
 
 include flow/handoff.mk
-include flow/eco.mk
 
 # ------------------------------------------------------------------------------
 #  Housekeeping

@@ -27,11 +27,22 @@ set_clock_uncertainty -hold  10 [get_clocks {clk_core clk_cfg}]
 #  Mode
 # ------------------------------------------------------------------------------
 
-# scan_en is held at 0 in func and at 1 while shifting. The implementation flow
-# runs without SIGNOFF_MODE and leaves it free, so that the shift paths get hold
-# repair together with the functional ones.
+# scan_en is held at 0 in func. In shift the scan flops' SE pins are held at 1
+# and scan_en stays free: a clock gate whose SE is held at 1 passes no clock
+# edge in OpenSTA, so a case on the port would leave every register behind a
+# gate unclocked. scan_en is then timed in shift into the gates' SE pins. The
+# implementation flow runs without SIGNOFF_MODE and leaves scan_en free, so
+# that the shift paths get hold repair together with the functional ones.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+  if {$mode eq "shift"} {
+    set scan_enables {}
+    foreach flop [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*"] {
+      lappend scan_enables {*}[get_pins -of_objects $flop -filter "lib_pin_name == SE"]
+    }
+    set_case_analysis 1 $scan_enables
+  } else {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 
 # ------------------------------------------------------------------------------

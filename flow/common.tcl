@@ -122,6 +122,10 @@ proc load_stage {name {corners {slow fast}}} {
   set_dont_use [get_lib_cells $::env(DONT_USE)]
 }
 
+# An uncertainty set on a pin replaces the clock's there, for setup as well as
+# hold, so the pins below carry the constraints' setup uncertainty again.
+set ::setup_uncertainty 35
+
 # Flat timing at the top read hold at the partition's SRAM data pins 11.4 ps
 # worse than the partition's own run, because the macros' late clock leaves
 # little pessimism to remove. In the repairs their clock pins carry 30 ps of
@@ -144,6 +148,7 @@ proc sram_hold_uncertainty {} {
     }
   }
   require [expr {[llength $clock_pins] > 0}] "no SRAM clock pins found"
+  set_clock_uncertainty -setup $::setup_uncertainty $clock_pins
   set_clock_uncertainty -hold 30 $clock_pins
   puts "sram_hold_uncertainty: [llength $clock_pins] SRAM clock pins at 30 ps"
 }
@@ -176,6 +181,7 @@ proc boundary_hold_uncertainty {} {
     }
   }
   require [expr {[dict size $clock_pins] > 0}] "no top registers found behind the partition outputs"
+  set_clock_uncertainty -setup $::setup_uncertainty [dict values $clock_pins]
   set_clock_uncertainty -hold 30 [dict values $clock_pins]
   puts "boundary_hold_uncertainty: [dict size $clock_pins] register clock pins at 30 ps"
 }

@@ -74,12 +74,9 @@ set ::clock_tree_built 1
 read_sdc $project/constraints/fde_top.sdc
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
-# the shift case on the scan_en port would leave every register behind a gate
-# without a clock. The case is moved from the port to the scan flop SE pins it
-# reaches, and the gates' SE pins are left free, where the gate passes the
-# clock as it does with SE at 1. Their checks are then timed from the port's
-# shift input delay.
+# In shift the constraints hold the scan flops' SE pins at 1 and leave scan_en
+# free, so that the clock gates pass the clock. Every register must then have
+# a clock arrival, which the next section checks.
 if {$mode eq "shift"} {
   set scan_enables {}
   foreach register [all_registers -cells] {
@@ -89,8 +86,6 @@ if {$mode eq "shift"} {
       }
     }
   }
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $scan_enables
 }
 
 # ------------------------------------------------------------------------------
@@ -122,7 +117,7 @@ report_checks -path_delay min -group_path_count 10 -fields {slew cap} -digits 1 
 set lines [list [format "  %5d of %d register clock pins without a clock arrival" \
   [llength $unclocked] [llength $clock_pins]]]
 if {$mode eq "shift"} {
-  lappend lines [format "  %5d scan flop SE pins held at 1 in place of the scan_en port" [llength $scan_enables]]
+  lappend lines [format "  %5d scan flop SE pins held at 1" [llength $scan_enables]]
 }
 # The first few clock pins without an arrival
 foreach name [lrange $unclocked 0 4] {
