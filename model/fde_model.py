@@ -7,6 +7,7 @@ import math
 
 HALF_SIZE = 1024
 HALF_WORDS = 512
+ALL_ANTENNAS = 0b1111
 FILL_EXPONENT = -3
 LOAD_EXPONENT = -13
 
@@ -438,8 +439,14 @@ def unpack_four(word):
     return [(word >> (32 * b)) & 0xFFFFFFFF for b in range(4)]
 
 
-def channel_inverse(estimates, noise_var, est_shift):
+def masked(estimates, mask):
+    """Estimates of the antennas not enabled in mask read as zero."""
+    return [estimate if (mask >> a) & 1 else (0, 0) for a, estimate in enumerate(estimates)]
+
+
+def channel_inverse(estimates, noise_var, est_shift, mask=ALL_ANTENNAS):
     """Weights (mu_i, mu_q, f) of one bin for the four antennas' (hi, hq) estimates."""
+    estimates = masked(estimates, mask)
     power = sum(hi * hi + hq * hq for hi, hq in estimates)
     total = power + (noise_var & 0xFFFFFFFF)
     if total == 0:
@@ -461,7 +468,7 @@ def channel_inverse(estimates, noise_var, est_shift):
     return weights
 
 
-def weight_words(estimate_words, noise_var, est_shift):
+def weight_words(estimate_words, noise_var, est_shift, mask=ALL_ANTENNAS):
     """Weight words per antenna from estimate words per antenna (4 x 256 each)."""
     result = [[0] * 256 for _ in range(4)]
     for w in range(256):
@@ -470,7 +477,7 @@ def weight_words(estimate_words, noise_var, est_shift):
         for b in range(4):
             estimates = [unpack_sample(bins[a][b]) for a in range(4)]
             for a, (mu_real, mu_imag, exponent) in enumerate(
-                    channel_inverse(estimates, noise_var, est_shift)):
+                    channel_inverse(estimates, noise_var, est_shift, mask)):
                 per_bin[a][b] = pack_weight(mu_real, mu_imag, exponent)
         for a in range(4):
             result[a][w] = pack_four(per_bin[a])
@@ -560,19 +567,30 @@ def antenna_terms(samples, weights, n):
     return half.weighted_terms(weights)
 
 
-def ofdm_block(samples, weights, n):
+def enabled(mask):
+    return [a for a in range(4) if (mask >> a) & 1]
+
+
+# A masked antenna's weights have zero mantissas, so its terms are zero
+# whatever its padded fill holds, and the sums run over the enabled antennas.
+def masked_terms(samples, weights, n, mask):
+    zero = [(0, 0)] * (1 << n)
+    return [antenna_terms(samples[a], weights[a], n) if (mask >> a) & 1 else zero for a in range(4)]
+
+
+def ofdm_block(samples, weights, n, mask=ALL_ANTENNAS):
     """eq_ words of one OFDM block: samples[a] is antenna a's list of N (I, Q)."""
-    terms = [antenna_terms(samples[a], weights[a], n) for a in range(4)]
-    return [combine([terms[a][address] for a in range(4)]) for address in range(1 << n)]
+    terms = masked_terms(samples, weights, n, mask)
+    return [combine([terms[a][address] for a in enabled(mask)]) for address in range(1 << n)]
 
 
 # Partitions in the staging partial of block index mod 4 (the rest complete the block).
 SC_PARTIAL = {0: (1, 2, 3), 1: (2, 3), 2: (2, 3), 3: (3,)}
 
 
-def sc_combination(terms, position):
-    partial = SC_PARTIAL[position]
-    complete = [a for a in range(4) if a not in partial]
+def sc_combination(terms, position, mask=ALL_ANTENNAS):
+    partial = [a for a in SC_PARTIAL[position] if (mask >> a) & 1]
+    complete = [a for a in enabled(mask) if a not in SC_PARTIAL[position]]
     values = []
     for address in range(len(terms[0])):
         staging = combine([terms[a][address] for a in partial])
@@ -580,10 +598,10 @@ def sc_combination(terms, position):
     return values
 
 
-def sc_block(samples, weights, n, block_index):
+def sc_block(samples, weights, n, block_index, mask=ALL_ANTENNAS):
     """eq_ words of one single-carrier block (block_index counted from the mode start)."""
-    terms = [antenna_terms(samples[a], weights[a], n) for a in range(4)]
-    values = sc_combination(terms, block_index % 4)
+    terms = masked_terms(samples, weights, n, mask)
+    values = sc_combination(terms, block_index % 4, mask)
     half = Half()
     half.load(values, n)
     half.transform(True)

@@ -281,6 +281,71 @@ def test_sc_path(rng):
                             f"samples / gain, relative error {ratio:.4f}")
 
 
+# ============================================================================
+# Antenna mask
+# ============================================================================
+
+def test_antenna_mask(rng):
+    estimates = [(12000, -3000), (-700, 25000), (4000, 4000), (-32768, 100)]
+    noise = 5000
+    for mask in range(16):
+        weights = fde.channel_inverse(estimates, noise, 3, mask)
+        kept = [e if (mask >> a) & 1 else (0, 0) for a, e in enumerate(estimates)]
+        total = sum(hi * hi + hq * hq for hi, hq in kept) + noise
+        exponent = total.bit_length() - 1 + 3
+        ok = weights == fde.channel_inverse(kept, noise, 3)
+        ok = ok and all(w == (0, 0, exponent) for a, w in enumerate(weights) if not (mask >> a) & 1)
+        ok = ok and all(w[2] == exponent for w in weights)
+        check(ok, f"mask {mask:04b}: masked estimates read as zero, f = {exponent} from the enabled antennas")
+    check(fde.channel_inverse(estimates, 0, 7, 0) == [(0, 0, 0)] * 4,
+          "mask 0000 with NOISE_VAR 0: every weight 0 with f = 0")
+    check(fde.channel_inverse(estimates, 1 << 20, 2, 0) == [(0, 0, 22)] * 4,
+          "mask 0000 with NOISE_VAR 2^20: zero mantissas, f = 20 + EST_SHIFT")
+    check(fde.channel_inverse(estimates, noise, 3) == fde.channel_inverse(estimates, noise, 3, 0b1111),
+          "mask 1111 gives the weights of release 1.0")
+
+    # One enabled antenna of a flat channel: w = conj(h) / (|h|^2 + sigma^2)
+    weights = fde.channel_inverse([(0, 0), (0, 0), (16000, -12000), (0, 0)], 0, 0, 0b0100)
+    mu_real, mu_imag, exponent = weights[2]
+    ideal = complex(16000, 12000) / (16000 ** 2 + 12000 ** 2) * 2.0 ** (exponent - 3)
+    check(abs(complex(mu_real, mu_imag) - ideal) < 1.0,
+          f"one antenna enabled: mu {mu_real} {mu_imag} against {ideal.real:.1f} {ideal.imag:.1f}")
+
+    # Weighted readout of a masked partition is zero whatever its half holds,
+    # so the block equals the sum over the enabled antennas alone
+    n = 6
+    size = 1 << n
+    words = [[fde.pack_four([fde.pack_sample(rng.randint(-32768, 32767), rng.randint(-32768, 32767))
+                             for _ in range(4)]) for _ in range(256)] for _ in range(4)]
+    samples = [[(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(size)] for _ in range(4)]
+    for mask in (0b1111, 0b1011, 0b0111, 0b0001, 0b0000):
+        weights = fde.weight_words(words, 900, 5, mask)
+        full = [fde.antenna_terms(samples[a], weights[a], n) for a in range(4)]
+        silent = all(t == (0, 0) for a in range(4) if not (mask >> a) & 1 for t in full[a])
+        ofdm = fde.ofdm_block(samples, weights, n, mask)
+        ofdm_all = [fde.combine([full[a][address] for a in range(4)]) for address in range(size)]
+        single = [fde.sc_block(samples, weights, n, position, mask) for position in range(4)]
+        single_all = []
+        for position in range(4):
+            half = fde.Half()
+            half.load(fde.sc_combination(full, position), n)
+            half.transform(True)
+            single_all.append([fde.combine([term]) for term in half.unweighted_terms()])
+        check(silent and ofdm == ofdm_all and single == single_all,
+              f"mask {mask:04b}: masked terms are zero, OFDM and single-carrier blocks equal the "
+              f"sum over every partition")
+        if mask == 0:
+            check(all(v == (0, 0) for v in ofdm) and all(v == (0, 0) for block in single for v in block),
+                  "mask 0000: every OFDM and single-carrier output value is zero")
+
+    # Samples of a masked antenna are never read
+    weights = fde.weight_words(words, 900, 5, 0b1101)
+    hidden = [samples[0], None, samples[2], samples[3]]
+    check(fde.ofdm_block(hidden, weights, n, 0b1101) == fde.ofdm_block(samples, weights, n, 0b1101)
+          and fde.sc_block(hidden, weights, n, 1, 0b1101) == fde.sc_block(samples, weights, n, 1, 0b1101),
+          "mask 1101: the block does not depend on antenna 1's samples")
+
+
 def main():
     rng = random.Random(20240611)
     test_twiddle()
@@ -294,6 +359,7 @@ def main():
     test_saturation()
     test_channel_inverse()
     test_sc_path(rng)
+    test_antenna_mask(rng)
     print()
     if failures:
         print(f"{len(failures)} FAILED")

@@ -14,6 +14,7 @@ module fde_chinv #(
     input  wire [3:0]   log2n,
     input  wire [31:0]  noise_var,
     input  wire [3:0]   est_shift,
+    input  wire [3:0]   antenna_mask,
 
     // estimate buffer read port
     output wire         rd_en,
@@ -207,6 +208,7 @@ module fde_chinv #(
     assign rd_en   = read_q;
     assign rd_addr = read_word_q;
 
+    // A masked antenna's estimate reads as zero in both reads of a bin.
     reg  [127:0] bin_h;
 
     integer antenna;
@@ -219,6 +221,8 @@ module fde_chinv #(
                 2'd2:    bin_h[32*antenna +: 32] = rd_data[128*antenna + 64 +: 32];
                 default: bin_h[32*antenna +: 32] = rd_data[128*antenna + 96 +: 32];
             endcase
+            if (~antenna_mask[antenna])
+                bin_h[32*antenna +: 32] = 32'd0;
         end
     end
 

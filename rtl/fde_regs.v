@@ -20,6 +20,7 @@ module fde_regs (
     output wire        flush_request,
     output wire [31:0] noise_var,
     output wire [3:0]  est_shift,
+    output wire [3:0]  ant_en,
 
     input  wire        status_idle,
     input  wire        status_weights_valid,
@@ -42,8 +43,9 @@ module fde_regs (
     localparam [5:0] ADDR_TWD_DATA   = 6'h06;
     localparam [5:0] ADDR_BLOCKS_IN  = 6'h07;
     localparam [5:0] ADDR_BLOCKS_OUT = 6'h08;
+    localparam [5:0] ADDR_ANT_EN     = 6'h09;
 
-    localparam [31:0] ID_VALUE = 32'h46444531;
+    localparam [31:0] ID_VALUE = 32'h46444532;
 
     // ---------------------------------------------------------------- request
     wire request_seen;
@@ -91,6 +93,10 @@ module fde_regs (
     reg [7:0]  twiddle_index;
     reg [31:0] blocks_in;
     reg [31:0] blocks_out;
+    reg [3:0]  antenna_enable;
+
+    wire       enable_write  = write & (link_addr == ADDR_ANT_EN);
+    wire       enable_change = enable_write & (link_wdata[3:0] != antenna_enable);
 
     wire [3:0] size_field  = link_wdata[7:4];
     wire [3:0] size_clamp  = (size_field < 4'd6)  ? 4'd6  :
@@ -106,8 +112,9 @@ module fde_regs (
             noise         <= 32'd0;
             shift         <= 4'd0;
             twiddle_index <= 8'd0;
+            antenna_enable <= 4'b1111;
         end else begin
-            flush <= write & (link_addr == ADDR_CTRL) & link_wdata[8];
+            flush <= (write & (link_addr == ADDR_CTRL) & link_wdata[8]) | enable_change;
 
             if (write & (link_addr == ADDR_CTRL)) begin
                 run   <= link_wdata[0];
@@ -120,6 +127,9 @@ module fde_regs (
 
             if (write & (link_addr == ADDR_EST_SHIFT))
                 shift <= link_wdata[3:0];
+
+            if (enable_write)
+                antenna_enable <= link_wdata[3:0];
 
             if (write & (link_addr == ADDR_TWD_ADDR))
                 twiddle_index <= link_wdata[7:0];
@@ -185,6 +195,7 @@ module fde_regs (
             ADDR_TWD_ADDR:   read_mux = {24'd0, twiddle_index};
             ADDR_BLOCKS_IN:  read_mux = blocks_in;
             ADDR_BLOCKS_OUT: read_mux = blocks_out;
+            ADDR_ANT_EN:     read_mux = {28'd0, antenna_enable};
             default:         read_mux = 32'd0;
         endcase
     end
@@ -203,6 +214,7 @@ module fde_regs (
     assign flush_request = flush;
     assign noise_var     = noise;
     assign est_shift     = shift;
+    assign ant_en        = antenna_enable;
     assign twd_valid     = twd_pending;
     assign twd_addr      = twiddle_addr;
     assign twd_data      = twiddle_data;

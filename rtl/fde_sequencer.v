@@ -11,6 +11,8 @@ module fde_sequencer (
     input  wire        ctrl_mode,
     input  wire [3:0]  ctrl_log2n,
     input  wire        flush_request,
+    input  wire [3:0]  ant_en,
+    output wire [3:0]  antenna_mask,
 
     input  wire [3:0]  smp_valid,
     input  wire [3:0]  smp_ready,
@@ -81,11 +83,19 @@ module fde_sequencer (
 
     reg        allow;
     reg        flush_pending;
+    reg  [3:0] mask;
 
     reg        weights_valid;
     reg [3:0]  sweep_log2n;
     reg        restarting;
     reg        run_last;
+
+    // A drop takes the dropped block's fills and transforms out of the slot
+    // through these masks, which a slot start clears.
+    reg  [3:0] dropped;
+    reg  [3:0] cut;
+    wire [3:0] fill_live      = cur_fill & ~dropped;
+    wire [3:0] transform_live = cur_transform & ~cut;
 
     // ---------------------------------------------------------------- single-carrier round
     // Slot tables of the five-slot round, partition p at bit p. A first fill
@@ -160,9 +170,9 @@ module fde_sequencer (
     // a transformed half is read out next. Blocks that were never started or
     // were cancelled carry no valid bit and produce no job anywhere.
     wire        single_carrier  = (active_mode == MODE_SC);
-    wire [3:0]  next_readout    = cur_transform;
-    wire [3:0]  next_weighted   = cur_transform & ~cur_inverse;
-    wire [3:0]  next_transform  = cur_fill | cur_load;
+    wire [3:0]  next_readout    = transform_live;
+    wire [3:0]  next_weighted   = transform_live & ~cur_inverse;
+    wire [3:0]  next_transform  = fill_live | cur_load;
     wire [3:0]  next_inverse    = cur_load;
 
     wire        g0_ready_sc     = (round_g0 != 4'b0000) & next_readout[0];
@@ -179,7 +189,7 @@ module fde_sequencer (
     wire [3:0]  next_fill_log2n = single_carrier ? sc_log2n : ctrl_log2n;
 
     // Two bits per partition: readout 1 weighted, 2 unweighted; refill 1 fill, 2 load.
-    wire [3:0]  next_unweighted = cur_transform & cur_inverse;
+    wire [3:0]  next_unweighted = transform_live & cur_inverse;
     wire [7:0]  next_readout_code = {next_unweighted[3], next_weighted[3],
                                      next_unweighted[2], next_weighted[2],
                                      next_unweighted[1], next_weighted[1],
@@ -212,7 +222,7 @@ module fde_sequencer (
     wire all_done     = (&seq_done) & combiner_done;
     wire finished     = slot_open & (holdoff == 2'd0) & (engine_timer == 11'd0) & all_done;
     wire complete     = ~slot_open | finished;
-    wire nothing_left = ~(|cur_transform) & ~(|cur_fill) & ~(|cur_load);
+    wire nothing_left = ~(|transform_live) & ~(|fill_live) & ~(|cur_load);
     wire drained      = nothing_left & complete;
 
     assign round_position = drained ? 3'd3 : position;
@@ -228,10 +238,33 @@ module fde_sequencer (
 
     wire start = complete & (next_any | allow) & weights_ok & ~resize & ~switch_now;
 
+    // ---------------------------------------------------------------- antenna mask
+    // ANT_EN is taken in the cycle after a drain ends, so every block and
+    // sweep sees one mask; new blocks are allowed a cycle later still. The end
+    // is read from the registered flush flag, since drained settles late.
+    reg  flush_pending_q;
+
+    wire drain_end   = flush_pending_q & ~flush_pending;
+    wire mask_change = drain_end & (ant_en != mask);
+
+    always @(posedge clk_core) begin
+        if (reset)
+            flush_pending_q <= 1'b0;
+        else
+            flush_pending_q <= flush_pending;
+    end
+
+    always @(posedge clk_core) begin
+        if (reset)
+            mask <= 4'b1111;
+        else if (drain_end)
+            mask <= ant_en;
+    end
+
     // ---------------------------------------------------------------- fill control
     // A port is closed to a first fill once new blocks are refused, unless the
     // block has already taken a sample, so the started test cannot race a sample.
-    wire [3:0] open   = cur_fill & (cur_second | {4{allow | started}});
+    wire [3:0] open   = fill_live & (cur_second | {4{allow | started}});
     wire [3:0] accept = smp_valid & smp_ready & open;
     wire       cancel = first_valid & ~allow & ~started;
 
@@ -249,6 +282,43 @@ module fde_sequencer (
     reg [2:0]  cmd_g1_dest;
     reg [3:0]  cmd_g2_mask;
     reg        block_pulse;
+
+    // ---------------------------------------------------------------- blocks without samples
+    // With masked antennas every first fill of a block can be padded, so the
+    // block takes no sample until its second fills. A drain drops such a block
+    // while an enabled second fill still waits for its first sample, with the
+    // readout of its padded first fills, as it drops an unstarted block at its
+    // first fill. The drop pads and masks those fills and masks those
+    // transforms, so it adds no logic to the slot registers' inputs, which
+    // the slot start already makes the top's longest paths.
+    reg  [3:0] unsampled;
+    reg  [3:0] orphan;
+
+    wire       second_taken = |(accept & cur_second);
+    wire       drop         = (|orphan) & ~allow & ~second_taken & (|(fill_live & cur_second & mask));
+
+    always @(posedge clk_core) begin
+        unsampled <= (first_valid & ~started) ? (fill_live & cur_first) : 4'b0000;
+    end
+
+    always @(posedge clk_core) begin
+        if (reset)
+            orphan <= 4'b0000;
+        else if (start_pulse)
+            orphan <= second_taken ? 4'b0000 : unsampled;
+        else if (drop | second_taken)
+            orphan <= 4'b0000;
+    end
+
+    always @(posedge clk_core) begin
+        if (reset | start) begin
+            dropped <= 4'b0000;
+            cut     <= 4'b0000;
+        end else if (drop) begin
+            dropped <= dropped | (fill_live & cur_second);
+            cut     <= cut | orphan;
+        end
+    end
 
     always @(posedge clk_core) begin
         if (reset) begin
@@ -288,8 +358,14 @@ module fde_sequencer (
             block_pulse     <= 1'b0;
         end else begin
             allow       <= allow_next;
+
+            // Masked bits are dropped from the registers too.
+            cur_fill      <= fill_live;
+            cur_transform <= transform_live;
+            cmd_transform <= cmd_transform & ~cut;
+
             start_pulse <= start;
-            block_pulse <= finished & (|(cur_fill & (single_carrier ? cur_second : 4'b1111)));
+            block_pulse <= finished & (|(fill_live & (single_carrier ? cur_second : 4'b1111)));
 
             if (flush_request)
                 flush_pending <= 1'b1;
@@ -314,8 +390,8 @@ module fde_sequencer (
                 started <= 1'b1;
 
             if (cancel) begin
-                cur_fill    <= cur_fill & ~cur_first;
-                pad         <= cur_fill & cur_first;
+                cur_fill    <= fill_live & ~cur_first;
+                pad         <= fill_live & cur_first;
                 first_valid <= 1'b0;
             end
 
@@ -393,12 +469,17 @@ module fde_sequencer (
             end else if (sweep_done & sweep_on) begin
                 weights_valid <= 1'b1;
             end
+
+            if (mask_change) begin
+                weights_valid <= 1'b0;
+                restarting    <= 1'b1;
+            end
         end
     end
 
     // ---------------------------------------------------------------- outputs
     assign fill_open            = open;
-    assign fill_pad             = pad;
+    assign fill_pad             = pad | dropped;
     assign seq_start            = start_pulse;
     assign seq_transform        = cmd_transform;
     assign seq_inverse          = cmd_inverse;
@@ -415,9 +496,10 @@ module fde_sequencer (
     assign g2_mask              = cmd_g2_mask;
     assign chinv_run            = sweep_on;
     assign chinv_log2n          = sweep_log2n;
-    assign status_idle          = eq_empty & ~(|cur_transform) & ~(|cur_load) & ~(|(cur_fill & cur_second)) &
+    assign status_idle          = eq_empty & ~(|transform_live) & ~(|cur_load) & ~(|(fill_live & cur_second)) &
                                   ~started & ~((|cur_readout) & ~complete);
     assign status_weights_valid = weights_valid;
+    assign antenna_mask         = mask;
     assign status_flushing      = ~allow & ~drained;
     assign block_in             = block_pulse;
 

@@ -104,6 +104,8 @@ module fde_top #(
     wire        flush_request;
     wire [31:0] noise_var;
     wire [3:0]  est_shift;
+    wire [3:0]  ant_en;
+    wire [3:0]  antenna_mask;
     wire        status_idle;
     wire        status_weights_valid;
     wire        status_flushing;
@@ -129,6 +131,7 @@ module fde_top #(
         .flush_request        (flush_request),
         .noise_var            (noise_var),
         .est_shift            (est_shift),
+        .ant_en               (ant_en),
         .status_idle          (status_idle),
         .status_weights_valid (status_weights_valid),
         .status_flushing      (status_flushing),
@@ -177,6 +180,8 @@ module fde_top #(
         .ctrl_mode            (ctrl_mode),
         .ctrl_log2n           (ctrl_log2n),
         .flush_request        (flush_request),
+        .ant_en               (ant_en),
+        .antenna_mask         (antenna_mask),
         .smp_valid            (sample_valid),
         .smp_ready            (partition_smp_ready),
         .fill_open            (fill_open),
@@ -270,6 +275,7 @@ module fde_top #(
         .log2n      (chinv_log2n),
         .noise_var  (noise_var),
         .est_shift  (est_shift),
+        .antenna_mask (antenna_mask),
         .rd_en      (est_rd_en),
         .rd_addr    (est_rd_addr),
         .rd_data    (est_rd_data),
@@ -283,7 +289,9 @@ module fde_top #(
     // ==========================================================================
     //  Partitions
     // ==========================================================================
-    wire [3:0]   partition_smp_valid = (sample_valid & fill_open) | fill_pad;
+    // A masked antenna's fill is fed every cycle it is open, so its partition
+    // keeps the schedule without a source.
+    wire [3:0]   partition_smp_valid = ((sample_valid | ~antenna_mask) & fill_open) | fill_pad;
     wire [3:0]   bin_valid;
     wire [191:0] bin_data;
     wire [3:0]   bin_first;
@@ -521,7 +529,7 @@ module fde_top #(
     // ==========================================================================
     // Handshake outputs are gated by the synchronizer outputs themselves, so
     // they drop in the cycle a reset asserts, ahead of the registered reset.
-    assign smp_ready = sample_port_ready & {4{core_reset_n}};
+    assign smp_ready = sample_port_ready & {4{core_reset_n}} & antenna_mask;
     assign est_ready = est_unit_ready & core_reset_n;
     assign eq_valid  = eq_unit_valid & core_reset_n;
     assign cfg_ack   = port_ack & cfg_reset_n;

@@ -20,9 +20,14 @@ module fde_top_tb;
     localparam logic [5:0]  REG_TWD_DATA   = 6'h06;
     localparam logic [5:0]  REG_BLOCKS_IN  = 6'h07;
     localparam logic [5:0]  REG_BLOCKS_OUT = 6'h08;
+    localparam logic [5:0]  REG_ANT_EN     = 6'h09;
     localparam logic [5:0]  REG_UNMAPPED   = 6'h2a;
 
-    localparam logic [31:0] ID_VALUE       = 32'h4644_4531;
+    localparam logic [31:0] ID_VALUE       = 32'h4644_4532;
+    localparam logic [31:0] ANT_EN_RESET   = 32'h0000_000f;
+
+    // Vectors of the revision are read from the patched copy of the sources
+    localparam string       CASES          = "build/eco_src/tests/cases/";
 
     localparam int          STATUS_CORE_RESET    = 0;
     localparam int          STATUS_IDLE          = 1;
@@ -255,6 +260,7 @@ module fde_top_tb;
 
     task automatic pulse_core_reset(input real length_ns);
         checks_armed = 1'b1;
+        bench_mask   = 4'b1111;
         rst_core_n = 1'b0;
         #(length_ns);
         rst_core_n = 1'b1;
@@ -270,6 +276,7 @@ module fde_top_tb;
 
     task automatic pulse_both_resets(input real core_ns, input real cfg_ns);
         checks_armed = 1'b1;
+        bench_mask   = 4'b1111;
         rst_core_n = 1'b0;
         rst_cfg_n  = 1'b0;
         fork
@@ -296,6 +303,8 @@ module fde_top_tb;
     int          host_wait       = 0;
     realtime     host_req_time   = 0;
     realtime     host_ack_time   = 0;
+    longint      host_req_cycle  = 0;
+    longint      host_ack_cycle  = 0;
     int unsigned host_req_count  = 0;
     bit          host_keeps_req  = 1'b0;
     int          access_min      = 1000;
@@ -345,6 +354,7 @@ module fde_top_tb;
                             cfg_addr     <= host_op_addr;
                             cfg_wdata    <= host_op_we ? host_op_wdata : $urandom;
                             host_req_time = $realtime;
+                            host_req_cycle = longint'(core_cycle);
                             host_req_count++;
                             host_wait     = 0;
                             host_state    = HOST_REQUEST;
@@ -357,6 +367,7 @@ module fde_top_tb;
                     if (cfg_ack) begin
                         host_op_rdata = cfg_rdata;
                         host_ack_time = $realtime;
+                        host_ack_cycle = longint'(core_cycle);
                         check_access_cycles();
                         cfg_req      <= 1'b0;
                         host_wait     = 0;
@@ -520,6 +531,21 @@ module fde_top_tb;
     endtask
 
     // ========================================================================
+    // Antenna mask
+    // ========================================================================
+
+    // bench_mask is the mask in use as the bench knows it. While mask_settled
+    // is set, every masked antenna's smp_ready must stay low.
+    logic [3:0]   bench_mask   = 4'b1111;
+    bit           mask_settled = 1'b1;
+
+    always @(posedge clk_core) begin
+        if (checks_armed && mask_settled && (smp_ready & ~bench_mask) != 4'b0000)
+            fail($sformatf("smp_ready = %b with ANT_EN %b applied, a masked antenna must take no sample",
+                           smp_ready, bench_mask));
+    end
+
+    // ========================================================================
     // Sample sources
     // ========================================================================
 
@@ -543,6 +569,17 @@ module fde_top_tb;
     bit           smp_restart    = 1'b0;
     bit           smp_track_backlog = 1'b0;
 
+    // A masked antenna's source is silent. A source that resumes after a
+    // mask change skips to the first line of the block that it joins, and
+    // one about to be masked offers no line past its cap.
+    int           smp_skip       [4] = '{0, 0, 0, 0};
+    int           smp_cap        [4] = '{MAX_LINES, MAX_LINES, MAX_LINES, MAX_LINES};
+    logic [3:0]   smp_silent         = 4'b0000;
+
+    function automatic int smp_line(input int a);
+        return smp_accepted[a] + smp_skip[a];
+    endfunction
+
     always @(posedge clk_core) begin
         int lowest;
         int highest;
@@ -558,6 +595,8 @@ module fde_top_tb;
                 smp_arrived[a]     = 0;
                 smp_gap_left[a]    = 0;
                 smp_backlog_max[a] = 0;
+                smp_skip[a]        = 0;
+                smp_cap[a]         = MAX_LINES;
             end
             smp_rate_acc = 0;
             smp_skew_max = 0;
@@ -587,9 +626,10 @@ module fde_top_tb;
                 end else if (smp_gap_permille > 0 && $urandom_range(999) < smp_gap_permille) begin
                     smp_gap_left[a] = $urandom_range(smp_gap_max, 1) - 1;
                     smp_valid[a] <= 1'b0;
-                end else if (smp_accepted[a] < smp_arrived[a] && smp_accepted[a] < smp_limit) begin
+                end else if (!smp_silent[a] && smp_line(a) < smp_arrived[a] && smp_line(a) < smp_limit
+                             && smp_line(a) < smp_cap[a]) begin
                     smp_valid[a]           <= 1'b1;
-                    smp_data[24*a +: 24]   <= smp_lines[smp_accepted[a]][24*a +: 24];
+                    smp_data[24*a +: 24]   <= smp_lines[smp_line(a)][24*a +: 24];
                 end else begin
                     smp_valid[a] <= 1'b0;
                 end
@@ -621,9 +661,10 @@ module fde_top_tb;
         @(posedge clk_core);
     endtask
 
+    // Masked antennas take no samples, so only the enabled ones are awaited
     function automatic bit all_accepted(input int count);
         for (int a = 0; a < 4; a++)
-            if (smp_accepted[a] < count)
+            if (bench_mask[a] && smp_line(a) < count)
                 return 1'b0;
         return 1'b1;
     endfunction
@@ -672,6 +713,10 @@ module fde_top_tb;
     int           eq_stall_block     = 0;
     int           eq_stall_length    = 0;
     int           eq_blocked_max     = 0;
+    bit           zero_mode          = 1'b0;
+    int           zero_size          = 0;
+    int           zero_index         = 0;
+    longint       block_first [MAX_BLOCKS];
 
     always @(posedge clk_core) begin
         expect_t item;
@@ -689,7 +734,22 @@ module fde_top_tb;
             fail($sformatf("spurious eq_valid with no block in the design: eq_data %h first %b last %b",
                            eq_data, eq_first, eq_last));
 
-        if (checks_armed && eq_valid && eq_ready) begin
+        // With ANT_EN = 0 blocks leave at the schedule's rate with every value
+        // zero, however many the padded fills make.
+        if (checks_armed && eq_valid && eq_ready && zero_mode) begin
+            if (eq_data !== 32'h0 || eq_first !== (zero_index == 0) || eq_last !== (zero_index == zero_size - 1))
+                fail($sformatf("ANT_EN 0000 block %0d address %0d: expected 00000000 first %b last %b, got %h first %b last %b",
+                               blocks_out, zero_index, zero_index == 0, zero_index == zero_size - 1,
+                               eq_data, eq_first, eq_last));
+            if (zero_index == 0)
+                first_cycle.push_back(longint'(core_cycle));
+            if (zero_index == zero_size - 1) begin
+                zero_index = 0;
+                blocks_out++;
+            end else begin
+                zero_index++;
+            end
+        end else if (checks_armed && eq_valid && eq_ready) begin
             if (expected.size() == 0) begin
                 fail($sformatf("spurious eq_ output %h first %b last %b with no value expected",
                                eq_data, eq_first, eq_last));
@@ -701,6 +761,7 @@ module fde_top_tb;
                                    eq_data, eq_first, eq_last));
                 if (item.first) begin
                     first_cycle.push_back(longint'(core_cycle));
+                    block_first[item.block] = longint'(core_cycle);
                     if (trace_queues)
                         note($sformatf("block %0d out, queues %0d %0d %0d %0d", item.block,
                                        smp_arrived[0] - smp_accepted[0], smp_arrived[1] - smp_accepted[1],
@@ -796,9 +857,9 @@ module fde_top_tb;
 
     task automatic load_twiddles_file();
         bit ok;
-        read_vectors("tests/cases/twiddle.hex", ok);
+        read_vectors({CASES, "twiddle.hex"}, ok);
         if (ok)
-            $readmemh("tests/cases/twiddle.hex", twiddle_words);
+            $readmemh({CASES, "twiddle.hex"}, twiddle_words);
         else
             finish_run();
     endtask
@@ -807,7 +868,7 @@ module fde_top_tb;
         string base;
         bit    ok;
         bit    all_ok;
-        base   = {"tests/cases/sys_", name};
+        base   = {CASES, "sys_", name};
         all_ok = 1'b1;
         read_vectors({base, ".cfg.hex"}, ok); all_ok &= ok;
         read_vectors({base, ".smp.hex"}, ok); all_ok &= ok;
@@ -866,17 +927,19 @@ module fde_top_tb;
     // Test steps
     // ========================================================================
 
-    logic [31:0]  reset_value [0:8];
+    logic [31:0]  reset_value [0:9];
     int           blocks_since_reset = 0;
 
     // Reads every register after the first reset. Their values are the
     // reset values against which later core resets are judged.
     task automatic record_reset_values();
-        for (int r = 0; r <= 8; r++)
+        for (int r = 0; r <= 9; r++)
             if (r != REG_TWD_DATA)
                 cfg_read(r[5:0], reset_value[r]);
         if (reset_value[REG_ID] !== ID_VALUE)
             fail($sformatf("ID reads 0x%08h, expected 0x%08h", reset_value[REG_ID], ID_VALUE));
+        if (reset_value[REG_ANT_EN] !== ANT_EN_RESET)
+            fail($sformatf("ANT_EN reads 0x%08h after reset, expected 0x%08h", reset_value[REG_ANT_EN], ANT_EN_RESET));
         if (reset_value[REG_CTRL][0] !== 1'b0)
             fail("CTRL.RUN is set after reset");
         if (reset_value[REG_STATUS][STATUS_CORE_RESET] !== 1'b1)
@@ -901,6 +964,7 @@ module fde_top_tb;
         expect_register(REG_TWD_ADDR,   reset_value[REG_TWD_ADDR],   what);
         expect_register(REG_BLOCKS_IN,  32'h0,                       what);
         expect_register(REG_BLOCKS_OUT, 32'h0,                       what);
+        expect_register(REG_ANT_EN,     ANT_EN_RESET,                what);
     endtask
 
     task automatic clear_core_reset_flag();
@@ -1110,6 +1174,8 @@ module fde_top_tb;
         if (smp_skew_max == 0)
             fail("the four antennas were always accepted together in single-carrier mode");
         stop_run();
+
+        sc_flush_sweep();
     endtask
 
     // ========================================================================
@@ -1178,6 +1244,9 @@ module fde_top_tb;
         stop_run();
 
         twiddle_writes_in_traffic();
+
+        mask_cases("mask_ofdm", 4'b1011, 4'b0010, 4'b1011, 4'b1101, 100);
+        mask_written_back(100);
     endtask
 
     // ========================================================================
@@ -1295,6 +1364,10 @@ module fde_top_tb;
         start_run();
         play_scenario(100);
         stop_run();
+
+        smp_gap_permille = 0;
+        eq_low_permille  = 0;
+        mask_cases("mask_sc", 4'b1011, 4'b1000, 4'b1110, 4'b1101, 200);
     endtask
 
     // ========================================================================
@@ -1306,6 +1379,7 @@ module fde_top_tb;
 
         power_up();
         register_burst("register burst after power-up");
+        ant_en_registers();
         load_scenario("ofdm64");
         restart_traffic();
         configure(1'b1);
@@ -1337,6 +1411,9 @@ module fde_top_tb;
         start_run();
         play_scenario(100);
         stop_run();
+
+        ant_en_zero(1'b0);
+        ant_en_zero(1'b1);
     endtask
 
     // ========================================================================
@@ -1397,7 +1474,7 @@ module fde_top_tb;
     // Traffic restarted at once: estimates and samples are offered from the
     // first cycle after the reset ends, and a register write is issued in
     // the first clk_cfg cycle after it.
-    task automatic after_core_reset(input string what, input string next_scenario);
+    task automatic after_core_reset(input string what, input string next_scenario, input bit ant_en_first = 1'b0);
         logic [31:0] data;
         logic [31:0] status;
         bit          aborted;
@@ -1410,12 +1487,27 @@ module fde_top_tb;
         counts_restart();
 
         wait (rst_core_n === 1'b1 && rst_cfg_n === 1'b1);
-        cfg_start(1'b1, REG_NOISE_VAR, scenario_noise);
-        cfg_finish(data, aborted);
-        if (aborted)
-            fail({what, ": write in the first cycle after the reset was aborted"});
-        if (host_req_time - (core_reset_rise > cfg_reset_rise ? core_reset_rise : cfg_reset_rise) > CFG_PERIOD_NS)
-            fail({what, ": bench did not issue the access in the first cycle after the reset"});
+        if (ant_en_first) begin
+            // ANT_EN and the mask in use are back at 1111 after a write that
+            // met the resets
+            cfg_start(1'b0, REG_ANT_EN, '0);
+            cfg_finish(data, aborted);
+            if (aborted)
+                fail({what, ": ANT_EN read in the first cycle after the reset was aborted"});
+            if (host_req_time - (core_reset_rise > cfg_reset_rise ? core_reset_rise : cfg_reset_rise) > CFG_PERIOD_NS)
+                fail({what, ": bench did not issue the ANT_EN read in the first cycle after the reset"});
+            if (data !== ANT_EN_RESET)
+                fail($sformatf("%s: ANT_EN reads 0x%08h in the first cycle after the reset", what, data));
+            mask_settled = 1'b1;
+            cfg_write(REG_NOISE_VAR, scenario_noise);
+        end else begin
+            cfg_start(1'b1, REG_NOISE_VAR, scenario_noise);
+            cfg_finish(data, aborted);
+            if (aborted)
+                fail({what, ": write in the first cycle after the reset was aborted"});
+            if (host_req_time - (core_reset_rise > cfg_reset_rise ? core_reset_rise : cfg_reset_rise) > CFG_PERIOD_NS)
+                fail({what, ": bench did not issue the access in the first cycle after the reset"});
+        end
         expect_register(REG_NOISE_VAR, scenario_noise, {what, ", write in the first cycle after the reset"});
 
         read_status(status);
@@ -1502,6 +1594,7 @@ module fde_top_tb;
         if (host_req_time - cfg_reset_rise > CFG_PERIOD_NS)
             fail("bench did not issue the access in the first cycle after the register-port reset");
         expect_register(REG_NOISE_VAR, scenario_noise, "NOISE_VAR after a register-port reset");
+        expect_register(REG_ANT_EN, ANT_EN_RESET, "ANT_EN after a register-port reset");
         expect_register(REG_EST_SHIFT, scenario_shift & 32'hf, "EST_SHIFT after a register-port reset");
         // The flag's own reset value is 1: after a register-port reset the
         // cfg side cannot know whether the core was reset meanwhile.
@@ -1526,14 +1619,20 @@ module fde_top_tb;
         core_reset_in_traffic(1'b1, CFG_RESET_MIN_NS);
         after_core_reset("both resets in mid-traffic", "ofdm64");
 
-        // both at the core reset's length, OFDM to single carrier
+        // both at the core reset's length, OFDM to single carrier, with an
+        // ANT_EN write in flight
         load_scenario("ofdm256");
         restart_traffic();
         configure(1'b1);
         start_run();
         traffic_until_random_point(3000);
+        stop_background();
+        mask_settled = 1'b0;
+        cfg_start(1'b1, REG_ANT_EN, 32'h0000_0006);
+        wait (host_pending == 1'b0);
+        #($urandom_range(60000) / 1000.0);
         core_reset_in_traffic(1'b1, CORE_RESET_MIN_NS);
-        after_core_reset("both resets in OFDM", "sc64");
+        after_core_reset("both resets in OFDM with an ANT_EN write", "sc64", 1'b1);
     endtask
 
     // ========================================================================
@@ -1554,7 +1653,7 @@ module fde_top_tb;
     endtask
 
     // Kinds of access under the reset: 0 write of NOISE_VAR, 1 write of
-    // TWD_DATA, 2 read of ID.
+    // TWD_DATA, 2 read of ID, 3 write of ANT_EN that changes the mask.
     task automatic sweep_core_reset(input int kind, input int offset, input real phase_ns);
         logic [31:0] data;
         logic [31:0] status;
@@ -1562,18 +1661,24 @@ module fde_top_tb;
         string       what;
 
         what = $sformatf("core reset %0.1f ns into clk_cfg cycle %0d of a %s", phase_ns, offset,
-                         kind == 0 ? "NOISE_VAR write" : kind == 1 ? "TWD_DATA write" : "ID read");
+                         kind == 0 ? "NOISE_VAR write" : kind == 1 ? "TWD_DATA write" :
+                         kind == 2 ? "ID read" : "ANT_EN write");
         case (kind)
             0:       cfg_write(REG_NOISE_VAR, 32'h0bad_0001 + offset);
             1:       cfg_write(REG_TWD_ADDR, 32'd17 + offset);
-            default: cfg_write(REG_NOISE_VAR, 32'h0bad_0002 + offset);
+            2:       cfg_write(REG_NOISE_VAR, 32'h0bad_0002 + offset);
+            default: set_mask_idle(4'b1010);
         endcase
         clear_core_reset_flag();
 
         case (kind)
             0:       cfg_start(1'b1, REG_NOISE_VAR, 32'h600d_0000 + offset);
             1:       cfg_start(1'b1, REG_TWD_DATA, twiddle_words[17 + offset]);
-            default: cfg_start(1'b0, REG_ID, '0);
+            2:       cfg_start(1'b0, REG_ID, '0);
+            default: begin
+                mask_settled = 1'b0;
+                cfg_start(1'b1, REG_ANT_EN, 32'h0000_0005);
+            end
         endcase
         wait (host_pending == 1'b0);
         #(offset * CFG_PERIOD_NS + phase_ns);
@@ -1588,8 +1693,13 @@ module fde_top_tb;
             fail($sformatf("%s: read returns 0x%08h, expected the ID or 0", what, data));
 
         // next access, issued in the first cycle after the reset if the
-        // access under test is already complete
+        // access under test is already complete. ANT_EN and the mask in use
+        // are back at 1111, whether the write was performed or not.
         wait (rst_core_n === 1'b1);
+        if (kind == 3) begin
+            expect_register(REG_ANT_EN, ANT_EN_RESET, {what, ", ANT_EN after the reset"});
+            mask_settled = 1'b1;
+        end
         read_status(status);
         if (status[STATUS_CORE_RESET] !== 1'b1)
             fail($sformatf("%s: STATUS reads 0x%08h, CORE_RESET not set (reset %0.3f to %0.3f ns, STATUS read requested at %0.3f ns)",
@@ -1609,7 +1719,7 @@ module fde_top_tb;
         load_twiddles_file();
         transfer_cycles(length);
         note($sformatf("an unperturbed access takes %0d clk_cfg cycles", length));
-        for (int kind = 0; kind < 3; kind++)
+        for (int kind = 0; kind < 4; kind++)
             for (int offset = 0; offset <= length; offset++)
                 for (int p = 0; p < 3; p++) begin
                     // just after an edge, mid-cycle and just before the next edge
@@ -1640,19 +1750,25 @@ module fde_top_tb;
         logic [31:0] new_value;
 
         what = $sformatf("register-port reset %0.1f ns into clk_cfg cycle %0d of a %s", phase_ns, offset,
-                         kind == 0 ? "NOISE_VAR write" : kind == 1 ? "TWD_DATA write" : "ID read");
+                         kind == 0 ? "NOISE_VAR write" : kind == 1 ? "TWD_DATA write" :
+                         kind == 2 ? "ID read" : "ANT_EN write");
         old_value = 32'h0bad_0000 + offset;
         new_value = 32'h600d_0000 + offset;
         case (kind)
             0:       cfg_write(REG_NOISE_VAR, old_value);
             1:       cfg_write(REG_TWD_ADDR, 32'd40 + offset);
+            3:       set_mask_idle(4'b0011);
             default: ;
         endcase
 
         case (kind)
             0:       cfg_start(1'b1, REG_NOISE_VAR, new_value);
             1:       cfg_start(1'b1, REG_TWD_DATA, twiddle_words[40 + offset]);
-            default: cfg_start(1'b0, REG_ID, '0);
+            2:       cfg_start(1'b0, REG_ID, '0);
+            default: begin
+                mask_settled = 1'b0;
+                cfg_start(1'b1, REG_ANT_EN, 32'h0000_000c);
+            end
         endcase
         wait (host_pending == 1'b0);
         #(offset * CFG_PERIOD_NS + phase_ns);
@@ -1678,7 +1794,20 @@ module fde_top_tb;
                     fail($sformatf("%s: TWD_ADDR reads %0d, the write must take effect at most once (%0d or %0d)",
                                    what, data, 40 + offset, 41 + offset));
             end
-            default: expect_register(REG_ID, ID_VALUE, {what, ", read after the reset"});
+            2: expect_register(REG_ID, ID_VALUE, {what, ", read after the reset"});
+            default: begin
+                // The write took effect or not, and the host repeats it
+                cfg_read(REG_ANT_EN, data);
+                if (data !== 32'h3 && data !== 32'hc)
+                    fail($sformatf("%s: ANT_EN reads 0x%08h, neither 0x00000003 nor 0x0000000c", what, data));
+                wait_status(STATUS_FLUSHING, 1'b0, 20, {what, ", drain"});
+                bench_mask = data[3:0];
+                cfg_write(REG_ANT_EN, 32'h0000_000c);
+                wait_status(STATUS_FLUSHING, 1'b0, 20, {what, ", drain of the repeated write"});
+                expect_register(REG_ANT_EN, 32'h0000_000c, {what, ", repeated write"});
+                bench_mask   = 4'b1100;
+                mask_settled = 1'b1;
+            end
         endcase
         // A register-port reset leaves the flag at its reset value, 1
         read_status(status);
@@ -1742,12 +1871,13 @@ module fde_top_tb;
         load_twiddles_file();
         transfer_cycles(length);
         note($sformatf("an unperturbed access takes %0d clk_cfg cycles", length));
-        for (int kind = 0; kind < 3; kind++)
+        for (int kind = 0; kind < 4; kind++)
             for (int offset = 0; offset <= length; offset++)
                 for (int p = 0; p < 3; p++) begin
                     phase = (p == 0) ? 0.2 : (p == 1) ? 1.0 + $urandom_range(800) / 100.0 : 9.8;
                     sweep_cfg_reset(kind, offset, phase);
                 end
+        set_mask_idle(4'b1111);
         request_held_in_cfg_reset(60);
         register_port_clock_ratios();
     endtask
@@ -1790,6 +1920,8 @@ module fde_top_tb;
         play_scenario(100);
         stop_run();
         wait_status(STATUS_IDLE, 1'b1, 20, "idle at the end");
+
+        sc_masked_drains();
     endtask
 
     // ========================================================================
@@ -1812,7 +1944,7 @@ module fde_top_tb;
 
         power_up();
         load_scenario("bpoint");
-        $readmemh("tests/cases/sys_bpoint.same.hex", same_flags);
+        $readmemh({CASES, "sys_bpoint.same.hex"}, same_flags);
         size = 1 << scenario_log2n[0];
         if (scenario_blocks < 2 || scenario_log2n[1] != scenario_log2n[0]) begin
             fail("scenario bpoint must start with two blocks of one size");
@@ -1839,6 +1971,702 @@ module fde_top_tb;
         start_run();
         play_scenario(200);
         stop_run();
+    endtask
+
+    // ========================================================================
+    // Antenna enable
+    // ========================================================================
+
+    // Expected values of the loaded scenario under a mask. A single-carrier
+    // file also names the block at which the split restarted (phase).
+    function automatic string mask_suffix(input logic [3:0] mask, input int phase);
+        if (mask == 4'b1111 && phase == 0)
+            return "";
+        if (scenario_mode)
+            return $sformatf("%04b_%0d", mask, phase);
+        return $sformatf("%04b", mask);
+    endfunction
+
+    task automatic load_expected(input logic [3:0] mask, input int phase);
+        string path;
+        bit    ok;
+        path = {CASES, "sys_", scenario_name, ".eq", mask_suffix(mask, phase), ".hex"};
+        read_vectors(path, ok);
+        if (!ok)
+            finish_run();
+        $readmemh(path, eq_lines);
+        expected_scenario = $sformatf("%s ANT_EN %04b", scenario_name, mask);
+    endtask
+
+    // With no block inside, the drain of a changed mask ends within a few
+    // cycles. The sources follow the mask at once.
+    task automatic set_mask_idle(input logic [3:0] mask);
+        mask_settled = 1'b0;
+        cfg_write(REG_ANT_EN, {28'd0, mask});
+        wait_status(STATUS_FLUSHING, 1'b0, 20, "drain of an ANT_EN write with no block inside");
+        expect_register(REG_ANT_EN, {28'd0, mask}, "ANT_EN readback");
+        bench_mask   = mask;
+        smp_silent   = ~mask;
+        mask_settled = 1'b1;
+    endtask
+
+    // One whole scenario under a mask applied before RUN is set. The masked
+    // antennas' sources stay silent, and their lanes keep driving known data.
+    task automatic play_masked(input logic [3:0] mask, input int timeout_us);
+        restart_traffic();
+        set_mask_idle(mask);
+        load_expected(mask, 0);
+        start_run();
+        play_scenario(timeout_us);
+        stop_run();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Change in mid-traffic
+    // ------------------------------------------------------------------------
+
+    // A source about to be masked stops at a block boundary and goes on only
+    // into a block that has started, so that no word is left on offer when
+    // its antenna is masked. A block has started once a port has accepted
+    // its third sample.
+    logic [3:0]   smp_stopping = 4'b0000;
+    int           stop_block [4];
+
+    function automatic bit block_started(input int b);
+        for (int a = 0; a < 4; a++)
+            if (bench_mask[a] && smp_line(a) >= scenario_offset[b] + 3)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    always @(posedge clk_core) begin
+        for (int a = 0; a < 4; a++)
+            if (smp_stopping[a]) begin
+                while (stop_block[a] < scenario_blocks && block_started(stop_block[a]))
+                    stop_block[a]++;
+                smp_cap[a] = (stop_block[a] < scenario_blocks) ? scenario_offset[stop_block[a]] : scenario_total;
+            end
+    end
+
+    function automatic int block_of_line(input int line);
+        int b;
+        b = 0;
+        while (b + 1 < scenario_blocks && scenario_offset[b + 1] <= line)
+            b++;
+        return b;
+    endfunction
+
+    // The drain end D is seen at the ports: smp_ready of an antenna that the
+    // change enables rises in D+1, and that of one it masks falls in D+1.
+    // A leaving source has stopped at the end of a completed block, so its
+    // register is empty when the drain ends, and its last fall is the one.
+    logic [3:0]   mask_next  = 4'b1111;
+    logic [3:0]   ready_last = 4'b0000;
+    bit           mask_watch = 1'b0;
+    longint       mask_edge [4];
+
+    always @(posedge clk_core) begin
+        if (mask_watch)
+            for (int a = 0; a < 4; a++)
+                if (bench_mask[a] != mask_next[a] && smp_ready[a] === mask_next[a]
+                    && ready_last[a] !== mask_next[a])
+                    mask_edge[a] = longint'(core_cycle);
+        ready_last = smp_ready;
+    end
+
+    int           change_count = 0;
+    longint       change_drain_end [4];
+    int           change_block     [4];
+    longint       change_valid_low [4];
+    longint       change_valid_high[4];
+    string        change_what      [4];
+
+    function automatic int lowest_line();
+        int lowest;
+        lowest = MAX_LINES;
+        for (int a = 0; a < 4; a++)
+            if (bench_mask[a] && smp_line(a) < lowest)
+                lowest = smp_line(a);
+        return lowest;
+    endfunction
+
+    // A leaving source may stop only at the end of a block that has started,
+    // because a word already on offer cannot be withdrawn.
+    function automatic bit inside_started_block(input int a);
+        int b;
+        b = block_of_line(smp_line(a));
+        return smp_line(a) >= scenario_offset[b] + 3 && smp_line(a) + 1 < scenario_offset[b] + (1 << scenario_log2n[b]);
+    endfunction
+
+    // Changes ANT_EN once the slowest enabled source has reached the given
+    // line, at a random point after it. Blocks completed by the drain keep
+    // the old mask, and every later block takes the new one, with the
+    // single-carrier split restarted at the first of them. base is
+    // BLOCKS_IN at the start of the scenario. Returns that first block.
+    task automatic change_mask(input logic [3:0] mask, input int base, input int from_line, output int k);
+        logic [3:0]  old_mask;
+        logic [3:0]  leaving;
+        logic [3:0]  joining;
+        logic [31:0] count;
+        bit          ready;
+        string       what;
+
+        old_mask = bench_mask;
+        leaving  = old_mask & ~mask;
+        joining  = mask & ~old_mask;
+        what     = $sformatf("ANT_EN %04b to %04b", old_mask, mask);
+        while (lowest_line() < from_line)
+            @(posedge clk_core);
+        repeat ($urandom_range(1 << scenario_log2n[0])) @(posedge clk_core);
+        do begin
+            ready = 1'b1;
+            for (int a = 0; a < 4; a++)
+                if (leaving[a] && !inside_started_block(a))
+                    ready = 1'b0;
+            if (!ready)
+                @(posedge clk_core);
+        end while (!ready);
+        for (int a = 0; a < 4; a++)
+            if (leaving[a]) begin
+                stop_block[a] = block_of_line(smp_line(a)) + 1;
+                smp_cap[a]    = scenario_offset[stop_block[a]];
+            end
+        smp_stopping = leaving;
+        repeat ($urandom_range(1 << scenario_log2n[0])) @(posedge clk_core);
+        #($urandom_range(999) / 1000.0 * core_period_ns);
+
+        for (int a = 0; a < 4; a++)
+            mask_edge[a] = -1;
+        mask_next    = mask;
+        mask_settled = 1'b0;
+        mask_watch   = 1'b1;
+        cfg_write(REG_ANT_EN, {28'd0, mask});
+
+        // The drain has begun by the acknowledge, so no further block starts
+        // under the old mask and the leaving sources keep their caps.
+        smp_stopping = 4'b0000;
+        expect_register(REG_ANT_EN, {28'd0, mask}, {what, ", ANT_EN read during the drain"});
+        wait_status(STATUS_FLUSHING, 1'b0, 50, {what, ", drain"});
+        cfg_read(REG_BLOCKS_IN, count);
+        k = int'(count) - base;
+        mask_watch = 1'b0;
+        note($sformatf("%s: %0d blocks completed under the old mask", what, k));
+        if (k < 1 || k >= scenario_blocks)
+            fail($sformatf("%s: the change took effect after %0d of %0d blocks, not in mid-traffic", what, k, scenario_blocks));
+
+        // Requeue the blocks from k under the new mask
+        while (expected.size() > 0 && int'(expected[$].block) >= k)
+            void'(expected.pop_back());
+        load_expected(mask, scenario_mode ? k % 4 : 0);
+        expect_blocks(k, scenario_blocks - k);
+
+        // Sources of enabled antennas join at block k
+        for (int a = 0; a < 4; a++)
+            if (joining[a])
+                smp_skip[a] = scenario_offset[k] - smp_accepted[a];
+        smp_silent   = ~mask;
+        for (int a = 0; a < 4; a++)
+            smp_cap[a] = MAX_LINES;
+        bench_mask   = mask;
+        mask_settled = 1'b1;
+
+        // Every changed antenna must agree on D
+        change_drain_end[change_count] = -1;
+        for (int a = 0; a < 4; a++)
+            if (joining[a] || leaving[a]) begin
+                if (mask_edge[a] < 0)
+                    fail($sformatf("%s: smp_ready of antenna %0d did not follow the mask", what, a));
+                else if (change_drain_end[change_count] >= 0 && mask_edge[a] - 1 != change_drain_end[change_count])
+                    fail($sformatf("%s: smp_ready of the changed antennas moved in different cycles", what));
+                else
+                    change_drain_end[change_count] = mask_edge[a] - 1;
+            end
+        change_block[change_count] = k;
+        change_what[change_count]  = what;
+
+        // WEIGHTS_VALID is set between the request of the last STATUS read
+        // that shows it clear and the acknowledge of the first that shows it
+        begin
+            logic [31:0] status;
+            realtime     limit;
+            change_valid_low[change_count]  = -1;
+            change_valid_high[change_count] = -1;
+            limit = $realtime + 50000.0;
+            forever begin
+                read_status(status);
+                if (status[STATUS_WEIGHTS_VALID]) begin
+                    change_valid_high[change_count] = host_ack_cycle;
+                    break;
+                end
+                change_valid_low[change_count] = host_req_cycle;
+                if ($realtime > limit) begin
+                    fail({what, ": WEIGHTS_VALID not set again within 50 us"});
+                    break;
+                end
+            end
+        end
+        change_count++;
+    endtask
+
+    // WEIGHTS_VALID is set 8N + 59 to 8N + 66 cycles after the drain end
+    // with the unit sweeping (Interface Specification, section 9.5). A
+    // weighted OFDM slot starts in that cycle and its first value leaves 13
+    // cycles later: seq_start register, first bin at t+8 of the partition,
+    // channel register, two combiner stages and the output register.
+    localparam int FIRST_VALUE_CYCLES = 13;
+
+    task automatic report_outages();
+        longint outage;
+        longint low;
+        longint high;
+        longint limit;
+        int     size;
+        for (int i = 0; i < change_count; i++) begin
+            size  = 1 << scenario_log2n[change_block[i]];
+            limit = 8 * size + 66;
+            if (block_first[change_block[i]] < 0) begin
+                fail($sformatf("%s: the first block under the new mask never left", change_what[i]));
+            end else if (change_drain_end[i] < 0) begin
+                fail($sformatf("%s: drain end not seen at the ports, so the outage cannot be measured", change_what[i]));
+            end else begin
+                low    = change_valid_low[i] - change_drain_end[i];
+                high   = change_valid_high[i] - change_drain_end[i];
+                outage = block_first[change_block[i]] - change_drain_end[i];
+                if (!scenario_mode)
+                    $display("FIGURE mask_outage_n%0d_cycles %0d", size, outage - FIRST_VALUE_CYCLES);
+                $display("INFO outage %s at N = %0d: WEIGHTS_VALID read set %0d to %0d cycles after the drain end, first output of the new mask %0d cycles after it, limit %0d",
+                         change_what[i], size, low, high, outage, limit);
+                if (low > limit)
+                    fail($sformatf("%s: WEIGHTS_VALID still clear %0d cycles after the drain end, the limit is %0d",
+                                   change_what[i], low, limit));
+                if (!scenario_mode && (outage - FIRST_VALUE_CYCLES > limit || outage - FIRST_VALUE_CYCLES < limit - 7))
+                    fail($sformatf("%s: first weighted slot %0d cycles after the drain end, expected %0d to %0d",
+                                   change_what[i], outage - FIRST_VALUE_CYCLES, limit - 7, limit));
+            end
+        end
+        change_count = 0;
+    endtask
+
+    // Feeds the loaded scenario from mask 1111 and changes the mask twice,
+    // each time at least after blocks after[i] past the last change.
+    task automatic play_with_changes(input logic [3:0] first_change, input logic [3:0] second_change,
+                                     input int after, input int timeout_us);
+        int          base;
+        int          k;
+        logic [31:0] count;
+
+        restart_traffic();
+        set_mask_idle(4'b1111);
+        load_expected(4'b1111, 0);
+        cfg_read(REG_BLOCKS_IN, count);
+        base = int'(count);
+        for (int b = 0; b < MAX_BLOCKS; b++)
+            block_first[b] = -1;
+        start_run();
+        expect_blocks(0, scenario_blocks);
+        blocks_since_reset += scenario_blocks;
+        smp_end   = scenario_total;
+        smp_limit = scenario_total;
+        change_mask(first_change, base, scenario_offset[after], k);
+        change_mask(second_change, base, scenario_offset[k + after < scenario_blocks ? k + after : scenario_blocks - 1], k);
+        wait_accepted(scenario_total, timeout_us, "all samples around the mask changes");
+        flush(timeout_us, {"scenario ", scenario_name, " with mask changes"});
+        check_block_counts({"scenario ", scenario_name, " with mask changes"});
+        report_outages();
+        stop_run();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Cases of the runs
+    // ------------------------------------------------------------------------
+
+    // One antenna masked with its source silent, then three, then mask
+    // changes in mid-burst: 1111 to 1011, which masks antenna 2, and 1011
+    // to 1101, which enables it again and masks antenna 1.
+    task automatic mask_cases(input string name, input logic [3:0] one_masked, input logic [3:0] three_masked,
+                              input logic [3:0] first_change, input logic [3:0] second_change,
+                              input int timeout_us);
+        load_scenario(name);
+        restart_traffic();
+        cfg_write(REG_CTRL, ctrl_value(1'b0, scenario_mode, scenario_log2n[0], 1'b0));
+        configure(1'b1);
+        play_masked(one_masked, timeout_us);
+        play_masked(three_masked, timeout_us);
+
+        play_with_changes(first_change, second_change, 1, timeout_us);
+        set_mask_idle(4'b1111);
+    endtask
+
+    // A write of the value in use during a drain: the weights stay valid and
+    // the blocks after the drain keep the mask.
+    task automatic mask_written_back(input int timeout_us);
+        logic [31:0] status;
+        logic [31:0] count;
+        int          base;
+
+        load_scenario("mask_ofdm");
+        restart_traffic();
+        cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 8, 1'b0));
+        configure(1'b0);
+        set_mask_idle(4'b1011);
+        load_expected(4'b1011, 0);
+        start_run();
+        play_with_written_back(timeout_us);
+    endtask
+
+    task automatic play_with_written_back(input int timeout_us);
+        logic [31:0] status;
+        expect_blocks(0, scenario_blocks);
+        blocks_since_reset += scenario_blocks;
+        smp_end   = scenario_total;
+        smp_limit = scenario_total;
+        while (first_cycle.size() < 2)
+            @(posedge clk_core);
+        mask_settled = 1'b0;
+        cfg_write(REG_ANT_EN, 32'h0000_0006);
+        cfg_write(REG_ANT_EN, 32'h0000_000b);
+        read_status(status);
+        if (status[STATUS_FLUSHING] !== 1'b1)
+            fail("ANT_EN written back during its drain: the drain ended before the second write, the case did not run");
+        wait_status(STATUS_FLUSHING, 1'b0, 50, "drain with ANT_EN written back");
+        read_status(status);
+        if (status[STATUS_WEIGHTS_VALID] !== 1'b1)
+            fail("ANT_EN written back to the mask in use during the drain: WEIGHTS_VALID cleared");
+        mask_settled = 1'b1;
+        wait_accepted(scenario_total, timeout_us, "samples around ANT_EN written back");
+        flush(timeout_us, "ANT_EN written back during a drain");
+        check_block_counts("ANT_EN written back during a drain");
+        stop_run();
+        set_mask_idle(4'b1111);
+    endtask
+
+    // Readback, ignored bits, and a write of the value held
+    task automatic ant_en_registers();
+        logic [31:0] status;
+        logic [3:0]  values [5] = '{4'h0, 4'h5, 4'ha, 4'h3, 4'hf};
+
+        foreach (values[i]) begin
+            mask_settled = 1'b0;
+            cfg_write(REG_ANT_EN, {28'hfff_fffa, values[i]});
+            wait_status(STATUS_FLUSHING, 1'b0, 20, "ANT_EN write with no block inside");
+            expect_register(REG_ANT_EN, {28'd0, values[i]}, "ANT_EN with bits 31:4 set in the write");
+            bench_mask   = values[i];
+            mask_settled = 1'b1;
+            repeat (20) @(posedge clk_core);
+        end
+        expect_register(REG_ID, ID_VALUE, "ID after ANT_EN writes");
+
+        // With RUN set and the weights valid, a write of the value held
+        // changes nothing, and a change clears WEIGHTS_VALID
+        cfg_write(REG_CTRL, ctrl_value(1'b1, 1'b0, 6, 1'b0));
+        wait_status(STATUS_WEIGHTS_VALID, 1'b1, 20, "weights with RUN set");
+        cfg_write(REG_ANT_EN, 32'h0000_000f);
+        read_status(status);
+        if (status[STATUS_WEIGHTS_VALID] !== 1'b1 || status[STATUS_FLUSHING] !== 1'b0)
+            fail($sformatf("ANT_EN write of the value held: STATUS 0x%08h, nothing may change", status));
+        set_mask_idle(4'b1110);
+        read_status(status);
+        if (status[STATUS_WEIGHTS_VALID] !== 1'b0)
+            fail($sformatf("ANT_EN change with RUN set: STATUS 0x%08h, WEIGHTS_VALID must be clear", status));
+        wait_status(STATUS_WEIGHTS_VALID, 1'b1, 20, "weights after an ANT_EN change");
+        set_mask_idle(4'b1111);
+        stop_run_at(6);
+    endtask
+
+    task automatic stop_run_at(input int log2n);
+        cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, log2n, 1'b0));
+        wait_status(STATUS_FLUSHING, 1'b0, 20, "RUN cleared");
+    endtask
+
+    // ANT_EN = 0 in both modes: every fill is padded, no sample is taken and
+    // blocks leave at the schedule's rate with every value zero
+    task automatic ant_en_zero(input bit mode);
+        logic [31:0] count_in;
+        logic [31:0] count_out;
+        int          slot;
+        int          base;
+        string       what;
+
+        what = mode ? "ANT_EN 0000, single carrier" : "ANT_EN 0000, OFDM";
+        load_scenario(mode ? "mask_sc" : "mask_ofdm");
+        restart_traffic();
+        cfg_write(REG_CTRL, ctrl_value(1'b0, mode, 8, 1'b0));
+        configure(1'b1);
+        set_mask_idle(4'b0000);
+        cfg_read(REG_BLOCKS_OUT, count_out);
+        base       = int'(count_out);
+        blocks_out = 0;
+        zero_size  = 256;
+        zero_index = 0;
+        zero_mode  = 1'b1;
+        smp_end    = scenario_total;
+        smp_limit  = scenario_total;
+        start_run();
+        while (first_cycle.size() < 9)
+            @(posedge clk_core);
+        stop_run();
+        wait_status(STATUS_FLUSHING, 1'b0, 50, {what, ", drain"});
+        wait_status(STATUS_IDLE, 1'b1, 20, {what, ", idle"});
+        cfg_read(REG_BLOCKS_IN, count_in);
+        cfg_read(REG_BLOCKS_OUT, count_out);
+        if (int'(count_out) - base != blocks_out || count_in !== count_out)
+            fail($sformatf("%s: BLOCKS_IN %0d, BLOCKS_OUT %0d, %0d blocks seen on eq_", what, count_in,
+                           int'(count_out) - base, blocks_out));
+        if (zero_index != 0)
+            fail($sformatf("%s: a block ended after %0d values", what, zero_index));
+
+        // OFDM blocks follow at T(256) = 300 cycles, single-carrier blocks
+        // at 4 per five slots over a round
+        slot = mode ? 4 * 375 : 300;
+        if (mode ? first_cycle[8] - first_cycle[4] != slot : first_cycle[8] - first_cycle[7] != slot)
+            fail($sformatf("%s: blocks left %0d cycles apart over %0d blocks, the schedule gives %0d", what,
+                           mode ? first_cycle[8] - first_cycle[4] : first_cycle[8] - first_cycle[7],
+                           mode ? 4 : 1, slot));
+        note($sformatf("%s: %0d zero blocks, cycles between first outputs:%s", what, blocks_out, block_spacing()));
+        zero_mode = 1'b0;
+        blocks_since_reset += blocks_out;
+        blocks_out = blocks_since_reset;
+        outputs_discard();
+        set_mask_idle(4'b1111);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Drains of single-carrier blocks with padded first fills
+    // ------------------------------------------------------------------------
+
+    // Partitions that fill block b in its first slot. The rest fill it in
+    // the next slot.
+    function automatic logic [3:0] sc_first_fills(input int b);
+        case (b % 4)
+            0:       return 4'b1110;
+            1:       return 4'b1100;
+            2:       return 4'b1100;
+            default: return 4'b1000;
+        endcase
+    endfunction
+
+    function automatic int slot_cycles(input int log2n);
+        case (log2n)
+            6:       return 81;
+            7:       return 172;
+            8:       return 300;
+            9:       return 695;
+            default: return 1335;
+        endcase
+    endfunction
+
+    // Line of every enabled source at the request of the last STATUS read
+    logic [31:0]  poll_status;
+    int           poll_lines [4];
+
+    task automatic poll_read_status();
+        bit aborted;
+        cfg_start(1'b0, REG_STATUS, '0);
+        wait (host_state == HOST_REQUEST);
+        for (int a = 0; a < 4; a++)
+            poll_lines[a] = smp_line(a);
+        cfg_finish(poll_status, aborted);
+        if (aborted)
+            fail("STATUS read aborted");
+    endtask
+
+    // A flush with no source waiting ends within five slots: the slot in
+    // progress and the four that the last filled block needs up to its
+    // output. A weighted readout also waits for WEIGHTS_VALID, so the slots
+    // count from the later of the flush and WEIGHTS_VALID. Both ends of the
+    // measured span lie inside the true one: the write's acknowledge or that
+    // of the first STATUS read showing WEIGHTS_VALID, and the request of the
+    // last read still showing FLUSHING.
+    int           drain_lines [4];
+
+    task automatic bounded_flush(input string what);
+        logic [31:0] status;
+        longint      written;
+        longint      weights_seen;
+        longint      still_set;
+        int          bound;
+        realtime     limit;
+        string       after;
+
+        after = "the flush";
+        bound = 5 * slot_cycles(scenario_log2n[scenario_blocks-1]);
+        read_status(status);
+        weights_seen = status[STATUS_WEIGHTS_VALID] ? 0 : -1;
+        cfg_write(REG_CTRL, ctrl_value(1'b1, scenario_mode, scenario_log2n[scenario_blocks-1], 1'b1));
+        written   = host_ack_cycle;
+        still_set = written;
+        for (int a = 0; a < 4; a++)
+            drain_lines[a] = -1;
+        limit = $realtime + 50000.0;
+        forever begin
+            poll_read_status();
+            if (weights_seen < 0 && poll_status[STATUS_WEIGHTS_VALID])
+                weights_seen = host_ack_cycle;
+            if (!poll_status[STATUS_FLUSHING])
+                break;
+            still_set = host_req_cycle;
+            drain_lines = poll_lines;
+            if ($realtime > limit) begin
+                fail($sformatf("%s: STATUS.FLUSHING still set 50 us after the flush", what));
+                report_status(what);
+                return;
+            end
+        end
+        if (weights_seen > written) begin
+            written = weights_seen;
+            after   = "the flush and WEIGHTS_VALID";
+        end
+        if (still_set - written > bound)
+            fail($sformatf("%s: STATUS.FLUSHING still set %0d cycles after %s, the bound is %0d",
+                           what, still_set - written, after, bound));
+        note($sformatf("%s: FLUSHING read set up to %0d cycles after %s, bound %0d", what,
+                       still_set - written, after, bound));
+    endtask
+
+    // A burst of whole blocks in single carrier, then a flush after the
+    // given number of cycles. Under these masks the padding alone completes
+    // the first fills of the next block, which then waits at its second
+    // fills for a source that has finished. The drain must drop that block
+    // and end, and every block of the burst must leave once.
+    task automatic sc_masked_burst_end(input logic [3:0] mask, input int part, input int delay);
+        string what;
+
+        what = $sformatf("ANT_EN %04b, flush %0d cycles after a single-carrier burst of %0d blocks",
+                         mask, delay, part);
+        if ((sc_first_fills(part) & mask) != 4'b0000)
+            fail($sformatf("%s: block %0d has an enabled first fill, the case does not apply", what, part));
+        restart_traffic();
+        cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, 8, 1'b0));
+        set_mask_idle(mask);
+        load_expected(mask, 0);
+        start_run();
+        expect_blocks(0, part);
+        blocks_since_reset += part;
+        smp_end   = scenario_offset[part];
+        smp_limit = scenario_offset[part];
+        wait_accepted(scenario_offset[part], 100, what);
+        repeat (delay) @(posedge clk_core);
+        bounded_flush(what);
+        wait_outputs(20, what);
+        check_block_counts(what);
+        stop_sc_run();
+    endtask
+
+    // The enabled sources pause at the start of block part and go on again
+    // a given number of cycles after the flush request, so that the drain
+    // meets the block at its second fills either before or after its first
+    // sample. A block dropped before it leaves its samples at the source,
+    // which may pass only the two of the west-edge register while the drain
+    // runs. They open the first block after the drain, where the split
+    // restarts. A block that
+    // took its sample is completed from the source.
+    task automatic sc_flush_in_traffic(input logic [3:0] mask, input int part, input int resume);
+        string       what;
+        logic [31:0] count;
+        int          last;
+        int          k;
+
+        what = $sformatf("ANT_EN %04b, flush at block %0d with sources resuming %0d cycles after the request",
+                         mask, part, resume);
+        last = part + 3;
+        restart_traffic();
+        cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, 8, 1'b0));
+        set_mask_idle(mask);
+        load_expected(mask, 0);
+        cfg_read(REG_BLOCKS_IN, count);
+        k = int'(count);
+        start_run();
+        expect_blocks(0, last);
+        blocks_since_reset += last;
+        smp_end   = scenario_offset[last];
+        smp_limit = scenario_offset[last];
+        for (int a = 0; a < 4; a++)
+            smp_cap[a] = scenario_offset[part];
+        wait_accepted(scenario_offset[part], 100, what);
+        wait_status(STATUS_WEIGHTS_VALID, 1'b1, 20, what);
+        repeat (4 * slot_cycles(8)) @(posedge clk_core);
+
+        fork
+            bounded_flush(what);
+            begin
+                wait (host_state == HOST_REQUEST && host_op_we && host_op_addr == REG_CTRL);
+                repeat (resume) @(posedge clk_core);
+                for (int a = 0; a < 4; a++)
+                    smp_cap[a] = MAX_LINES;
+            end
+        join
+        cfg_read(REG_BLOCKS_IN, count);
+        k = int'(count) - k;
+        if (k == part) begin
+            for (int a = 0; a < 4; a++)
+                if (mask[a] && drain_lines[a] > scenario_offset[part] + 2)
+                    fail($sformatf("%s: block %0d was dropped, yet antenna %0d took %0d of its samples during the drain",
+                                   what, part, a, drain_lines[a] - scenario_offset[part]));
+            note($sformatf("%s: block %0d dropped, its samples open the next run", what, part));
+        end else if (k == part + 1) begin
+            note($sformatf("%s: block %0d completed by the drain", what, part));
+        end else begin
+            fail($sformatf("%s: %0d blocks counted after the drain, %0d or %0d expected", what, k, part, part + 1));
+        end
+
+        while (expected.size() > 0 && int'(expected[$].block) >= k)
+            void'(expected.pop_back());
+        load_expected(mask, k % 4);
+        expect_blocks(k, last - k);
+        wait_accepted(scenario_offset[last], 100, what);
+        flush(100, what);
+        check_block_counts(what);
+        stop_sc_run();
+    endtask
+
+    task automatic stop_sc_run();
+        cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, 8, 1'b0));
+        wait_status(STATUS_FLUSHING, 1'b0, 20, "RUN cleared");
+    endtask
+
+    task automatic sc_masked_drains();
+        load_scenario("mask_sc");
+        restart_traffic();
+        cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, 8, 1'b0));
+        configure(1'b1);
+
+        // flush once the engine waits at the next block's second fills
+        sc_masked_burst_end(4'b0111, 3, 3000);
+        sc_masked_burst_end(4'b0011, 1, 3000);
+        sc_masked_burst_end(4'b0011, 2, 3000);
+        sc_masked_burst_end(4'b0011, 3, 3000);
+        sc_masked_burst_end(4'b0001, 1, 3000);
+        sc_masked_burst_end(4'b0001, 2, 3000);
+        sc_masked_burst_end(4'b0001, 3, 3000);
+        sc_masked_burst_end(4'b0001, 4, 3000);
+        sc_masked_burst_end(4'b0010, 1, 3000);
+        sc_masked_burst_end(4'b0010, 2, 3000);
+        sc_masked_burst_end(4'b0010, 3, 3000);
+        sc_masked_burst_end(4'b0100, 3, 3000);
+
+        // flush while the padded first fills may still run
+        sc_masked_burst_end(4'b0111, 3, $urandom_range(600));
+        sc_masked_burst_end(4'b0011, 2, $urandom_range(600));
+        sc_masked_burst_end(4'b0001, 4, $urandom_range(600));
+        sc_masked_burst_end(4'b0010, 1, $urandom_range(600));
+
+        set_mask_idle(4'b1111);
+    endtask
+
+    // Flushes that meet sources still delivering, swept over the cycle in
+    // which the sources go on
+    task automatic sc_flush_sweep();
+        load_scenario("mask_sc");
+        restart_traffic();
+        cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, 8, 1'b0));
+        configure(1'b1);
+        for (int resume = 8; resume < 24; resume++)
+            sc_flush_in_traffic(4'b0111, 3, resume);
+        for (int resume = 8; resume < 24; resume += 3)
+            sc_flush_in_traffic(4'b0001, 4, resume);
+        for (int resume = 9; resume < 24; resume += 3)
+            sc_flush_in_traffic(4'b0011, 1, resume);
+        set_mask_idle(4'b1111);
     endtask
 
     // ========================================================================

@@ -191,7 +191,7 @@ def block_shift(samples, n):
 def scenario(name, mode, sizes, seed, noise_db=30.0, zero_noise=False, zero_bins=(),
              fade_bins=(), mismatch_bins=(), flat=False, saturating_bins=False,
              noise_var_override=None, extra_shift=0, boost_bins=(), loud_symbols=(),
-             wide_estimates=False, symbol_scale=1.0):
+             wide_estimates=False, symbol_scale=1.0, masks=()):
     rng = random.Random(seed)
     single_carrier = mode == 1
     top = max(sizes)
@@ -237,6 +237,13 @@ def scenario(name, mode, sizes, seed, noise_db=30.0, zero_noise=False, zero_bins
     else:
         noise_var = int(round(sigma2 / 4 ** est_shift))
     weights = fde.weight_words(words, noise_var, est_shift)
+    masked_weights = {mask: fde.weight_words(words, noise_var, est_shift, mask) for mask in masks}
+
+    # After a drain the single-carrier split restarts, so a masked run keeps
+    # the output of every block for each of the four phases of its split.
+    phases = range(4) if single_carrier else [0]
+    masked_expected = {(mask, phase): [] for mask in masks for phase in phases}
+    masked_errors = {mask: [] for mask in masks}
 
     streams = [[] for _ in range(4)]
     block_shifts = []
@@ -287,6 +294,18 @@ def scenario(name, mode, sizes, seed, noise_db=30.0, zero_noise=False, zero_bins
         errors.append(10 * math.log10(np.mean(np.abs(got[usable] - reference[usable]) ** 2) /
                                       np.mean(np.abs(reference[usable]) ** 2)))
 
+        for mask in masks:
+            for phase in phases:
+                if single_carrier:
+                    out = fde.sc_block(block, masked_weights[mask], n, (index - phase) % 4, mask)
+                else:
+                    out = fde.ofdm_block(block, masked_weights[mask], n, mask)
+                masked_expected[(mask, phase)] += out
+            if mask:
+                got = np.array([complex(*o) for o in masked_expected[(mask, 0)][-size:]]) / 8192.0
+                masked_errors[mask].append(10 * math.log10(np.mean(np.abs(got - reference) ** 2) /
+                                                           np.mean(np.abs(reference) ** 2)))
+
     if boost_bins:
         # Every antenna's block exponent differs between the two blocks, and
         # the addresses of unchanged bins are flagged for the bench
@@ -316,6 +335,16 @@ def scenario(name, mode, sizes, seed, noise_db=30.0, zero_noise=False, zero_bins
               [w for antenna in weights for w in antenna], 32)
     write_hex(f"sys_{name}.eq.hex", f"{label}, expected eq_data per block in address order",
               [fde.pack_sample(*o) for o in expected], 8)
+    for (mask, phase), values in masked_expected.items():
+        suffix = f"{mask:04b}_{phase}" if single_carrier else f"{mask:04b}"
+        split = f", split from block {phase}" if single_carrier else ""
+        write_hex(f"sys_{name}.eq{suffix}.hex",
+                  f"{label}, expected eq_data per block with ANT_EN {mask:04b}{split}",
+                  [fde.pack_sample(*o) for o in values], 8)
+    for mask in masks:
+        if mask:
+            print(f"{'':11s} ANT_EN {mask:04b}  error vs ideal {min(masked_errors[mask]):6.1f} .. "
+                  f"{max(masked_errors[mask]):6.1f} dB")
     print(f"{name:11s} blocks {len(sizes):2d}  NOISE_VAR {noise_var:10d}  EST_SHIFT {est_shift}  "
           f"error vs ideal {min(errors):6.1f} .. {max(errors):6.1f} dB")
 
@@ -339,6 +368,11 @@ def main():
     scenario("sc_loud", 1, [64] * 4, 19, loud_symbols=(3, 17, 30, 41, 50, 60))
     scenario("bpoint", 0, [1024] * 2, 17, zero_noise=True, flat=True,
              boost_bins=tuple(range(100, 1024, 64)))
+
+    # Revision 1.1: every block under each antenna mask that a run applies
+    scenario("mask_ofdm", 0, [256] * 8, 21, masks=(0b1011, 0b0010, 0b1101))
+    scenario("mask_sc", 1, [256] * 8, 22,
+             masks=(0b1011, 0b1000, 0b1110, 0b1101, 0b0111, 0b0011, 0b0001, 0b0010, 0b0100))
     total = sum(os.path.getsize(os.path.join(HERE, f)) for f in os.listdir(HERE) if f.endswith(".hex"))
     print(f"vector files: {total / 1e6:.2f} MB")
     return 0
