@@ -265,8 +265,10 @@ module fde_sequencer (
     // A port is closed to a first fill once new blocks are refused, unless the
     // block has already taken a sample, so the started test cannot race a sample.
     wire [3:0] open   = fill_live & (cur_second | {4{allow | started}});
+    // A fill whose slot has completed, padded or not, is never cancelled: its
+    // block has been counted and is completed and delivered.
     wire [3:0] accept = smp_valid & smp_ready & open;
-    wire       cancel = first_valid & ~allow & ~started;
+    wire       cancel = first_valid & ~allow & ~started & ~complete;
 
     // ---------------------------------------------------------------- slot registers
     reg        start_pulse;
@@ -367,7 +369,9 @@ module fde_sequencer (
             start_pulse <= start;
             block_pulse <= finished & (|(fill_live & (single_carrier ? cur_second : 4'b1111)));
 
-            if (flush_request)
+            // Every drain, whatever refused new blocks, lasts until every block
+            // has left, even if the field that started it returns to its value.
+            if (flush_request | (allow & ~allow_next & ~flush_pending))
                 flush_pending <= 1'b1;
             else if (drained)
                 flush_pending <= 1'b0;

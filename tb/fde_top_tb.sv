@@ -26,8 +26,8 @@ module fde_top_tb;
     localparam logic [31:0] ID_VALUE       = 32'h4644_4532;
     localparam logic [31:0] ANT_EN_RESET   = 32'h0000_000f;
 
-    // Vectors of the revision are read from the patched copy of the sources
-    localparam string       CASES          = "build/eco_src/tests/cases/";
+    // Test vectors
+    localparam string       CASES          = "tests/cases/";
 
     localparam int          STATUS_CORE_RESET    = 0;
     localparam int          STATUS_IDLE          = 1;
@@ -1922,6 +1922,12 @@ module fde_top_tb;
         wait_status(STATUS_IDLE, 1'b1, 20, "idle at the end");
 
         sc_masked_drains();
+
+        // A fork gives these cases a coroutine of their own, which keeps the
+        // bench's compile time down.
+        fork
+            drain_cases();
+        join
     endtask
 
     // ========================================================================
@@ -2668,6 +2674,238 @@ module fde_top_tb;
             sc_flush_in_traffic(4'b0011, 1, resume);
         set_mask_idle(4'b1111);
     endtask
+
+    // ========================================================================
+    // Drains met by a second write
+    // ========================================================================
+
+    // A drain lasts until every block that had started when it began has
+    // left on eq_, so while drain_watch is set no further block may start
+    // before then. A block has started once a port has accepted its third
+    // sample, because the west-edge register holds two.
+    bit           drain_watch    = 1'b0;
+    int           drain_blocks   = 0;
+    int           drain_out_base = 0;
+    string        drain_what     = "";
+
+    function automatic int started_blocks();
+        int b;
+        b = 0;
+        while (b < scenario_blocks && block_started(b))
+            b++;
+        return b;
+    endfunction
+
+    always @(posedge clk_core) begin
+        if (drain_watch) begin
+            if (blocks_out - drain_out_base >= drain_blocks) begin
+                drain_watch = 1'b0;
+            end else if (started_blocks() > drain_blocks) begin
+                fail($sformatf("%s: block %0d started during the drain with %0d earlier block(s) still inside",
+                               drain_what, drain_blocks, drain_blocks - (blocks_out - drain_out_base)));
+                drain_watch = 1'b0;
+            end
+        end
+    end
+
+    task automatic wait_block_started(input int b, input int timeout_us, input string what);
+        realtime limit;
+        limit = $realtime + timeout_us * 1000.0;
+        while (!block_started(b)) begin
+            @(posedge clk_core);
+            if ($realtime > limit) begin
+                fail($sformatf("%s: block %0d never started", what, b));
+                break;
+            end
+        end
+    endtask
+
+    // Steady traffic, a CTRL write that starts a drain once block first has
+    // started and delay cycles have passed, and a write that restores CTRL
+    // gap cycles after the first request. The drain must still run until
+    // every block inside has left, and a single-carrier run then restarts
+    // its split at the first block after it.
+    task automatic drain_withdrawn(input string name, input logic [31:0] away, input int first,
+                                   input int delay, input int gap);
+        logic [31:0] run_value;
+        logic [31:0] status;
+        logic [31:0] count;
+        longint      begun;
+        int          base;
+        int          k;
+        string       what;
+
+        load_scenario(name);
+        run_value = ctrl_value(1'b1, scenario_mode, scenario_log2n[0], 1'b0);
+        what      = $sformatf("%s, CTRL 0x%03h then 0x%03h within one drain", name, away, run_value);
+        restart_traffic();
+        cfg_write(REG_CTRL, ctrl_value(1'b0, scenario_mode, scenario_log2n[0], 1'b0));
+        configure(1'b1);
+        start_run();
+        wait_status(STATUS_WEIGHTS_VALID, 1'b1, 20, what);
+        cfg_read(REG_BLOCKS_IN, count);
+        base = int'(count);
+        expect_blocks(0, scenario_blocks);
+        blocks_since_reset += scenario_blocks;
+        drain_out_base = blocks_out;
+        smp_end   = scenario_total;
+        smp_limit = scenario_total;
+
+        // drain begun, then withdrawn
+        wait_block_started(first, 20, what);
+        repeat (delay) @(posedge clk_core);
+        begun = longint'(core_cycle);
+        cfg_write(REG_CTRL, away);
+        drain_blocks = started_blocks();
+        drain_what   = what;
+        drain_watch  = 1'b1;
+        while (longint'(core_cycle) < begun + gap)
+            @(posedge clk_core);
+        cfg_write(REG_CTRL, run_value);
+        read_status(status);
+        if (blocks_out - drain_out_base >= drain_blocks)
+            fail($sformatf("%s: every block had left before CTRL was restored, the case did not run", what));
+        else if (status[STATUS_FLUSHING] !== 1'b1)
+            fail($sformatf("%s: STATUS 0x%08h with %0d started block(s) still inside, FLUSHING must stay set until they have left",
+                           what, status, drain_blocks - (blocks_out - drain_out_base)));
+
+        // Read while the drain still holds every new block, since a block
+        // that starts at its end can be counted within one access.
+        cfg_read(REG_BLOCKS_IN, count);
+        k = int'(count) - base;
+        if (k != drain_blocks)
+            fail($sformatf("%s: BLOCKS_IN counts %0d blocks during the drain, %0d had started", what, k, drain_blocks));
+
+        // blocks after the drain
+        wait_status(STATUS_FLUSHING, 1'b0, 50, {what, ", drain"});
+        while (expected.size() > 0 && int'(expected[$].block) >= k)
+            void'(expected.pop_back());
+        load_expected(4'b1111, scenario_mode ? k % 4 : 0);
+        expect_blocks(k, scenario_blocks - k);
+        wait_accepted(scenario_total, 100, what);
+        flush(100, what);
+        check_block_counts(what);
+        drain_watch = 1'b0;
+        stop_run();
+    endtask
+
+    // ANT_EN 0000 in steady OFDM traffic, then 1111 while the padded blocks
+    // wait for the sweep that the first change restarted, then RUN cleared.
+    // A completed fill, padded or not, has been counted, so every padded
+    // block must leave as a zero block.
+    task automatic padded_blocks_in_drain();
+        logic [31:0] status;
+        logic [31:0] count;
+        logic [31:0] count_out;
+        expect_t     item;
+        int          base;
+        int          k;
+        int          padded;
+        int          size;
+        realtime     limit;
+        string       what;
+
+        what = "ofdm64, ANT_EN 0000 then 1111 while padded blocks wait for the sweep";
+        load_scenario("ofdm64");
+        size = 1 << scenario_log2n[0];
+        restart_traffic();
+        cfg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 6, 1'b0));
+        configure(1'b1);
+        start_run();
+        wait_status(STATUS_WEIGHTS_VALID, 1'b1, 20, what);
+        cfg_read(REG_BLOCKS_IN, count);
+        base = int'(count);
+        expect_blocks(0, scenario_blocks);
+        smp_end   = scenario_total;
+        smp_limit = scenario_total;
+
+        // The sources stop at the end of block 1, so that no sample of block
+        // 2 waits in a west-edge register when the mask is applied. The write
+        // is made halfway through the fill of block 1, before it closes.
+        for (int a = 0; a < 4; a++)
+            smp_cap[a] = scenario_offset[2];
+        limit = $realtime + 20000.0;
+        while (lowest_line() < scenario_offset[1] + size / 2 && $realtime < limit)
+            @(posedge clk_core);
+        mask_settled = 1'b0;
+        cfg_write(REG_ANT_EN, 32'h0000_0000);
+        k = started_blocks();
+        if (k != 2)
+            fail($sformatf("%s: %0d blocks started under ANT_EN 1111, 2 expected", what, k));
+        wait_status(STATUS_FLUSHING, 1'b0, 20, {what, ", drain of ANT_EN 0000"});
+        bench_mask   = 4'b0000;
+        smp_silent   = 4'b1111;
+        mask_settled = 1'b1;
+        while (expected.size() > 0 && int'(expected[$].block) >= k)
+            void'(expected.pop_back());
+
+        // In OFDM the fills of the two padded blocks complete, and the slot
+        // that reads out the first of them then waits for WEIGHTS_VALID.
+        limit = $realtime + 20000.0;
+        do begin
+            cfg_read(REG_BLOCKS_IN, count);
+            padded = int'(count) - base - k;
+        end while (padded < 2 && $realtime < limit);
+        mask_settled = 1'b0;
+        cfg_write(REG_ANT_EN, 32'h0000_000f);
+        read_status(status);
+        cfg_read(REG_BLOCKS_IN, count);
+        padded = int'(count) - base - k;
+        if (status[STATUS_FLUSHING] !== 1'b1 || status[STATUS_WEIGHTS_VALID] !== 1'b0 || padded < 2)
+            fail($sformatf("%s: STATUS 0x%08h and %0d padded blocks after the ANT_EN 1111 write, no padded block waited for the sweep, the case did not run",
+                           what, status, padded));
+
+        // padded blocks, then block k from the sources
+        for (int p = 0; p < padded; p++)
+            for (int i = 0; i < size; i++) begin
+                item.data  = '0;
+                item.first = (i == 0);
+                item.last  = (i == size - 1);
+                item.block = 16'(k + p);
+                item.index = i[15:0];
+                expected.push_back(item);
+            end
+        wait_status(STATUS_FLUSHING, 1'b0, 20, {what, ", drain of ANT_EN 1111"});
+        for (int a = 0; a < 4; a++)
+            smp_cap[a] = MAX_LINES;
+        smp_limit    = scenario_offset[k + 1];
+        smp_silent   = 4'b0000;
+        bench_mask   = 4'b1111;
+        mask_settled = 1'b1;
+        expect_blocks(k, 1);
+        blocks_since_reset += k + padded + 1;
+
+        // RUN cleared once block k has started, so that it is completed
+        wait_block_started(k, 20, what);
+        stop_run();
+        wait_outputs(20, what);
+        wait_status(STATUS_FLUSHING, 1'b0, 20, {what, ", drain of RUN cleared"});
+        wait_status(STATUS_IDLE, 1'b1, 20, {what, ", idle"});
+        cfg_read(REG_BLOCKS_IN, count);
+        cfg_read(REG_BLOCKS_OUT, count_out);
+        if (count !== count_out)
+            fail($sformatf("%s: BLOCKS_IN %0d, BLOCKS_OUT %0d with nothing inside", what, count, count_out));
+        check_block_counts(what);
+    endtask
+
+    // Withdrawn drains in both modes, then padded blocks met by a drain. In
+    // single carrier the first fills of block 4 open two slots after those
+    // of block 3, so a drain begun 40 cycles after block 3 has started meets
+    // block 4 unstarted, and the restored CTRL reaches the core in mid-slot.
+    // The simulator expands every call of a task with timing in place, so
+    // the cases run from a table.
+    task automatic drain_cases();
+        string       names  [4] = '{"ofdm64", "ofdm64", "sc64", "sc64"};
+        logic [31:0] aways  [4] = '{32'h063, 32'h060, 32'h061, 32'h073};
+        int          firsts [4] = '{1, 1, 3, 3};
+        int          delays [4] = '{0, 0, 40, 40};
+        int          gaps   [4] = '{60, 60, 128, 128};
+
+        for (int c = 0; c < 4; c++)
+            drain_withdrawn(names[c], aways[c], firsts[c], delays[c], gaps[c]);
+        padded_blocks_in_drain();
+    endtask
+
 
     // ========================================================================
     // Changes that no port shows
