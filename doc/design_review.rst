@@ -340,15 +340,13 @@ fixes and the tests or runs that cover them.
        where the top has +6.7 ps in release 1.0 (the top's recorded run in
        the release build).
      - Medium
-     - New flops are scan flops stitched into the nearest chain of the top
-       and follow the tree's leaf rule. Untouched wires are held during the
-       ECO route. The bounds come from a trial of the ECO stage on the
-       release 1.0 database, on which hold at FF is read again
-       (Specification, section 11.4).
-     - The whole sign-off run of level ``fde_top_eco`` (frozen, equiv, rtl,
-       and slack at every corner), the scan shift simulation through the
-       changed chain, flat timing on the ECO database, and the trial that set
-       the bounds (runs/eco_ant_en.rst).
+     - Revision 1.1 is laid out anew from its RTL (Specification, section
+       11.3), so its flops are scanned, stitched and clocked by the flow, and
+       no ECO bound applies. The ECO trials on the release 1.0 database are
+       kept in runs/eco_ant_en.rst.
+     - The whole sign-off run of both levels of revision 1.1, the scan shift
+       simulation through every chain, and flat timing across both levels
+       (runs/release.rst, section 6).
 
 The reviewer also worked the following cases through and found them
 holding:

@@ -138,7 +138,8 @@ their synchronizers and have no hold check.
 4 Clocks
 ========
 
-The two clocks are asynchronous to each other. The table gives their periods
+The two clocks are asynchronous to each other. ``clk_cfg`` can stop while no
+access is in flight and neither reset is asserted. The table gives their periods
 and the mean arrival of each clock at the block's registers, which is its
 insertion delay, with the spread of the port registers about that mean.
 
@@ -182,7 +183,7 @@ Reset           Domain      Minimum length                    Clears
 
 Both clocks must run during a reset, because the lengths are counted in
 their periods. A core reset lasts 4 ``clk_cfg`` periods, although its own
-domain needs only 5 ``clk_core`` cycles (5.9 ns), so that the register side
+domain needs only 3 ``clk_core`` cycles (3.5 ns), so that the register side
 sees it. The two resets need no order. Either can be asserted alone or with
 the other, and no register access is acknowledged until both are released
 and the register side sees the core out of reset. SRAM contents survive a

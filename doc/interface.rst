@@ -102,7 +102,8 @@ Every ready and ``eq_valid`` is low from the cycle in which ``rst_core_n``
 asserts until the core has left reset, so no transfer happens in that time.
 
 ``est_ready`` is low in every cycle in which the channel-inverse unit reads
-the estimate buffers. While it sweeps, each lane reads in 2 of every 8
+the estimate buffers, and high in every other cycle once the core is out of
+reset. While it sweeps, each lane reads in 2 of every 8
 cycles, so with the one lane built ``est_ready`` is high in at least 6 of 8
 cycles.
 ``eq_valid``, ``eq_data``, ``eq_first`` and ``eq_last`` leave from registers,
@@ -152,8 +153,8 @@ sequence, which can be spread over time by ``eq_ready``. ``eq_first`` is high
 with the first (address 0) and ``eq_last`` with the last (address N-1), and
 both are low otherwise. The values are those of the Specification, sections
 4.4 and 4.5. In single-carrier mode each block is combined in two groups whose
-split follows the block index counted from the start of the mode
-(Specification, section 5.3), and the output depends on that split through the
+split follows the block index counted from the start of the mode or from
+the end of the last drain (Specification, section 5.3), and the output depends on that split through the
 rounding of the staged partial sum.
 
 5.4 Output order
@@ -231,7 +232,8 @@ STATUS      0      CORE_RESET      1      Set while the register side sees the c
                                           Writing 1 clears it unless a core reset is
                                           seen at the same time.
 STATUS      1      IDLE            1      No accepted sample is inside, the output
-                                          FIFO included.
+                                          FIFO included, and no block, padded or
+                                          not, is inside beyond its first fill.
 STATUS      2      WEIGHTS_VALID   0      A whole weight sweep at the current size
                                           has completed.
 STATUS      3      FLUSHING        0      A drain is running.
@@ -401,7 +403,9 @@ handshake. The outcome is the following.
 
 ``rst_core_n`` asserted, the register side out of reset:
   The register side sees the synchronized core reset and sets
-  STATUS.CORE_RESET. An access in flight is completed at once with
+  STATUS.CORE_RESET. An access whose acknowledge reaches the register side
+  before the reset completes as usual, and a read returns the value read
+  before the reset. Any other access in flight is completed at once with
   ``cfg_ack``, and a read returns 0. A write has no lasting effect, because
   the core registers return to their reset values, and a write of 1 to
   STATUS.CORE_RESET leaves the flag set. A new access made while the register
@@ -567,10 +571,12 @@ Antenna  Refused slot
 
 At 1,024 points the single-carrier rate is 0.614 samples per cycle per
 antenna, about 820 per slot. With the four antennas sampled together, each
-antenna's source must hold up to two slots of arrivals (1,640 samples at
-1,024 points), one for its own refused slot and one for the spread of a
-block's fills over two slots. The four antennas are accepted up to a block
-apart.
+antenna's source must hold up to two slots of arrivals and 8 samples more
+(1,647 samples at 1,024 points), one slot for its own refused slot and one
+for the spread of a block's fills over two slots, for a source that starts
+once STATUS.WEIGHTS_VALID is set. The hold after a rising RUN, a size change
+or a change of mask adds to it (section 9.5). The four antennas are accepted
+up to a block apart.
 
 9.3 Drain
 ---------
@@ -578,12 +584,16 @@ apart.
 A drain (Specification, section 5.5) starts no new block. A block that has
 taken a sample on any antenna is still completed from the source, so the
 source must deliver the rest of every started block on all four antennas, or
-in revision 1.1 on every enabled antenna. A
-fill whose block has taken no sample is cancelled, and its antenna takes no
-sample until the drain has ended. STATUS.FLUSHING is clear
-when no job is left. The last values can still wait in the output FIFO, and
-STATUS.IDLE is set once they have left. After a drain the single-carrier
-round starts again with its first block.
+in revision 1.1 on every enabled antenna. A fill that has not completed and
+whose block has taken no sample is cancelled, and its antenna takes no
+sample until the drain has ended. A fill that has completed, padded or not,
+is never cancelled, so its block is completed and, with ANT_EN = 0,
+delivered as a zero block. STATUS.FLUSHING is clear when no job is left, and
+a CTRL write during the drain does not end it (in release 1.0 a write that
+returns MODE, the single-carrier size or RUN to the value in force does).
+The last values can still wait in the output FIFO, and STATUS.IDLE is set
+once they have left. After a drain the single-carrier round starts again
+with its first block.
 
 In revision 1.1 a masked antenna's padded fill takes no sample, so in
 single-carrier mode a block whose first fills are all on masked antennas has
@@ -644,7 +654,10 @@ N      T(N)   Sweep (8N)  Drain end to WEIGHTS_VALID,  Arrivals in that time
 =====  =====  ==========  ===========================  ======================
 
 The interval is at least 8N + 60 cycles when the channel-inverse unit was
-sweeping at the end of the drain, and shorter when it was idle. When
+sweeping at the end of the drain, and shorter when it was idle. With
+LANES = 2 it is 4N + 64 to 4N + 71 cycles, and with LANES = 3 at most
+ceil(8N / 3) + 72 (Specification, section 11.2). The interval of the table
+also applies from the write that sets RUN. When
 RUN is clear at the end of the drain, no sweep runs until RUN is set, and
 the first weighted readout then waits for one whole sweep after the rising
 RUN (section 8).

@@ -429,7 +429,8 @@ receiving partition's own readout has read it. The staging buffer is read
 before it is written at each address. It holds four bins per word, so it
 needs one read and one write every four cycles.
 
-Block b of the mode (b = 0 being the first block after the mode is entered)
+Block b of the mode (b = 0 being the first block after the mode is entered
+or after any drain)
 takes the place of block 4 + (b mod 4) in the table. The mode is entered at
 slot 4 of the round before, in which partitions 1 to 3 fill block 0 and
 every job on a block below 0 is empty. After a core reset the round stands
@@ -458,8 +459,8 @@ partition 0 in slot 4). At 1,024 points samples arrive at 1,024 / 1,668.75 =
 0.614 per cycle, so about 1,335 x 0.614 = 820 samples per antenna arrive
 during one slot. With the four antennas sampled together, a source holds up
 to two slots of arrivals, one for its own refused slot and one because the
-fills of a block are spread over two slots: about 1,640 samples per antenna
-at 1,024 points.
+fills of a block are spread over two slots. The Interface Specification,
+section 9.2, gives the figure.
 
 Outputs leave in slots 0, 1, 2 and 4 of a round, so the single-carrier block
 period is measured over whole rounds only. The figure ``sc_block_cycles`` is
@@ -519,13 +520,19 @@ set while it runs. During a drain:
 * no new block is started
 * a block that has taken at least one sample on any antenna is completed
   from the source
-* a fill whose block has taken no sample is cancelled, so the antenna takes
-  no sample, the partition's fill is padded internally and the
+* a fill that has not completed and whose block has taken no sample is
+  cancelled, so the antenna takes no sample, the partition's fill is padded internally and the
   block is marked empty (no transform, no readout, no output, not counted)
+* a fill that has completed, padded or not, is never cancelled, so its block
+  is completed and, with ANT_EN = 0, delivered as a zero block
 * slots run until no valid job is left
 
 The pending mode or size, and in revision 1.1 the pending antenna mask, is
-then applied, and new blocks are allowed again if RUN is set.
+then applied, and new blocks are allowed again if RUN is set. A CTRL write
+during a drain never ends it, even one that returns MODE, the single-carrier
+size or RUN to the value in force. Release 1.0 ends the drain in the cycle
+after such a write with blocks still inside, and its single-carrier round
+then goes on from where it stood.
 
 6 Registers
 ===========
@@ -684,8 +691,12 @@ synchronizer. Each partition has eight chains, and chain c of the top runs
 through chain c of each partition in turn and the top's own chain c, between
 ``scan_in[c]`` and ``scan_out[c]``. The register port's ``clk_cfg`` flops form
 a ninth chain of the top, between ``scan_cfg_in`` and ``scan_cfg_out``. The
-flops of the synchronizers stay out of the chains. In mode ``shift``
-``scan_en`` is held at 1 by case analysis, and in mode ``func`` at 0.
+flops of the synchronizers stay out of the chains. In mode ``func``
+``scan_en`` is held at 0 by case analysis. In mode ``shift`` the SE pins of
+the scan flops are held at 1 and ``scan_en`` stays free, because a clock gate
+whose SE pin is held at 1 passes no clock edge in the timer. Every register
+is then clocked in shift, and ``scan_en`` is timed into the clock gates' SE
+pins.
 
 8 Floorplan
 ===========
@@ -1004,8 +1015,7 @@ at TT on the workload.
 
 The technology set-up script removes SLVT from every cell list, and nothing
 else in the kit changes. Synthesis maps to RVT and LVT with RVT first, so
-flops, clock buffers, ties and fill are RVT. After routing, a
-leakage-recovery stage swaps LVT cells back to RVT where slack allows.
+flops, clock buffers, ties and fill are RVT.
 
 The Vt report counts each level's standard-cell instances by flavor, leaving
 out taps, fill and decap. It fails on any SLVT instance or an RVT share under
@@ -1124,18 +1134,38 @@ drain ends.
 WEIGHTS_VALID is therefore set 8N + 60 to 8N + 67 cycles after the end of the
 drain when the unit was sweeping, and earlier when it was idle. The sweep
 itself takes 8N of them with the one lane built, and the restart latency the
-other 60 to 67. The Interface Specification, section 9.5, states the outage
+other 60 to 67.
+
+With more lanes the steps are the same, with the lane offsets {0, 4} for two
+lanes and {0, 1, 2} for three. The last bin of the old mask issues in the
+last issue cycle t up to D+3, and the new sweep starts at the first frame 6
+from t+35. For every lane count that start falls in D+35 to D+42, and lane 0
+issues the first bin in the next cycle. The table gives the last bin's issue
+and the resulting interval from D to WEIGHTS_VALID, which is set 32 cycles
+after that issue.
+
+======  ==========================================  ================================
+LANES   Last bin issues after the start             Drain end to WEIGHTS_VALID
+======  ==========================================  ================================
+1       8N - 7                                      8N + 60 to 8N + 67
+2       4N - 3                                      4N + 64 to 4N + 71
+3       1 + 8 floor((N-1)/3) + ((N-1) mod 3)        ceil(8N/3) + 65 to ceil(8N/3) + 72
+                                                    at 64, 256 and 1,024 points,
+                                                    ceil(8N/3) + 63 to ceil(8N/3) + 70
+                                                    at 128 and 512
+======  ==========================================  ================================
+
+Every lane count therefore sets WEIGHTS_VALID at most ceil(8N / LANES) + 72
+cycles after the end of the drain. The Interface Specification, section 9.5, states the outage
 for each size as the sources see it.
 
-11.3 Implementation as an ECO
------------------------------
+11.3 Implementation
+-------------------
 
-The change is made as an ECO on the routed top of release 1.0. The RTL,
-scripts and databases of release 1.0 stay as they are, and ``make signoff``
-still builds and signs off release 1.0. The RTL change is the patch
-``eco/rtl.patch``, which make applies to a copy of ``rtl/`` under ``build/``.
-The revision's testbench, test inputs and model changes are held in ``eco/``
-in the same way. The table lists the modules that the patch changes.
+Revision 1.1 is built from ``rtl/`` as release 1.0 was, and both levels are
+laid out anew with the flow of release 1.0. The partitions' RTL is that of
+release 1.0. The table lists the modules that differ from release 1.0
+(commit da5d2f3).
 
 =================  ==========================================================
 Module             Change
@@ -1143,84 +1173,14 @@ Module             Change
 ``fde_regs``       ANT_EN at 0x09 with its decode and readback, the drain
                    request on a change, ID 0x46444532
 ``fde_sequencer``  Applied mask, taken at the end of a drain, and the sweep
-                   restart on a change
+                   restart on a change. A drain holds until every block has
+                   left, and a completed fill is never cancelled (section 5.5)
 ``fde_chinv``      Estimate of a masked antenna forced to zero at the lane's
                    input
 ``fde_top``        Mask on ``smp_ready`` and on the partitions' fill valid,
                    connections
 =================  ==========================================================
 
-The ECO stage's script works on the routed top database of release 1.0 as
-make builds it. The layout has no spare cells, so the ECO uses every layer:
-new cells are placed in free sites beside their loads, no cell of release 1.0
-moves, fillers give way where needed, and only the nets whose pins change are
-rerouted, with the untouched wires held. New flops are scan flops stitched
-into the nearest chain of the top, and each is clocked from a leaf buffer
-within the tree's 15 um rule or gets a leaf buffer of its own. Pins, outline,
-power grid and partitions are unchanged, so the top's LEF abstract is that
-of release 1.0.
-
-The ECO is signed off as level ``fde_top_eco``. Its configuration,
-``signoff/fde_top_eco.toml``, includes the locked
-``signoff/fde_top.limits.toml``, so its limits are the top's. Its synthesized
-netlist is the patched RTL synthesized with the release's settings, and the
-equivalence checks prove the ECO netlist against it. Its frozen table starts
-from the routed top database of release 1.0 and keeps the ports, pins, pin
-order, outline and placement. Its goals hold ``cells_moved`` at 0 and
-``cells_added`` and ``nets_rerouted`` within the bounds of section 11.4. The
-scan shift simulation through the changed chain and flat timing on the ECO
-database complete the level's sign-off.
-
-11.4 ECO bounds
----------------
-
-The bounds on ``cells_added`` and ``nets_rerouted`` come from the trials of
-the ECO stage on the release 1.0 database (runs/eco_ant_en.rst, section 4).
-Trial 8, the last one run through the route and the hold stage, added 392
-cells and routed 1,373 nets; its hold stage added 4 hold buffers. The logic
-as it now stands adds 10 cells to trial 8's: an inverter and a buffer on
-each of the three dropped flags and an inverter on each of the four cut
-flags, so that the flags' QN pins carry two loads. The table gives the
-cells by origin.
-
-==============================  ======  ==================================================
-Origin                          Cells   Basis
-==============================  ======  ==================================================
-New scan flops                  28      ANT_EN, applied mask, the drop's flags (3 + 4 +
-                                        4 x 4, partition 3 taking no second fill), the
-                                        registered drain flag and four copies of the
-                                        mask at the sample ports
-ECO logic                       305     128 estimate gates at the lane's input, register
-                                        decode and readback, drain end, sample ports, fill
-                                        valid and the drop, mapped to RVT cells (295 in
-                                        trial 8, and the 10 above)
-Clock-tree leaf buffers         7       One per new flop beyond 15 um of a leaf buffer
-Repair buffers                  62      Slew and capacitance on the new nets (the mask
-                                        bits reach 36 loads across the top)
-Hold buffers on routed wires    4       Added by the hold stage where the extracted
-                                        layout leaves less than 5 ps at FF or SS
-==============================  ======  ==================================================
-
-The rerouted nets are the nets that meet a new cell and the held nets
-released for the route: 621 touched and 752 with a wire on M1 or M2 over a
-new cell in trial 8, 1,373 in all, and the few nets of the hold buffers.
-The bounds add about 10% for hold buffers on the routed wires and for a
-route that releases more nets. Hold at FF, +6.7 ps at the top in release
-1.0, read +4.1 ps on trial 8's routed and extracted layout and +5.3 ps after
-its hold buffers (runs/eco_ant_en.rst, section 4).
-
-=================  ======  =====  ==================================================
-Figure             Trial   Bound  Reason
-=================  ======  =====  ==================================================
-``cells_added``    406     450    Trial 8 and the 10 cells above, plus about 10%
-``nets_rerouted``  1,373   1,550  Trial 8's route, plus about 10% for hold buffers
-                                  and releases
-``cells_moved``    0       0      No cell of release 1.0 moves
-=================  ======  =====  ==================================================
-
-Trial 9, with the logic as it now stands, read 407 cells added and 1,365
-nets rerouted in the sign-off command's frozen check, within these bounds.
-Its route left violations against held wires, and the route stage now
-reroutes the nets of each such marker, which adds to ``nets_rerouted``; the
-bounds are to be set again from the trial whose route ends clean
-(runs/eco_ant_en.rst, section 3).
+The change was first made as an ECO on the routed top of release 1.0. Its
+scripts stay in ``eco/`` and ``flow/eco*`` with ``signoff/fde_top_eco.toml``,
+outside the build, and run at commit 93b28d3 (runs/eco_ant_en.rst).

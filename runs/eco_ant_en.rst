@@ -14,6 +14,12 @@ wire held, ``flow/eco_hold.tcl`` repairs hold on the extracted wires and
 ``flow/final.tcl`` finishes the layout. The level is signed off as
 ``fde_top_eco`` (``signoff/fde_top_eco.toml``).
 
+The ECO was not finished. Revision 1.1, with the drain repairs of
+specification section 5.5, is laid out anew from its RTL instead
+(runs/release.rst, section 6). The ECO's scripts stay in the tree outside
+the build and CI, and run at commit 93b28d3, where ``rtl/`` is release 1.0
+and ``flow/eco.mk`` is included by the Makefile.
+
 1 How the logic goes in
 -----------------------
 
@@ -374,7 +380,7 @@ The checks of revision 1.1 run on the way:
 6 Not done or open
 ------------------
 
-* The ECO level is not signed off. Timing closed in trial 9 (setup
+* The ECO level was not signed off, and the ECO is no longer pursued. Timing closed in trial 9 (setup
   +15.7 ps, hold +5.0 ps after 12 hold buffers in the hold stage; +10.9 and
   +1.7 ps in the sign-off command's timing), but its route left corner
   spacing against held wires (189 routing violations, 167 DRC markers, 2
@@ -388,14 +394,13 @@ The checks of revision 1.1 run on the way:
   passes per attempt (``-droute_end_iter``), so that an attempt ends once
   its markers stand against held nets and the next attempt reroutes those
   nets; then the hold round the same way, the whole sign-off run with
-  ``--record``, and the bounds set again from that trial.
+  ``--record``, and the bounds set again from that trial. None of this was
+  run.
 * Hold at FF read +1.7 ps in the sign-off command's timing of trial 9 where
   the hold stage's own extraction read +5.0 ps, so the stage's 5 ps margin
   leaves about 2 ps.
-* Release 1.1, one ``make release`` from a clean checkout with all three
-  levels, has not been run, so flat timing of the ECO top, the project's
-  checks on the ECO database (``make checks-eco``) and the 1.1 views
-  (``make views-eco``) have not run either.
+* Flat timing of the ECO top, the project's checks on the ECO database
+  (``make checks-eco``) and its views (``make views-eco``) were never run.
 * The outage of a mask change was measured only at 256 points (2,112
   cycles, bound 2,115); the other sizes are derived (interface
   specification, section 9.5).
