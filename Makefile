@@ -265,8 +265,13 @@ $(TOP)/5_grt.odb: $(TOP)/5_cts.odb flow/route.tcl
 $(TOP)/5_route.odb: $(TOP)/5_grt.odb flow/route.tcl
 	ROUTE_STEP=detail $(call STAGE,fde_top,$(TOP_CORES),5_route,route,TOP)
 
-$(TOP)/6_final.odb: $(TOP)/5_route.odb flow/final.tcl
+# The routed top's last hold misses get hold buffers by ECO on the extracted
+# layout (flow/hold_eco.tcl), and its last setup misses LVT swaps, which move
+# no cell and no wire (flow/vt_swap.tcl).
+$(TOP)/6_final.odb: $(TOP)/5_route.odb flow/final.tcl flow/hold_eco.tcl flow/vt_swap.tcl
 	FINAL_SOURCE=5_route $(call STAGE,fde_top,$(TOP_CORES),6_final,final,TOP)
+	$(call STAGE,fde_top,$(TOP_CORES),6_hold_eco,hold_eco,TOP)
+	$(call STAGE,fde_top,$(TOP_CORES),6_vt_swap,vt_swap,TOP)
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(ANTENNA)/6_final.gds
 	$(call STREAM,$(TOP),fde_top,$(TOP_MACRO_LEFS),$(abspath $(ANTENNA))/6_final.gds)

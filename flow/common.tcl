@@ -257,6 +257,35 @@ proc save_stage {name} {
   write_db $build/$name.odb
 }
 
+# The final database, DEF, netlist and, unless told otherwise, the parasitics
+# of every corner. Extraction drops the router's patches from the block, so
+# every view of the layout is written ahead of it. One set of extraction rules
+# serves every corner, so each corner's SPEF is the same extraction under its
+# own name.
+proc write_final_views {{extract 1}} {
+  global build platform
+  save_stage 6_final
+  write_def $build/6_final.def
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $build/6_final.v
+  if {!$extract} {
+    return
+  }
+  set_via_resistance
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/6_final_slow.spef
+  file copy -force $build/6_final_slow.spef $build/6_final_typical.spef
+  file copy -force $build/6_final_slow.spef $build/6_final_fast.spef
+}
+
 # Stops the stage with a message when a floorplan or netlist assumption fails.
 proc require {condition message} {
   if {!$condition} {

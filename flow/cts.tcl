@@ -162,6 +162,117 @@ if {1} {
 }
 
 # ------------------------------------------------------------------------------
+#  Branch buffers of the gated trees
+# ------------------------------------------------------------------------------
+
+# The tree builder left the lane tree's branch buffers beside its root, up to
+# 126 um from the leaf buffers they drive. Routed, those nets gave the leaf
+# buffers up to 326 ps of input slew at SS (limit 320) and one leaf 120 ps of
+# wire delay at FF. A branch buffer of a gated tree that stands more than 30 um
+# from the centre of its sinks is moved there, so that the long wire is the
+# one ahead of it, which drives a single buffer. The deepest branches move
+# first, so that each centre already holds the moved buffers below it. The
+# tree's dummy loads on such a net move with its buffer. The partition's
+# gated trees are left as they are.
+proc clock_gated {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc clock_depth {inst} {
+  set depth 0
+  while {[string match clkbuf_* [$inst getName]] && $depth < 32} {
+    set driver NULL
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst $driver
+    incr depth
+  }
+  return $depth
+}
+
+set branches {}
+foreach inst [expr {$level eq "fde_top" ? [$block getInsts] : {}}] {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]
+      || [string match clkbuf_own_* $name] || ![clock_gated [[$inst findITerm A] getNet]]} {
+    continue
+  }
+  lappend branches [list [clock_depth $inst] $inst]
+}
+set relocated 0
+foreach entry [lsort -integer -decreasing -index 0 $branches] {
+  set inst [lindex $entry 1]
+  set sinks {}
+  set dummies {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+    } else {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    if {![string match clkbuf_* [$sink getName]]} {
+      set sinks {}
+      break
+    }
+    lassign [$sink getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set centre_x [expr {$sum_x / [llength $sinks]}]
+  set centre_y [expr {$sum_y / [llength $sinks]}]
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]
+  if {$distance <= 30.0} {
+    continue
+  }
+  $inst setLocation $centre_x $centre_y
+  foreach dummy $dummies {
+    $dummy setLocation $centre_x $centre_y
+  }
+  puts [format "cts: branch buffer %s moved %.1f um to the centre of its %d sinks" \
+    [$inst getName] $distance [llength $sinks]]
+  incr relocated
+}
+puts "cts: $relocated branch buffers of gated trees moved"
+
+# ------------------------------------------------------------------------------
 #  SRAMs on the register tree
 # ------------------------------------------------------------------------------
 

@@ -26,35 +26,10 @@ global_connect
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
-#  Database, layout and netlist
+#  Database, layout, netlist and parasitics
 # ------------------------------------------------------------------------------
 
-# Extraction drops the router's patches from the block, so every view of the
-# layout is written ahead of it.
-save_stage 6_final
-write_def $build/6_final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $build/6_final.v
-
-# ------------------------------------------------------------------------------
-#  Parasitics
-# ------------------------------------------------------------------------------
-
-# One set of extraction rules serves every corner, so each corner's SPEF is
-# the same extraction under its own name.
-set_via_resistance
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final_slow.spef
-file copy -force $build/6_final_slow.spef $build/6_final_typical.spef
-file copy -force $build/6_final_slow.spef $build/6_final_fast.spef
+write_final_views
 
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final_$corner.spef
