@@ -346,7 +346,7 @@ fixes and the tests or runs that cover them.
        kept in runs/eco_ant_en.rst.
      - The whole sign-off run of both levels of revision 1.1, the scan shift
        simulation through every chain, and flat timing across both levels
-       (runs/release.rst, section 6).
+       (runs/revision_1_1.rst).
 
 The reviewer also worked the following cases through and found them
 holding:

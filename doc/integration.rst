@@ -13,11 +13,11 @@ register port clock ``clk_cfg`` at 100 MHz. Signals are routed on M1 to M7,
 and M8 and M9 carry power only. The ports and their protocol are specified in
 the Interface Specification, and the function in the Specification.
 
-The block is signed off. The release build of commit da5d2f3 (``make
-release`` from an empty build folder, runs/release.rst, section 4) gave
-SIGNOFF PASS for the partition and for the top in their recorded whole runs.
-Figures in these notes come from that build unless another run is named,
-and section 9 lists the items that remain open. Paths into the SRAMs rest on
+The block is signed off at revision 1.1 (section 10). Both levels of its
+layout gave SIGNOFF PASS in their recorded whole runs (runs/revision_1_1.rst),
+and figures in these notes come from those runs unless another run is
+named. Section 9 lists the items that remain open. Release 1.0 is commit
+da5d2f3. Paths into the SRAMs rest on
 their typical-only views, so their timing, power and IR drop are estimates.
 
 2 Outline
@@ -147,19 +147,19 @@ insertion delay, with the spread of the port registers about that mean.
 Clock         Period       Period       Arrival, SS  Arrival, FF  Port skew,  Port skew,  Skew limit
               (func)       (shift)                                SS          FF
 ============  ===========  ===========  ===========  ===========  ==========  ==========  ==========
-``clk_core``  1.176 ns     10 ns        663 ps       354 ps       29.9 ps     26.9 ps     58.8 ps
-``clk_cfg``   10 ns        10 ns        91 ps        47 ps        1.4 ps      1.2 ps      500 ps
+``clk_core``  1.176 ns     10 ns        681 ps       356 ps       30.0 ps     23.8 ps     58.8 ps
+``clk_cfg``   10 ns        10 ns        93 ps        49 ps        2.0 ps      1.9 ps      500 ps
 ============  ===========  ===========  ===========  ===========  ==========  ==========  ==========
 
-The figures come from the top's recorded whole run in the release build.
+The figures come from the top's recorded whole run.
 Setup uncertainty is 35 ps and hold uncertainty 10 ps, with 5% OCV derates
 and 10% on the SRAM macros. The worst slew at the block's clock pins is
-29.9 ps at TT against 60 ps.
+27.9 ps at TT against 60 ps.
 
 The port budgets of section 3 count from the mean arrival, not from the clock
 pin. The latency to declare for each clock pin of the block is therefore its
-mean arrival at the corner, 663 ps for ``clk_core`` at SS and 354 ps at FF,
-and 91 ps and 47 ps for ``clk_cfg``. The chip's tree must treat the pin as a
+mean arrival at the corner, 681 ps for ``clk_core`` at SS and 356 ps at FF,
+and 93 ps and 49 ps for ``clk_cfg``. The chip's tree must treat the pin as a
 sink with that insertion delay, so that the registers on the other side of
 each interface are clocked with the block's registers. The Liberty views
 also carry the block's own clock-tree paths as arcs of each clock pin.
@@ -198,13 +198,13 @@ into nine chains. Chain c (0 to 7) runs from ``scan_in[c]`` through chain c
 of ``u_antenna0`` to ``u_antenna3`` in turn and the top's own chain c to
 ``scan_out[c]``, all on ``clk_core``. The register port's ``clk_cfg`` flops
 form a chain of their own. The table gives the lengths, from the chain lists
-of both levels' layouts (``scan_chains.txt`` of the release build).
+of both levels' layouts (``scan_chains.txt`` of the revision 1.1 build).
 
 ===========  ================  =================  ========  ============================
 Chains       Input             Output             Clock     Flops
 ===========  ================  =================  ========  ============================
-0, 2, 4, 6   ``scan_in[c]``    ``scan_out[c]``    clk_core  2,049 (4 x 432 + 321)
-1, 3, 5, 7   ``scan_in[c]``    ``scan_out[c]``    clk_core  2,053 (4 x 433 + 321)
+0, 2, 4, 6   ``scan_in[c]``    ``scan_out[c]``    clk_core  2,052 (4 x 432 + 324)
+1, 3, 5, 7   ``scan_in[c]``    ``scan_out[c]``    clk_core  2,057 (4 x 433 + 325)
 cfg          ``scan_cfg_in``   ``scan_cfg_out``   clk_cfg   75
 ===========  ================  =================  ========  ============================
 
@@ -213,8 +213,12 @@ Shift runs at 100 MHz (10 ns) on both clocks with ``scan_en`` at 1, and
 synchronizers stay out of the chains. Every scan flop inverts and every
 chain has an odd length, so each chain returns its input inverted. The
 project's shift simulation (``scripts/scan_shift_sim.py`` on the final top,
-README table) passed through all nine chains. In mode ``shift`` setup is met
-by 333 ps at SS and hold by 6.7 ps at FF in the top's recorded run.
+README table) passed through all nine chains. In mode ``shift`` the scan
+flops' SE pins are held at 1 and ``scan_en`` stays free, so that every
+register, the ones behind the clock gates included, is clocked. Setup is
+then met by 308.7 ps at SS and hold by 4.0 ps at FF in the top's recorded
+run. The hand-off SDCs of mode ``shift`` carry the same case on the scan
+flops' SE pins.
 
 7 Power
 =======
@@ -222,9 +226,9 @@ by 333 ps at SS and hold by 6.7 ps at FF in the top's recorded run.
 7.1 Power at the workload
 -------------------------
 
-The top's recorded run gives 322.9 mW at TT on the testbench's workload run
+The top's recorded run gives 322.8 mW at TT on the testbench's workload run
 (OFDM and then single carrier at 1,024 points), with each partition at the
-72.3 mW of its own recorded run. The four partitions draw 289.4 mW and the
+72.3 mW of its own recorded run. The four partitions draw 289.3 mW and the
 top's own cells and macros 33.5 mW. At 0.70 V (TT) this is 461 mA on each
 rail. The activity comes from a simulation without cell delays, so
 glitch power is left out, and the SRAM power rests on the specification's
@@ -270,9 +274,9 @@ table gives the measured drops.
 Level                                  Budget  Measured             Run
 =====================================  ======  ===================  ============================
 Partition, own grid                    0.5%    0.34% on each rail   Partition's recorded run,
-                                                                    release build
-Top, at the partitions' supply pins    2.0%    VDD 1.33%, VSS       Top's recorded run, release
-                                               1.61%                build
+                                                                    revision 1.1
+Top, at the partitions' supply pins    2.0%    VDD 1.33%, VSS       Top's recorded run,
+                                               1.60%                revision 1.1
 Top, own cells                         2.0%    VDD 0.40%, VSS       ``scripts/ir_levels.py`` on
                                                0.81%                that run
 =====================================  ======  ===================  ============================
@@ -341,10 +345,10 @@ copy of its input. The table gives each view and how it is built.
 9 Open items
 ============
 
-Both levels pass the whole sign-off command in the release build of commit
-da5d2f3, flat timing passes in every mode and corner, and the project's own
-checks pass, so signoff/pending holds no row. The table lists what remains
-open with its figure.
+Both levels pass the whole sign-off command in their recorded runs of
+revision 1.1, flat timing passes in every mode and corner, and the
+project's own checks pass, so signoff/pending holds no row. The table lists
+what remains open with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -353,22 +357,21 @@ open with its figure.
    * - Item
      - Figure
      - Run
-   * - Revision 1.1 sign-off
-     - Revision 1.1 (antenna enable) is built as an ECO on the routed top of
-       release 1.0 (section 10). Its trial 9 closed timing (+10.9 ps setup,
-       +1.7 ps hold in the sign-off command's timing), but the route of the
-       touched nets left 189 routing violations against held wires and 2
-       shorts, so the level ``fde_top_eco`` is not signed off.
-     - runs/eco_ant_en.rst, sections 3 and 4
-   * - Release 1.1
-     - ``make release`` with all three levels from a clean checkout has not
-       been run, so release 1.1 is not made.
-     - runs/eco_ant_en.rst
+   * - Release
+     - No ``make release`` has been run on revision 1.1, so the layouts of
+       these notes are a build, not a release. Release 1.0 (commit da5d2f3)
+       is the last release.
+     - runs/revision_1_1.rst, section 5
+   * - Top setup margin
+     - +9.1 ps at SS, from the staging buffer (typical view only) into
+       ``u_combiner.stage_sum0``, after one LVT swap on the routed layout.
+     - Top's recorded run
    * - Hold repair at global route
-     - The partition's hold repair at global route keeps no setup margin and
-       took setup from +33.2 ps to +0.5 ps there; the routed partition
-       reads +19.6 ps.
-     - Release build, partition's global-route stage and whole run
+     - The repairs at global route leave the top's scan links about 20 ps of
+       hold, which routing can take below zero. The final stage mends up to
+       20 such endpoints with hold buffers (10 in this build) and stops on
+       more.
+     - runs/revision_1_1.rst, section 2
    * - SRAM views
      - The fake SRAMs have typical views and no layout, so paths into them,
        their power and their IR drop are estimates, and their cells stay
@@ -381,14 +384,9 @@ open with its figure.
 Revision 1.1 adds the antenna enable register ANT_EN at 0x09 and reads ID
 0x46444532 (Specification, section 11; Interface Specification, sections 6.4
 and 9.5). With ANT_EN at its reset value the ports behave as in release 1.0,
-so software written for 1.0 needs no change. The partitions, pins, outline,
-power grid and bumps are those of release 1.0.
-
-The change is an ECO on the routed top of release 1.0: ``make final-eco``
-builds its layout in ``build/fde_top_eco`` from the 1.0 database, and
-``make signoff`` signs it off as level ``fde_top_eco`` after the two 1.0
-levels. ``make views`` builds its hand-off views in ``build/handoff_eco``
-beside those of release 1.0 (section 8), with the same checks, and compares
-its LEF abstract with release 1.0's, which must be equal because pins and
-outline are kept. The figures of the ECO are in runs/eco_ant_en.rst.
-
+so software written for 1.0 needs no change, except that a CTRL write during
+a drain no longer ends it and a completed fill is never cancelled
+(Specification, section 5.5). The partitions' RTL, the pins, outline, power
+grid and bumps are those of release 1.0, but both levels are laid out anew,
+so every view of section 8 must be taken from revision 1.1 and not mixed
+with release 1.0's.

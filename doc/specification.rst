@@ -572,20 +572,20 @@ clock pin is driven by a chain of BUFx12 beside it, as long as brings the
 top's boundary registers and the partition's port registers closest at SS
 and FF together. The table gives the insertion delay and its spread over the
 ``clk_core`` registers and SRAMs of each level, from flat timing of the
-release build of commit da5d2f3 (``make release``, flat timing in mode
-``func``; runs/release.rst, section 4). The partition's figures count from
-its own clock pin, and the clock pin's arrival is that of the top's tree.
+revision 1.1 layouts in mode ``func`` (runs/revision_1_1.rst). The
+partition's figures count from its own clock pin, and the clock pin's
+arrival is that of the top's tree.
 
 =======================  ===============  ===============
 Figure                   SS               FF
 =======================  ===============  ===============
-Top, insertion           706 ps mean,     377 ps mean,
-                         666 to 794 ps    341 to 442 ps
-Top, spread              128 ps           101 ps
-Partition, insertion     346 ps mean,     189 ps mean,
-                         309 to 417 ps    167 to 235 ps
-Partition, spread        108 ps           67 ps
-Partition clock pins     334 to 365 ps    185 to 205 ps
+Top, insertion           725 ps mean,     379 ps mean,
+                         686 to 828 ps    359 to 437 ps
+Top, spread              142 ps           78 ps
+Partition, insertion     345 ps mean,     189 ps mean,
+                         307 to 418 ps    166 to 236 ps
+Partition, spread        111 ps           70 ps
+Partition clock pins     338 to 413 ps    191 to 237 ps
 =======================  ===============  ===============
 
 The spreads include the SRAM clock pins, which arrive up to 90 ps after the

@@ -16,7 +16,7 @@ wire held, ``flow/eco_hold.tcl`` repairs hold on the extracted wires and
 
 The ECO was not finished. Revision 1.1, with the drain repairs of
 specification section 5.5, is laid out anew from its RTL instead
-(runs/release.rst, section 6). The ECO's scripts stay in the tree outside
+(runs/revision_1_1.rst). The ECO's scripts stay in the tree outside
 the build and CI, and run at commit 93b28d3, where ``rtl/`` is release 1.0
 and ``flow/eco.mk`` is included by the Makefile.
 

@@ -48,6 +48,11 @@ area with macros. Overflow and DRC count are empty until routing.
    fde_top_eco  8df9f47*    5_eco          -66.1      -244.1      +4.1       0         0
    fde_top_eco  5b477a5     5_eco          +15.7      0           -2.8       0         0
    fde_top_eco  5b477a5     6_final        +10.9      0           +1.7       0         189    92,723
+   fde_antenna  52b8902     5_grt          -1.76      0           +19.35     0                10,516
+   fde_antenna  52b8902     6_final        +28.5      0           +13.5      0         0      10,629
+   fde_top      4fbfa23     6_final        +2.48      0           -8.27      0         0      92,768
+   fde_top      f9a8404     5_grt          -9.19      -58.8       +18.81     0                92,733
+   fde_top      f9a8404     6_final        +9.10      0           +3.95      0         0      92,734
    ===========  ==========  =============  =========  ==========  =========  ========  =====  ==========
 
 The fde_top_eco rows are trials of the ECO stage (eco_ant_en.rst, section
@@ -105,4 +110,5 @@ The records below explain the runs that decided something.
   buffers, the ECO stage left out, and both levels' whole runs; the last
   three items of the top and their trial.
 - ``release.rst``: the release builds from an empty build folder.
-- ``eco_ant_en.rst``: the antenna-enable ECO of revision 1.1: its trials, bounds and the checks run so far.
+- ``eco_ant_en.rst``: the antenna-enable ECO of revision 1.1 on the routed 1.0 top, not finished: its trials and bounds.
+- ``revision_1_1.rst``: revision 1.1 laid out anew, the top's clock-tree and ECO closure, and both levels' recorded runs.
