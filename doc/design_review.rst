@@ -266,6 +266,45 @@ fixed at its cause, and the table names the test or run that shows it.
        every other run, bit for bit, and the top's routed timing
        (runs/top_signoff.rst).
 
+   * - F6
+     - A CTRL write during a drain that returned MODE, the single-carrier
+       size or RUN to its value ended the drain at once with blocks inside.
+       FLUSHING read 0, new blocks started, and the single-carrier round did
+       not restart at b = 0. Release 1.0 has the fault.
+     - High
+     - A drain from a cleared RUN, a MODE change or a single-carrier size
+       change also sets the flush flag, which holds until every block has
+       left (Specification, section 5.5).
+     - ``flush``: ``drain_withdrawn`` for MODE and RUN in OFDM and for MODE
+       and LOG2N in single carrier, every block compared with the model.
+   * - F7
+     - With ANT_EN = 0 a padded fill that had completed and been counted in
+       BLOCKS_IN was cancelled when a drain began while the next slot waited
+       for WEIGHTS_VALID, so BLOCKS_IN ran ahead of BLOCKS_OUT.
+     - Medium
+     - A fill whose slot has completed is never cancelled, and its block
+       leaves as a zero block.
+     - ``flush``: ``padded_blocks_in_drain`` (zero blocks compared, BLOCKS_IN
+       equal to BLOCKS_OUT).
+   * - F8
+     - The shift constraints held ``scan_en`` at 1 on the port, and the timer
+       passes no clock through a clock gate whose SE is held at 1, so the
+       shift sign-off timed no register behind a gate and ``scan_en`` was
+       timed in no mode.
+     - High
+     - In shift the scan flops' SE pins are held at 1 and ``scan_en`` stays
+       free.
+     - ``make ci-constraints`` (and its planted port case), flat timing in
+       shift (runs/revision_1_1.rst, section 3).
+   * - F9
+     - The flow's hold-margin pins replaced the clocks' setup uncertainty
+       with none, so the repairs aimed 35 ps low at every SRAM clock pin of
+       the partition and at the top's registers behind the partitions.
+     - Medium
+     - Those pins carry the constraints' 35 ps of setup uncertainty as well.
+     - ``make ci-constraints`` (and its planted fault without the setup
+       line).
+
 4 Review of revision 1.1
 ========================
 
