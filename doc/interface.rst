@@ -154,8 +154,8 @@ with the first (address 0) and ``eq_last`` with the last (address N-1), and
 both are low otherwise. The values are those of the Specification, sections
 4.4 and 4.5. In single-carrier mode each block is combined in two groups whose
 split follows the block index counted from the start of the mode or from
-the end of the last drain (Specification, section 5.3), and the output depends on that split through the
-rounding of the staged partial sum.
+the end of the last drain (Specification, section 5.3), and the output
+depends on that split through the rounding of the staged partial sum.
 
 5.4 Output order
 ----------------
@@ -572,9 +572,9 @@ Antenna  Refused slot
 At 1,024 points the single-carrier rate is 0.614 samples per cycle per
 antenna, about 820 per slot. With the four antennas sampled together, each
 antenna's source must hold up to two slots of arrivals and 8 samples more
-(1,647 samples at 1,024 points), one slot for its own refused slot and one
-for the spread of a block's fills over two slots, for a source that starts
-once STATUS.WEIGHTS_VALID is set. The hold after a rising RUN, a size change
+(1,647 samples at 1,024 points), for a source that starts once
+STATUS.WEIGHTS_VALID is set. One slot covers its own refused slot and the
+other the spread of a block's fills over two slots. The hold after a rising RUN, a size change
 or a change of mask adds to it (section 9.5). The four antennas are accepted
 up to a block apart.
 
