@@ -293,7 +293,8 @@ ANT_EN exists in revision 1.1 only. It lives in the ``clk_core`` register file
 like every other field, so a core reset returns it to 4'b1111 and a
 register-port reset keeps it. Bits 31:4 are ignored when written and read
 as 0. Software written for release 1.0 never writes 0x09, so all four
-antennas stay enabled and revision 1.1 behaves as release 1.0 apart from ID.
+antennas stay enabled and revision 1.1 behaves as release 1.0 apart from ID
+and the drain rules of section 9.3.
 
 The mask in use is a copy of ANT_EN that takes its value at the end of a
 drain (Specification, section 11.2). A write whose bits 3:0 differ from the

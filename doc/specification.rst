@@ -25,9 +25,9 @@ samples. The output is 16-bit I and Q in Q2.13 in both modes and at every
 size. The ports and registers are specified in the Interface Specification.
 
 Revision 1.1 adds an antenna enable, so that an antenna can be left out of
-the combination without a new tape-out. It is made as an ECO on the routed
-top of release 1.0 (section 11). Sections 2 to 10 describe release 1.0 and
-hold for revision 1.1 except where section 11 states otherwise.
+the combination without a new tape-out. It is built from the same source and
+laid out anew (section 11). Sections 2 to 10 hold for both, except where
+section 5.5 and section 11 state otherwise.
 
 2 Units
 =======
@@ -1029,7 +1029,8 @@ RF chain is powered down or its estimates are unusable. Revision 1.1 adds
 this as the register ANT_EN and changes the value of ID (Interface
 Specification, section 6). The partitions, the combiner and the schedule are
 unchanged. With all four antennas enabled, which is the state after a core
-reset, revision 1.1 behaves as release 1.0 apart from the ID.
+reset, revision 1.1 behaves as release 1.0 apart from the ID and the drain
+rules of section 5.5.
 
 11.1 Antenna mask
 -----------------
@@ -1097,7 +1098,7 @@ is dropped there: its second fills are padded and cancelled, and the readout
 of its padded first fills is cancelled, so the block gives no output and is
 not counted, as a block dropped at its first fill. A block whose second fills
 have taken a sample is completed from the source. With every antenna enabled
-no block is dropped this way, and the drain is that of release 1.0.
+no block is dropped this way, and the drain is that of section 5.5.
 
 If the applied mask changes there, WEIGHTS_VALID is cleared and the weight
 sweep restarts as at a rising RUN: the sweep is stopped, the channel-inverse
